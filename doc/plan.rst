@@ -758,8 +758,8 @@ control flits included, and treats a message that a state does not expect as an
 error. It includes both retry buffers full at once. The pipeline model follows
 ``ll_ctrl`` cycle by cycle with its tables, the retry buffer's read latency and
 the idle fill before a replay. Both check that no flit is lost or duplicated,
-that order holds and that nothing deadlocks. Nothing has been run at this issue
-of the specification. Each counterexample becomes a testbench case, and what
+that order holds and that nothing deadlocks. No model has been run to
+completion yet. Each counterexample becomes a testbench case, and what
 the models force is written into this specification and the interface
 specification.
 
