@@ -153,8 +153,8 @@ two flops of the domain's clock. The chip's reset logic has these obligations:
   domain (8 ns for ``rst_lnk_n``, counted on lclk16),
 * at power-up, hold all three low while lclk32 and lclk16 run for at least
   three periods each, so that the root multiplexer comes out of reset known,
-* release ``rst_emu_n`` no later than ``rst_lnk_n``, or the block reports viral to
-  the host from its first flit,
+* release the three resets in any order, knowing that ``lnk_ll_up`` rises only
+  once both ``rst_lnk_n`` and ``rst_emu_n`` are high,
 * keep ``test_mode`` low in the functional modes.
 
 A link reset alone stops the link clock low and takes the host link down through

@@ -743,10 +743,12 @@ taken in order or an accepted control flit). ``viral_rx`` drives
 flit at the pins. Both are cleared by a link reset, and ``emu_m2s_viral`` is also
 low during an emulator reset.
 
-The block's ``viral_tx`` is set by ``emu_s2m_viral`` high at an eclk edge, by an
-emulator reset, or by the register field force_viral. Only a link reset
-clears it. Every H and control flit that the block sends from 2 eclk cycles
-plus 8 link cycles after the cause carries viral = 1. Replayed flits keep the
+The block's ``viral_tx`` is set by ``emu_s2m_viral``, by an emulator reset
+(section 7.5) and by the register field force_viral, and only a link reset
+clears it. Every H and control flit that the block sends carries viral = 1 from
+2 eclk cycles plus 8 link cycles after ``emu_s2m_viral`` is sampled high, from 12
+link cycles after ``rst_emu_n`` falls, and from 8 link cycles after the
+``cfg_ack`` of a write that sets force_viral. Replayed flits keep the
 viral bit they were first sent with.
 
 4.8 Rate change
@@ -1016,12 +1018,13 @@ When ``rst_lnk_n`` falls the following happens.
   out of L0. Flits on ``lnk_rx_flit`` are ignored.
 * The link clock stops low after at least two and at most four cycles, with no
   shortened pulse.
-* From the first eclk edge, ``emu_m2s_hdr_valid``, ``emu_m2s_dat_valid``,
-  ``emu_s2m_hdr_ready`` and ``emu_s2m_dat_ready`` are low. An M2S offer is
-  withdrawn.
+* Within three eclk cycles ``emu_m2s_hdr_valid``, ``emu_m2s_dat_valid``,
+  ``emu_s2m_hdr_ready`` and ``emu_s2m_dat_ready`` are low, and an M2S offer is
+  withdrawn. A transfer in those cycles is treated like one before the reset.
 
-When ``rst_lnk_n`` rises the link clock restarts, and within 100 ns, with eclk
-running, ``lnk_ll_up`` rises and the emulator port resumes as follows.
+When ``rst_lnk_n`` rises the link clock restarts. Within 100 ns, once eclk runs
+and ``rst_emu_n`` is high, ``lnk_ll_up`` rises and the emulator port resumes as
+follows.
 
 * Every RwD line whose header the emulator has taken is finished first, its
   missing beats carrying zero data and poison 1.
@@ -1043,7 +1046,7 @@ link-domain registers restart, and initialization follows (section 4.2).
 When ``rst_emu_n`` falls the eclk outputs go low from the first eclk edge, the
 host link stays up, and the following happens.
 
-* Every H and control flit sent from 8 link cycles after the reset asserts
+* Every H and control flit sent from 12 link cycles after the reset asserts
   carries viral = 1, because requests in flight are lost.
 * M2S messages not yet taken by the emulator are dropped with their lines, and
   so are those that arrive from the host until the flush ends. Their credits
@@ -1068,10 +1071,11 @@ requester starts again with ``cfg_req`` low, and the first request is served.
 ------------
 
 At power-up all three resets are held low while every functional clock runs,
-lclk32 and lclk16 for at least three periods each. ``rst_emu_n`` must be released
-no later than ``rst_lnk_n``. An emulator reset still in progress when the link
-domain leaves reset counts as an emulator reset alone and sets ``viral_tx``. An
-emulator reset in progress does not hold ``lnk_ll_up`` low.
+lclk32 and lclk16 for at least three periods each. The resets may be released
+in any order. ``lnk_ll_up`` rises only once both the link and the emulator
+resets have ended. An emulator reset sets ``viral_tx`` only if it asserts while
+the link domain is out of reset, so the resets at power-up raise no viral. A
+link reset that follows clears ``viral_tx`` again.
 
 8 Meeting cases
 ===============

@@ -207,13 +207,16 @@ synchronizers.
 
 Every queue that spans the link and eclk domains (Q_REQ, Q_RWD, Q_RSP and both
 crossing FIFOs) is emptied on both sides when either domain is reset, together
-with ``wdata_buf``, ``rdata_buf`` and the link-side staging. The flush reaches the
-other domain with asynchronous assertion, at the same time as the reset. The
-other side must stop offering and consuming before any pointer of the reset side
-changes, because a pointer that jumps to zero is not a Gray step and a
-synchronizer can catch it half changed. The flush is released through a
-synchronizer, and the handshake ends when the halves on both sides are empty.
-An eclk domain in reset counts as empty.
+with ``wdata_buf``, ``rdata_buf`` and the link-side staging. A pointer that is
+cleared to zero does not move by a Gray step, so a synchronizer can catch it
+half changed. To avoid acting on such a sample, each reset crosses to the other
+domain as a level of its own, through a synchronizer that it enters no later
+than the first pointer change. The read side needs two more cycles from a
+pointer to an offer, so it stops offering and consuming before a half-changed
+sample could reach a port. The handshake ends when the halves on both sides are
+empty, their pointers have passed the synchronizers, and both domains are out
+of reset. After a link reset ``lnk_ll_up`` therefore also waits for an emulator
+reset in progress.
 
 Resets empty whole messages only, so a header is never paired with another
 message's line. The eclk side keeps two counts across a link reset for this
@@ -227,7 +230,7 @@ When ``rst_lnk_n`` falls, the link ``rst_sync`` output asserts, and ``lnk_tx_val
 and ``lnk_ll_up`` fall at once. The link domain's synchronous resets act on the
 next edges. Within three falling edges of the selected clock its enable clears
 and the link clock stops low, after at least two cycles of reset. The eclk side
-is held by the flush from the same moment. When ``rst_lnk_n`` rises, the enable
+is held by the flush within three eclk cycles. When ``rst_lnk_n`` rises, the enable
 chain restarts the clock low, and the link ``rst_sync`` holds the domain in reset
 for two more cycles. The synchronous resets act in those two cycles, which
 also covers power-up, when the clock never ran cleanly under reset. The flush
@@ -248,7 +251,9 @@ chosen for the link is completed from ``rdata_buf``, because the link framing
 owes its data flits. M2S messages that arrive during the reset and its flush are
 dropped with their lines, and their credits are returned as if they had been
 delivered. The link domain sees the reset through ``q_flush`` and sets
-``viral_tx``, because requests in flight are lost.
+``viral_tx``, because requests in flight are lost. Only an emulator reset that
+starts while the link is up does so, and the resets at power-up raise no
+viral.
 
 3.5 Register-port reset alone
 -----------------------------
