@@ -1,0 +1,98 @@
+# ==============================================================================
+# config.mk : layout settings of the cxlsa block
+# ==============================================================================
+
+PROJECT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT     := $(abspath $(PROJECT_FLOW_DIR)/..)
+export PROJECT_FLOW_DIR PROJECT_ROOT
+
+# ------------------------------------------------------------------------------
+# Design and platform
+# ------------------------------------------------------------------------------
+export DESIGN_NAME         = cxlsa
+export DESIGN_NICKNAME     = cxlsa
+export PLATFORM            = asap7
+export WORK_HOME          ?= $(PROJECT_ROOT)/build/pnr
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/cxlsa.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/flow/constraints/cxlsa_func32.sdc
+# The stock flow forgets SDC_FILE after the tree; the hook reads this copy.
+export MODE_SDC_FILE       ?= $(SDC_FILE)
+
+export NUM_CORES          ?= 8
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+MACRO_NAMES                = fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+export ADDITIONAL_LEFS     = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS     = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so override it.
+# DFFHQx4 has no scan twin; SDF* and ICG* stay out of repair as on the platform.
+override DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export START_UTILIZATION   = 52
+export CORE_MARGIN_UM      = 1.08
+export PRE_FLOORPLAN_TCL   = $(PROJECT_FLOW_DIR)/scripts/floorplan.tcl
+export FOOTPRINT_TCL       = $(PROJECT_FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_FLOW_DIR)/scripts/scan_swap.tcl
+export PCS_PIN_ORDER      ?= $(PROJECT_ROOT)/build/views/pcs_pin_order.csv
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/scripts/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export PDN_TCL             = $(PROJECT_FLOW_DIR)/scripts/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS         = 16
+export TNS_END_PERCENT     = 100
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 15
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+export PRE_CTS_TCL         = $(PROJECT_FLOW_DIR)/scripts/cts.tcl
+export CTS_ARGS            = -max_skew 45 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(PROJECT_FLOW_DIR)/scripts/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# M1 carries cell pins and rails only, so signals start on M2.
+export MIN_ROUTING_LAYER   = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER   = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW_DIR)/scripts/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/scripts/antennas.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/scripts/grid_rc.tcl
+export GDS_ALLOW_EMPTY     = fake.*

@@ -1,0 +1,138 @@
+# ==============================================================================
+# macros.tcl : SRAM rows along the legs of the L
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_w  [expr { double([$die xMax]) / $dbu }]
+set die_h  [expr { double([$die yMax]) / $dbu }]
+set core_x0 [expr { double([$core xMin]) / $dbu }]
+set core_y0 [expr { double([$core yMin]) / $dbu }]
+set core_x1 [expr { double([$core xMax]) / $dbu }]
+set core_y1 [expr { double([$core yMax]) / $dbu }]
+set margin  [expr { $core_x0 - double([$die xMin]) / $dbu }]
+set notch_x [expr { $die_w / 2 - $margin }]
+
+# ------------------------------------------------------------------------------
+# Macros by master and use
+# ------------------------------------------------------------------------------
+# Instance paths tell the buffers apart: read data and the response queue
+# serve the S2M side, the rest the M2S side.
+proc macros_of { master_name pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set retry   [macros_of fakeram_256x128    *]
+set rdata   [macros_of fakeram7_64x256    *rdata*]
+set wdata   [macros_of fakeram7_64x256    *wdata*]
+set q_rsp   [macros_of fakeregfile_128x64 *rsp*]
+set q_req   [macros_of fakeregfile_128x64 *req*]
+set q_rwd   [macros_of fakeregfile_128x64 *rwd*]
+
+foreach {group expected} [list retry 4 rdata 2 wdata 2 q_rsp 2 q_req 2 q_rwd 2] {
+  if { [llength [set $group]] != $expected } {
+    utl::error FLW 921 "Expected $expected macros for $group, found [llength [set $group]]"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Placement on the manufacturing grid
+# ------------------------------------------------------------------------------
+# Locations are the lower left corner of the placed outline in microns. R0 has
+# the pins on the west edge, MY on the east edge.
+proc place_macro { inst x y orient } {
+  set x [format %.3f [expr { round($x * 1000) / 1000.0 }]]
+  set y [format %.3f [expr { round($y * 1000) / 1000.0 }]]
+  place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
+}
+
+proc macro_width { inst } {
+  set master [$inst getMaster]
+  return [expr { double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# ------------------------------------------------------------------------------
+# Retry buffer along the top of the left leg
+# ------------------------------------------------------------------------------
+# Pins face east toward tx_pack. Each macro keeps its pin channel on its east
+# side, and the first stands against the west edge of the core.
+set retry_channel 12.0
+set x $core_x0
+foreach inst $retry {
+  set height [expr { double([[$inst getMaster] getHeight]) / $dbu }]
+  place_macro $inst $x [expr { $core_y1 - $height }] MY
+  set x [expr { $x + [macro_width $inst] + $retry_channel }]
+}
+
+# ------------------------------------------------------------------------------
+# Data buffers and header queues along the bottom leg
+# ------------------------------------------------------------------------------
+# The row stands above a strip for the eclk logic and the emulator pins. The
+# S2M macros fill the west end with their pins facing east, and the M2S macros
+# the east end with their pins facing west, so that both groups face the
+# middle under the notch corner. Each queue pair faces a shared channel, and
+# the backs of the request and write queues touch.
+set strip   24.0
+set channel 16.0
+set row_y   [expr { $core_y0 + $strip }]
+
+set x $core_x0
+foreach inst $rdata {
+  place_macro $inst $x $row_y MY
+  set x [expr { $x + [macro_width $inst] + $channel }]
+}
+lassign $q_rsp first second
+place_macro $first $x $row_y MY
+set x [expr { $x + [macro_width $first] + $channel }]
+place_macro $second $x $row_y R0
+
+set x $core_x1
+foreach inst [lreverse $wdata] {
+  set x [expr { $x - [macro_width $inst] }]
+  place_macro $inst $x $row_y R0
+  set x [expr { $x - $channel }]
+}
+foreach pair [list $q_rwd $q_req] {
+  lassign $pair first second
+  set x [expr { $x - [macro_width $second] }]
+  place_macro $second $x $row_y R0
+  set x [expr { $x - $channel - [macro_width $first] }]
+  place_macro $first $x $row_y MY
+}
+
+# ------------------------------------------------------------------------------
+# Link clock root at the notch corner
+# ------------------------------------------------------------------------------
+# The root mux cells are fixed just inside the inner corner, beside the clock
+# pins, so that the link tree starts there in both rates.
+set root_cells {}
+foreach inst [$block getInsts] {
+  if { [string first u_clk_root [$inst getName]] >= 0 && ![[$inst getMaster] isBlock] } {
+    lappend root_cells $inst
+  }
+}
+set site_w 0.054
+set row_h  0.27
+set x [expr { $notch_x - 12 * $site_w }]
+set y [expr { $die_h / 2 - $margin - 8 * $row_h }]
+foreach inst $root_cells {
+  set cell_w [expr { double([[$inst getMaster] getWidth]) / $dbu }]
+  set x [expr { $x - $cell_w - 2 * $site_w }]
+  if { $x < $notch_x - 20.0 } {
+    set x [expr { $notch_x - 12 * $site_w - $cell_w - 2 * $site_w }]
+    set y [expr { $y - 2 * $row_h }]
+  }
+  set row [expr { round(($y - $core_y0) / $row_h) }]
+  set orient [expr { $row % 2 ? "MX" : "R0" }]
+  place_inst -name [$inst getName] -location [list [format %.3f $x] [format %.3f [expr { $core_y0 + $row * $row_h }]]] \
+    -orientation $orient -status FIRM
+}
+puts "Macros: 14 placed, [llength $root_cells] link root cells fixed at the notch corner"
