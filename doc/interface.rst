@@ -641,9 +641,9 @@ ack_seq in a replayed flit changes nothing.
 Acknowledgments and credits ride only in H and LLCRD flits. Every H and LLCRD
 flit the block sends carries ack_valid = 1 and ack_seq = eseq - 1 once any
 retryable flit has been received since reset, and ack_valid = 0 before that,
-when ack_seq is ignored. The block sends an LLCRD at its first free transmit cycle when an
-acknowledgment is pending for a received H or D flit, or when credits are
-pending. Received LLCRDs alone set no such need. They are acknowledged by the
+when ack_seq is ignored. The block sends an LLCRD at its first free transmit
+cycle when an acknowledgment is pending for a received H or D flit, or when
+credits are pending. Received LLCRDs alone set no such need. They are acknowledged by the
 next H or LLCRD that goes anyway, which avoids an exchange of LLCRDs without
 end.
 
@@ -717,8 +717,8 @@ next sequence number in order, with the payload and CRC exactly as first sent
 (the receiver discarded those flits). The first replayed flit follows the
 RETRY_ACK directly, because a replay can start inside a data group and the
 receiver then takes the next flit as data. Between replayed data groups only
-IDLE and RETRY_REQ may be sent. New flits resume after the last replayed one, and from
-the RETRY_ACK until then no new sequence number is issued (DR-02). With nothing
+IDLE and RETRY_REQ may be sent. New flits resume after the last replayed one,
+and from the RETRY_ACK until then no new sequence number is issued (DR-02). With nothing
 to replay (e equal to the next number) only the RETRY_ACK is sent. A RETRY_REQ
 whose e lies outside that range is ignored.
 
