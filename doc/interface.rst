@@ -414,8 +414,10 @@ are given in the following table.
      - RETRY_REQ: the sequence number the requester expects next. RETRY_ACK:
        the eseq of the request it answers. Zero otherwise
    * - 31:30
-     - reserved
-     - zero
+     - retry
+     - RETRY_REQ: the requester's request count modulo 4, advanced for every
+       RETRY_REQ it sends, timer resends included. RETRY_ACK: the retry number
+       of the request it answers. Zero otherwise
 
 3.3 Message header and slots
 ----------------------------
@@ -643,9 +645,10 @@ flit the block sends carries ack_valid = 1 and ack_seq = eseq - 1 once any
 retryable flit has been received since reset, and ack_valid = 0 before that,
 when ack_seq is ignored. The block sends an LLCRD at its first free transmit
 cycle when an acknowledgment is pending for a received H or D flit, or when
-credits are pending. Received LLCRDs alone set no such need. They are acknowledged by the
-next H or LLCRD that goes anyway, which avoids an exchange of LLCRDs without
-end.
+credits are pending. Received LLCRDs alone set no such need until 32 or more
+received retryable flits, LLCRDs included, are not yet acknowledged by a flit
+sent. An LLCRD then goes out as well. Both sides follow this rule, so an exchange
+of LLCRDs dies out instead of filling a retry buffer.
 
 4.4 Credits
 -----------
@@ -692,8 +695,11 @@ header flit first, otherwise by its flit header), and each good retryable flit
 advances eseq. A flit with a bad CRC is discarded and the receiver starts
 waiting. It sends RETRY_REQ(eseq) once, as soon as its transmitter is at a data
 group boundary. While waiting it discards every flit except good RETRY_REQ and
-RETRY_ACK flits, and it stops waiting at a good RETRY_ACK whose eseq equals the
-request's. Framing then resumes in the state after the last good flit, with the
+RETRY_ACK flits, and it stops waiting at a good RETRY_ACK whose eseq and retry
+number both equal those of its latest RETRY_REQ. An earlier RETRY_ACK, and the
+replay behind it, is discarded like any other flit. This matters after a timer
+resend, because the peer then serves the request twice, and without the retry
+number the second replay would be taken as new flits and duplicated. Framing then resumes in the state after the last good flit, with the
 owed data flits included, and the next retryable flit must be number eseq.
 
 A retry timer runs while the receiver waits. It starts when the RETRY_REQ is
