@@ -1,0 +1,708 @@
+// ============================================================================
+// cxlsa_tb.sv  Self-checking top-level testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module cxlsa_tb;
+  import tb_flit_pkg::*;
+  import tb_score_pkg::*;
+  import tb_partner_pkg::*;
+  import tb_monitor_pkg::*;
+  import tb_emu_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  localparam real SKEW      = 0.05;
+  localparam real ECLK_NS   = 4.0;
+  localparam real RCLK_NS   = 10.0;
+  localparam real SCLK_NS   = 10.0;
+
+  real    period_ns = 1.0;
+
+  logic         lclk32 = 0;
+  logic         lclk16 = 0;
+  logic         eclk   = 0;
+  logic         rclk   = 0;
+  logic         sclk   = 0;
+  logic         pcs_rate16 = 0;
+  logic         rst_lnk_n  = 0;
+  logic         rst_emu_n  = 0;
+  logic         rst_cfg_n  = 0;
+
+  logic         lnk_rx_valid = 0;
+  logic [527:0] lnk_rx_flit  = '0;
+  logic         lnk_tx_valid;
+  logic [527:0] lnk_tx_flit;
+  logic         lnk_tx_ready = 0;
+  logic         lnk_retrain  = 0;
+  logic         lnk_rate16_sel;
+  logic         lnk_ll_up;
+  logic         lnk_retrain_req;
+
+  logic         emu_m2s_hdr_valid;
+  logic         emu_m2s_hdr_ready = 0;
+  logic [95:0]  emu_m2s_hdr_data;
+  logic         emu_m2s_hdr_poison;
+  logic         emu_m2s_dat_valid;
+  logic         emu_m2s_dat_ready = 0;
+  logic [127:0] emu_m2s_dat_data;
+  logic         emu_m2s_dat_poison;
+  logic         emu_s2m_hdr_valid  = 0;
+  logic         emu_s2m_hdr_ready;
+  logic [95:0]  emu_s2m_hdr_data   = '0;
+  logic         emu_s2m_hdr_poison = 0;
+  logic         emu_s2m_dat_valid  = 0;
+  logic         emu_s2m_dat_ready;
+  logic [127:0] emu_s2m_dat_data   = '0;
+  logic         emu_s2m_dat_poison = 0;
+  logic         emu_m2s_viral;
+  logic         emu_s2m_viral = 0;
+
+  logic         cfg_req   = 0;
+  logic         cfg_write = 0;
+  logic [11:0]  cfg_addr  = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  logic         scan_en   = 0;
+  logic         test_mode = 0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  cxlsa dut (
+    .lclk32             (lclk32),
+    .lclk16             (lclk16),
+    .pcs_rate16         (pcs_rate16),
+    .eclk               (eclk),
+    .rclk               (rclk),
+    .sclk               (sclk),
+    .rst_lnk_n          (rst_lnk_n),
+    .rst_emu_n          (rst_emu_n),
+    .rst_cfg_n          (rst_cfg_n),
+    .lnk_rx_valid       (lnk_rx_valid),
+    .lnk_rx_flit        (lnk_rx_flit),
+    .lnk_tx_valid       (lnk_tx_valid),
+    .lnk_tx_flit        (lnk_tx_flit),
+    .lnk_tx_ready       (lnk_tx_ready),
+    .lnk_retrain        (lnk_retrain),
+    .lnk_rate16_sel     (lnk_rate16_sel),
+    .lnk_ll_up          (lnk_ll_up),
+    .lnk_retrain_req    (lnk_retrain_req),
+    .emu_m2s_hdr_valid  (emu_m2s_hdr_valid),
+    .emu_m2s_hdr_ready  (emu_m2s_hdr_ready),
+    .emu_m2s_hdr_data   (emu_m2s_hdr_data),
+    .emu_m2s_hdr_poison (emu_m2s_hdr_poison),
+    .emu_m2s_dat_valid  (emu_m2s_dat_valid),
+    .emu_m2s_dat_ready  (emu_m2s_dat_ready),
+    .emu_m2s_dat_data   (emu_m2s_dat_data),
+    .emu_m2s_dat_poison (emu_m2s_dat_poison),
+    .emu_s2m_hdr_valid  (emu_s2m_hdr_valid),
+    .emu_s2m_hdr_ready  (emu_s2m_hdr_ready),
+    .emu_s2m_hdr_data   (emu_s2m_hdr_data),
+    .emu_s2m_hdr_poison (emu_s2m_hdr_poison),
+    .emu_s2m_dat_valid  (emu_s2m_dat_valid),
+    .emu_s2m_dat_ready  (emu_s2m_dat_ready),
+    .emu_s2m_dat_data   (emu_s2m_dat_data),
+    .emu_s2m_dat_poison (emu_s2m_dat_poison),
+    .emu_m2s_viral      (emu_m2s_viral),
+    .emu_s2m_viral      (emu_s2m_viral),
+    .cfg_req            (cfg_req),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_ack            (cfg_ack),
+    .cfg_rdata          (cfg_rdata),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // lclk16 rises with every second lclk32 edge, as both come from the PCS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    #(period_ns / 2);
+    forever begin
+      lclk32 = 1;
+      lclk16 = 1;
+      #(period_ns / 2) lclk32 = 0;
+      #(period_ns / 2) lclk32 = 1;
+      lclk16 = 0;
+      #(period_ns / 2) lclk32 = 0;
+      #(period_ns / 2);
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      eclk = 1;
+      #(ECLK_NS / 2) eclk = 0;
+      #(ECLK_NS / 2);
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      rclk = 1;
+      #(RCLK_NS / 2) rclk = 0;
+      #(RCLK_NS / 2);
+    end
+  end
+
+  initial forever begin
+    #(SCLK_NS / 2) sclk = ~sclk;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  scoreboard   sb;
+  link_partner host;
+  tx_monitor   mon;
+  emulator     emu;
+
+  string  test_name;
+  int     seed;
+  bit     checks_on;
+  int     tag_next;
+  longint lcyc;
+  longint ecyc;
+
+  // PCS model
+  bit     tx_ready_q;
+  int     tx_ready_pct;
+  bit     retrain_q;
+  bit     ll_up_q;
+  int     arm_rx_cat;
+  int     arm_rx_count;
+  int     arm_tx_cat;
+  int     arm_tx_count;
+  int     rx_err_pm;
+  int     tx_err_pm;
+  int     rx_corrupted;
+  int     tx_corrupted;
+  int     rx_gap_left;
+
+  // host M2S burst rate
+  bit     m2s_measure;
+  bit     m2s_counting;
+  longint m2s_first;
+  longint m2s_last;
+  int     m2s_count;
+
+  // acknowledgment latency
+  bit     lat_measure;
+  int     lat_seq [$];
+  longint lat_cyc [$];
+  int     lat_max;
+  int     lat_samples;
+
+  // reset bookkeeping
+  real    lnk_reset_at;
+  int     lnk_resets;
+  int     emu_resets;
+
+  // background traffic
+  bit     traffic_on;
+  int     traffic_depth;
+  int     traffic_rwd_pct;
+  int     traffic_poison_pct;
+
+  // ==========================================================================
+  // Messages from the host
+  // ==========================================================================
+  function automatic msg_t new_msg(input int cls, input int poison_pct);
+    msg_t m;
+    bit   p;
+    p = $urandom_range(0, 99) < poison_pct;
+    m.hdr         = make_hdr(cls, p, tag_next);
+    m.line        = cls == CLS_RWD ? random_line() : '0;
+    m.beat_poison = cls == CLS_RWD ? {4{p}} : 4'b0;
+    m.id          = tag_next;
+    m.epoch       = 0;
+    m.lossable    = 0;
+    tag_next++;
+    if (tag_next >= 16'hFFF0)
+      bench_fail("tag space used up");
+    return m;
+  endfunction
+
+  function automatic void queue_msgs(input int nreq, input int nrwd, input int poison_pct);
+    while (nreq + nrwd > 0) begin
+      if ($urandom_range(1, nreq + nrwd) <= nrwd) begin
+        host.txq1.push_back(new_msg(CLS_RWD, poison_pct));
+        nrwd--;
+      end else begin
+        host.txq0.push_back(new_msg(CLS_REQ, poison_pct));
+        nreq--;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link side: one step just before each rising edge of the selected clock
+  // ==========================================================================
+  logic         drv_rx_valid;
+  logic [527:0] drv_rx_flit;
+  logic         drv_tx_ready;
+
+  function automatic bit arm_hit(input int want, input int cat);
+    return want == CAT_ANY || want == cat;
+  endfunction
+
+  function automatic void take_block_flit(input logic [527:0] f);
+    flit_hdr_t h;
+    bit        hit;
+    mon.observe(f, lcyc - 1);
+    h = get_fh(f);
+
+    if (lat_measure && (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) && h.ack_valid && mon.last_cat != CAT_D &&
+        mon.last_cat != CAT_REPLAY)
+      while (lat_seq.size() > 0 && int'(8'(h.ack_seq - 8'(lat_seq[0]))) < 128) begin
+        int l;
+        l = int'((lcyc - 1) - lat_cyc[0]);
+        if (l > lat_max)
+          lat_max = l;
+        lat_samples++;
+        void'(lat_seq.pop_front());
+        void'(lat_cyc.pop_front());
+      end
+
+    hit = 0;
+    if (arm_tx_count > 0 && arm_hit(arm_tx_cat, mon.last_cat)) begin
+      hit = 1;
+      arm_tx_count--;
+    end else if (tx_err_pm > 0 && $urandom_range(0, 999) < tx_err_pm)
+      hit = 1;
+    if (hit) begin
+      f[$urandom_range(0, 527)] ^= 1'b1;
+      tx_corrupted++;
+    end
+    host.rx_flit(f);
+    while (host.rxq.size() > 0)
+      sb.host_got(host.rxq.pop_front());
+  endfunction
+
+  function automatic int host_cat(input logic [527:0] f, input logic [7:0] seq_before);
+    if (is_ctl(f)) begin
+      if (ctl_kind(f) == KIND_LLCRD)
+        return host.next_seq == seq_before ? CAT_REPLAY : CAT_LLCRD;
+      if (ctl_kind(f) == KIND_RETRY_REQ)
+        return CAT_RETRY_REQ;
+      if (ctl_kind(f) == KIND_RETRY_ACK)
+        return CAT_RETRY_ACK;
+      return CAT_OTHER;
+    end
+    if (host.next_seq == seq_before)
+      return CAT_REPLAY;
+    return host.rdata[seq_before] ? CAT_D : CAT_H;
+  endfunction
+
+  function automatic void link_step();
+    logic [527:0] f;
+    logic [7:0]   seq_before;
+    bit           got;
+    bit           moving;
+    int           cat;
+
+    lcyc++;
+
+    // link domain in reset: nothing offered toward the PCS
+    if (checks_on && rst_lnk_n !== 1'b1) begin
+      if (lnk_ll_up !== 1'b0)
+        bench_fail("lnk_ll_up is high while rst_lnk_n is asserted");
+      if (lnk_tx_valid !== 1'b0)
+        bench_fail("lnk_tx_valid is high while rst_lnk_n is asserted");
+    end
+
+    // flit taken from the block in the cycle now ending
+    if (tx_ready_q && lnk_tx_valid === 1'b1 && lnk_ll_up === 1'b1)
+      take_block_flit(lnk_tx_flit);
+
+    // link-layer restart follows lnk_ll_up
+    if (lnk_ll_up !== 1'b1 && ll_up_q) begin
+      if (checks_on && rst_lnk_n === 1'b1)
+        bench_fail("lnk_ll_up fell without a link reset");
+      host.link_reset();
+      mon.reset();
+      lat_seq.delete();
+      lat_cyc.delete();
+    end
+    ll_up_q = lnk_ll_up === 1'b1;
+
+    if (retrain_q && !lnk_retrain)
+      host.retrain_exit();
+    retrain_q = lnk_retrain;
+
+    host.tick();
+
+    // PCS decision for the next cycle
+    moving = ll_up_q && !lnk_retrain && lnk_rate16_sel === pcs_rate16;
+    drv_tx_ready = moving && $urandom_range(0, 99) < tx_ready_pct;
+    drv_rx_valid = 0;
+    if (moving) begin
+      seq_before = host.next_seq;
+      got = host.next_flit(f);
+      while (host.sentq.size() > 0) begin
+        msg_t m;
+        m = host.sentq.pop_front();
+        m.epoch = sb.link_epoch;
+        sb.host_sent(m);
+      end
+      if (got) begin
+        cat = host_cat(f, seq_before);
+        if (m2s_measure) begin
+          if (cat == CAT_H || cat == CAT_D) begin
+            if (!m2s_counting) begin
+              m2s_counting = 1;
+              m2s_first    = lcyc;
+            end
+            m2s_last = lcyc;
+            m2s_count++;
+          end else if (m2s_counting)
+            m2s_measure = 0;
+        end
+        if (lat_measure && (cat == CAT_H || cat == CAT_D)) begin
+          lat_seq.push_back(int'(seq_before));
+          lat_cyc.push_back(lcyc);
+        end
+        if (arm_rx_count > 0 && arm_hit(arm_rx_cat, cat)) begin
+          f[$urandom_range(0, 527)] ^= 1'b1;
+          arm_rx_count--;
+          rx_corrupted++;
+        end else if (rx_err_pm > 0 && $urandom_range(0, 999) < rx_err_pm) begin
+          f[$urandom_range(0, 527)] ^= 1'b1;
+          rx_corrupted++;
+        end
+        drv_rx_valid = 1;
+        drv_rx_flit  = f;
+      end else if (m2s_measure && m2s_counting)
+        m2s_measure = 0;
+    end
+  endfunction
+
+  initial begin
+    longint k;
+    drv_rx_valid = 0;
+    drv_rx_flit  = '0;
+    drv_tx_ready = 0;
+    wait (sb != null);
+    #(period_ns / 2 - SKEW);
+    k = 0;
+    forever begin
+      if (lnk_rate16_sel !== 1'b1 || k % 2 == 0) begin
+        link_step();
+        #(2 * SKEW);
+        tx_ready_q   = drv_tx_ready;
+        lnk_tx_ready = drv_tx_ready;
+        lnk_rx_valid = drv_rx_valid;
+        lnk_rx_flit  = drv_rx_flit;
+        #(period_ns - 2 * SKEW);
+      end else
+        #(period_ns);
+      k++;
+    end
+  end
+
+  // ==========================================================================
+  // Emulator side: one step just before each rising edge of eclk
+  // ==========================================================================
+  int  lnk_flush_cycles;
+  bit  m2s_viral_must;
+  bit  m2s_viral_mustnot;
+
+  initial begin
+    wait (emu != null);
+    #(1.7 - 0.1);
+    forever begin
+      ecyc++;
+      if (rst_lnk_n !== 1'b1)
+        lnk_flush_cycles++;
+      else
+        lnk_flush_cycles = 0;
+
+      if (checks_on && lnk_flush_cycles > 8 && emu_m2s_hdr_valid === 1'b1)
+        bench_fail("emu_m2s_hdr_valid is high while the link domain is in reset");
+      if (checks_on && m2s_viral_must && emu_m2s_viral !== 1'b1)
+        bench_fail("emu_m2s_viral is low after a viral flit from the host");
+      if (checks_on && m2s_viral_mustnot && emu_m2s_viral !== 1'b0)
+        bench_fail("emu_m2s_viral is high with no viral flit from the host since the last reset");
+
+      if (rst_emu_n !== 1'b1) begin
+        if (checks_on && (emu_m2s_hdr_valid !== 1'b0 || emu_m2s_dat_valid !== 1'b0 ||
+                          emu_s2m_hdr_ready !== 1'b0 || emu_s2m_dat_ready !== 1'b0))
+          bench_fail("an emulator port handshake output is high while rst_emu_n is asserted");
+        if (checks_on && emu_m2s_viral !== 1'b0)
+          bench_fail("emu_m2s_viral is high while rst_emu_n is asserted");
+      end else
+        emu.step(emu_m2s_hdr_valid === 1'b1, emu_m2s_hdr_data, emu_m2s_hdr_poison === 1'b1,
+                 emu_m2s_dat_valid === 1'b1, emu_m2s_dat_data, emu_m2s_dat_poison === 1'b1,
+                 emu_s2m_hdr_ready === 1'b1, emu_s2m_dat_ready === 1'b1);
+      #0.2;
+      emu_m2s_hdr_ready  = emu.o_m2s_hdr_ready;
+      emu_m2s_dat_ready  = emu.o_m2s_dat_ready;
+      emu_s2m_hdr_valid  = emu.o_s2m_hdr_valid;
+      emu_s2m_hdr_data   = emu.o_s2m_hdr_data;
+      emu_s2m_hdr_poison = emu.o_s2m_hdr_poison;
+      emu_s2m_dat_valid  = emu.o_s2m_dat_valid;
+      emu_s2m_dat_data   = emu.o_s2m_dat_data;
+      emu_s2m_dat_poison = emu.o_s2m_dat_poison;
+      emu_s2m_viral      = emu.viral_out;
+      #(ECLK_NS - 0.2);
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_LINK_CTRL   = 12'h004;
+  localparam logic [11:0] REG_LINK_STATUS = 12'h008;
+  localparam logic [11:0] REG_CRC_ERRORS  = 12'h00C;
+  localparam logic [11:0] REG_RETRIES     = 12'h010;
+  localparam logic [11:0] REG_EMU_STATUS  = 12'h020;
+  localparam logic [11:0] REG_SCRATCH     = 12'h024;
+
+  initial forever begin
+    @(negedge rclk);
+    if (checks_on && rst_cfg_n !== 1'b1 && cfg_ack !== 1'b0)
+      bench_fail("cfg_ack is high while rst_cfg_n is asserted");
+  end
+
+  task automatic cfg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int n;
+    @(negedge rclk);
+    cfg_req   = 1;
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    n = 0;
+    do begin
+      @(negedge rclk);
+      n++;
+      if (n > 200)
+        bench_fail($sformatf("no cfg_ack for the access to 0x%03h", addr));
+    end while (cfg_ack !== 1'b1);
+    rdata = cfg_rdata;
+    cfg_req = 0;
+    n = 0;
+    do begin
+      @(negedge rclk);
+      n++;
+      if (n > 200)
+        bench_fail($sformatf("cfg_ack stays high after the access to 0x%03h", addr));
+    end while (cfg_ack !== 1'b0);
+  endtask
+
+  task automatic cfg_write_reg(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    cfg_access(1, addr, value, unused);
+  endtask
+
+  task automatic cfg_read(input logic [11:0] addr, output logic [31:0] value);
+    cfg_access(0, addr, '0, value);
+  endtask
+
+  task automatic cfg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] want,
+                            input string what);
+    logic [31:0] v;
+    cfg_read(addr, v);
+    if ((v & mask) !== (want & mask))
+      bench_fail($sformatf("%s: register 0x%03h reads %08h, expected %08h under mask %08h",
+                           what, addr, v, want, mask));
+  endtask
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  task automatic wait_link(input int n);
+    longint limit_cycle;
+    limit_cycle = lcyc + n;
+    while (lcyc < limit_cycle)
+      @(posedge lclk32);
+  endtask
+
+  task automatic wait_eclk(input int n);
+    repeat (n) @(posedge eclk);
+  endtask
+
+  task automatic wait_up(input string what);
+    int n;
+    n = 0;
+    while (!(lnk_ll_up === 1'b1 && host.up)) begin
+      @(posedge lclk32);
+      n++;
+      if (n > 5000)
+        bench_fail($sformatf("%s: link not up within 5000 cycles (lnk_ll_up %b, host up %0b)",
+                             what, lnk_ll_up, host.up));
+    end
+  endtask
+
+  function automatic bit drained();
+    return host.txq0.size() == 0 && host.txq1.size() == 0 && host.data_q.size() == 0 &&
+           sb.all_owed() == 0 && emu.pend.size() == 0 && emu.hdr_seq.size() == 0 &&
+           emu.line_seq.size() == 0 && emu.line_wait.size() == 0;
+  endfunction
+
+  task automatic wait_drained(input real limit_ns, input string what);
+    real t0;
+    t0 = $realtime;
+    while (!drained()) begin
+      #20;
+      if ($realtime - t0 > limit_ns)
+        bench_fail($sformatf("%s: traffic not drained after %0.0f ns (host queues %0d/%0d, owed Req %0d RwD %0d S2M %0d, emulator pending %0d/%0d/%0d)",
+                             what, limit_ns, host.txq0.size(), host.txq1.size(), sb.owed(Q_REQ),
+                             sb.owed(Q_RWD), sb.owed(Q_S2M), emu.pend.size(), emu.hdr_seq.size(),
+                             emu.line_seq.size()));
+    end
+  endtask
+
+  task automatic wait_acked(input string what);
+    int n;
+    n = 0;
+    while (host.outstanding != 0) begin
+      @(posedge lclk32);
+      n++;
+      if (n > 4000)
+        bench_fail($sformatf("%s: %0d host flits still unacknowledged", what, host.outstanding));
+    end
+  endtask
+
+  // keeps the host's queues topped up
+  initial forever begin
+    @(posedge eclk);
+    if (traffic_on && host != null) begin
+      while (host.txq0.size() + host.txq1.size() < traffic_depth) begin
+        if ($urandom_range(0, 99) < traffic_rwd_pct)
+          host.txq1.push_back(new_msg(CLS_RWD, traffic_poison_pct));
+        else
+          host.txq0.push_back(new_msg(CLS_REQ, traffic_poison_pct));
+      end
+    end
+  end
+
+  // Rate change during Recovery: the PCS moves nothing while lnk_retrain is
+  // high and resumes once the root mux shows the new rate.
+  task automatic retrain(input bit switch_rate, input int hold_cycles);
+    int n;
+    lnk_retrain = 1;
+    wait_link(4);
+    if (lnk_retrain_req === 1'b1) begin
+      wait_link(2);
+      if (lnk_retrain_req !== 1'b0)
+        bench_fail("lnk_retrain_req still high after lnk_retrain rose");
+    end
+    if (switch_rate) begin
+      #($urandom_range(0, 1000) / 1000.0);
+      pcs_rate16 = ~pcs_rate16;
+    end
+    n = 0;
+    while (lnk_rate16_sel !== pcs_rate16) begin
+      @(posedge lclk32);
+      n++;
+      if (n > 200)
+        bench_fail($sformatf("lnk_rate16_sel did not follow pcs_rate16 = %0b", pcs_rate16));
+    end
+    wait_link(hold_cycles);
+    if (lnk_ll_up !== 1'b1)
+      bench_fail("lnk_ll_up fell during Recovery");
+    lnk_retrain = 0;
+  endtask
+
+  // Assert the link reset at the current time, so callers choose the phase
+  task automatic link_reset(input real hold_ns);
+    rst_lnk_n    = 0;
+    lnk_reset_at = $realtime;
+    lnk_resets++;
+    sb.link_reset();
+    #0.001;
+    if (checks_on && lnk_ll_up !== 1'b0)
+      bench_fail("lnk_ll_up did not fall at once with rst_lnk_n");
+    #(hold_ns);
+    rst_lnk_n = 1;
+    wait_up("link reset");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  `include "cxlsa_tb_runs.svh"
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    for (int i = 0; i < 16; i++) begin
+      logic [511:0] d;
+      d = random_line();
+      if (crc16(d) !== crc16_serial(d))
+        bench_fail("CRC table differs from the serial CRC");
+    end
+
+    sb   = new();
+    host = new("host", 0);
+    mon  = new();
+    emu  = new(sb);
+    host.spread_slots = 1;
+    tx_ready_pct      = 100;
+    traffic_depth     = 12;
+    traffic_rwd_pct   = 40;
+    tag_next          = 1;
+    lat_max           = 0;
+    checks_on         = 0;
+
+    if (test_name == "random2")
+      pcs_rate16 = 1;
+
+    fork
+      begin
+        #(test_name == "workload" ? 60000 : 40000);
+        bench_fail($sformatf("watchdog: run %s did not finish", test_name));
+      end
+    join_none
+
+    // power-up reset with every clock running
+    #40;
+    rst_cfg_n = 1;
+    rst_emu_n = 1;
+    #40;
+    rst_lnk_n = 1;
+    emu.enabled = 1;
+    emu.clear();
+    wait_up("power-up");
+    checks_on = 1;
+
+    case (test_name)
+      "workload":     run_workload();
+      "retry_replay": run_retry_replay();
+      "retry_lost":   run_retry_lost();
+      "ack_latency":  run_ack_latency();
+      "rate_change":  run_rate_change();
+      "emu_stall":    run_emu_stall();
+      "reset_link":   run_reset_link();
+      "reset_emu":    run_reset_emu();
+      "reset_cfg":    run_reset_cfg();
+      "poison_viral": run_poison_viral();
+      "random":       run_random();
+      "random2":      run_random();
+      default:        bench_fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("scoreboard: %s", sb.summary());
+    $display("link: %0d cycles, block flits new %0d replayed %0d, retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
+             lcyc, mon.new_flits, mon.replayed, mon.retry_reqs, mon.retry_acks, rx_corrupted, tx_corrupted);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,166 @@
+// ============================================================================
+// tb_scoreboard.sv  Expected message order at both ports
+// ============================================================================
+`timescale 1ns/1ps
+
+package tb_score_pkg;
+  import tb_flit_pkg::*;
+
+  localparam int Q_REQ = 0;
+  localparam int Q_RWD = 1;
+  localparam int Q_S2M = 2;
+
+  class scoreboard;
+
+    // Expected messages per class, oldest first. A message marked lossable
+    // was inside the block when a reset emptied it, so it may be missing,
+    // but never out of order or duplicated.
+    msg_t exp_q [3][$];
+    int   link_epoch;
+    bit   lossy;
+    msg_t by_tag [int];
+
+    int   sent      [3];
+    int   delivered [3];
+    int   lost      [3];
+    int   dropped_stale;
+
+    function new();
+      link_epoch    = 0;
+      lossy         = 0;
+      dropped_stale = 0;
+      for (int i = 0; i < 3; i++) begin
+        sent[i]      = 0;
+        delivered[i] = 0;
+        lost[i]      = 0;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // M2S: host to emulator
+    // ------------------------------------------------------------------------
+    function void host_sent(input msg_t m);
+      int q;
+      q = msg_class(m.hdr) == CLS_REQ ? Q_REQ : Q_RWD;
+      m.lossable = lossy;
+      exp_q[q].push_back(m);
+      by_tag[msg_tag(m.hdr)] = m;
+      sent[q]++;
+    endfunction
+
+    function bit take(input int q, input logic [95:0] hdr, input logic [511:0] line,
+                      input bit check_line, output msg_t m);
+      while (exp_q[q].size() > 0) begin
+        if (exp_q[q][0].hdr == hdr) begin
+          m = exp_q[q].pop_front();
+          if (check_line && m.line != line)
+            bench_fail($sformatf("%s tag %04h: line data differs", q == Q_S2M ? "S2M" : "M2S",
+                                 msg_tag(hdr)));
+          delivered[q]++;
+          return 1;
+        end
+        if (!exp_q[q][0].lossable)
+          return 0;
+        void'(exp_q[q].pop_front());
+        lost[q]++;
+      end
+      return 0;
+    endfunction
+
+    function msg_t emu_header(input logic [95:0] hdr, input bit poison_pin);
+      msg_t m;
+      int   cls;
+      int   q;
+      cls = msg_class(hdr);
+      if (poison_pin !== hdr[3])
+        bench_fail($sformatf("emu_m2s_hdr_poison %0b differs from header bit 3", poison_pin));
+      if (cls != CLS_REQ && cls != CLS_RWD)
+        bench_fail($sformatf("M2S header of class %0d at the emulator port", cls));
+      q = cls == CLS_REQ ? Q_REQ : Q_RWD;
+      if (!take(q, hdr, '0, 0, m)) begin
+        if (exp_q[q].size() == 0)
+          bench_fail($sformatf("M2S %s tag %04h at the emulator was not expected (duplicate or invented)",
+                               q == Q_REQ ? "Req" : "RwD", msg_tag(hdr)));
+        else
+          bench_fail($sformatf("M2S %s order: got tag %04h, expected tag %04h",
+                               q == Q_REQ ? "Req" : "RwD", msg_tag(hdr), msg_tag(exp_q[q][0].hdr)));
+      end
+      return m;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // S2M: emulator to host
+    // ------------------------------------------------------------------------
+    // The block folds line poison into the DRS header's poison bit.
+    function void emu_gave(input msg_t m);
+      if (m.epoch != link_epoch) begin
+        dropped_stale++;
+        return;
+      end
+      if (msg_class(m.hdr) == CLS_DRS)
+        m.hdr[3] = m.hdr[3] | (|m.beat_poison);
+      m.lossable = lossy;
+      exp_q[Q_S2M].push_back(m);
+      sent[Q_S2M]++;
+    endfunction
+
+    function void host_got(input msg_t m);
+      msg_t e;
+      if (!take(Q_S2M, m.hdr, m.line, msg_class(m.hdr) == CLS_DRS, e)) begin
+        if (exp_q[Q_S2M].size() == 0)
+          bench_fail($sformatf("S2M class %0d tag %04h at the host was not expected (late, duplicate or invented)",
+                               msg_class(m.hdr), msg_tag(m.hdr)));
+        else
+          bench_fail($sformatf("S2M order: got class %0d tag %04h, expected class %0d tag %04h",
+                               msg_class(m.hdr), msg_tag(m.hdr),
+                               msg_class(exp_q[Q_S2M][0].hdr), msg_tag(exp_q[Q_S2M][0].hdr)));
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    function void mark_lossable(input int q);
+      foreach (exp_q[q][i])
+        exp_q[q][i].lossable = 1;
+    endfunction
+
+    // Everything the host sent may be lost, and nothing given before the
+    // reset can reach the host after it.
+    function void link_reset();
+      link_epoch++;
+      mark_lossable(Q_REQ);
+      mark_lossable(Q_RWD);
+      lost[Q_S2M] += exp_q[Q_S2M].size();
+      exp_q[Q_S2M].delete();
+    endfunction
+
+    function void emu_reset();
+      mark_lossable(Q_REQ);
+      mark_lossable(Q_RWD);
+      mark_lossable(Q_S2M);
+    endfunction
+
+    function int owed(input int q);
+      int n;
+      n = 0;
+      foreach (exp_q[q][i])
+        if (!exp_q[q][i].lossable)
+          n++;
+      return n;
+    endfunction
+
+    function int all_owed();
+      return owed(Q_REQ) + owed(Q_RWD) + owed(Q_S2M);
+    endfunction
+
+    function string summary();
+      return $sformatf("Req %0d/%0d RwD %0d/%0d S2M %0d/%0d delivered, lost in resets %0d/%0d/%0d, stale %0d",
+                       delivered[Q_REQ], sent[Q_REQ], delivered[Q_RWD], sent[Q_RWD],
+                       delivered[Q_S2M], sent[Q_S2M], lost[Q_REQ], lost[Q_RWD], lost[Q_S2M],
+                       dropped_stale);
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,233 @@
+// ============================================================================
+// tb_tx_monitor.sv  Checker of the block's transmitted flit stream
+// ============================================================================
+`timescale 1ns/1ps
+
+package tb_monitor_pkg;
+  import tb_flit_pkg::*;
+
+  localparam int CAT_H         = 0;
+  localparam int CAT_D         = 1;
+  localparam int CAT_LLCRD     = 2;
+  localparam int CAT_RETRY_REQ = 3;
+  localparam int CAT_RETRY_ACK = 4;
+  localparam int CAT_OTHER     = 5;
+  localparam int CAT_REPLAY    = 6;
+  localparam int CAT_ANY       = 7;
+
+  localparam int MODE_NEW    = 0;
+  localparam int MODE_GAP    = 1;
+  localparam int MODE_REPLAY = 2;
+
+  // Sees every flit the PCS takes from the block before any corruption,
+  // numbers the retryable ones itself and holds each replay to the flits
+  // first sent.
+  class tx_monitor;
+
+    logic [527:0] store [256];
+    int           left [256];
+    bit           dflag [256];
+    logic [7:0]   next;
+    int           mode;
+    logic [7:0]   rp;
+    logic [7:0]   rend;
+    int           data_owed;
+
+    int           retry_reqs;
+    int           retry_acks;
+    int           new_flits;
+    int           replayed;
+    longint       last_req_cycle;
+    int           req_gap_min;
+    int           req_gap_max;
+    logic [7:0]   last_req_eseq;
+
+    // protocol flit rate window
+    bit           measure;
+    longint       rate_first;
+    longint       rate_last;
+    int           rate_count;
+
+    // viral and acknowledgment fields of the newest H or LLCRD
+    bit           viral_last;
+    bit           any_viral;
+    bit           nonviral_after_viral;
+    bit           ack_valid_last;
+    logic [7:0]   ack_seq_last;
+    bit           viral_must;
+    bit           viral_mustnot;
+
+    // category of the last flit, for the PCS model's corruption
+    int           last_cat;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      next                 = 0;
+      mode                 = MODE_NEW;
+      data_owed            = 0;
+      last_req_cycle       = -1;
+      req_gap_min          = 1 << 30;
+      req_gap_max          = 0;
+      any_viral            = 0;
+      nonviral_after_viral = 0;
+      ack_valid_last       = 0;
+      viral_must           = 0;
+      viral_mustnot        = 0;
+    endfunction
+
+    function int drs_slots(input logic [527:0] f);
+      int n;
+      n = 0;
+      for (int k = 0; k < 4; k++)
+        if (f[128*k+32 +: 3] == 3'(CLS_DRS))
+          n++;
+      return n;
+    endfunction
+
+    function void count_rate(input longint cycle);
+      if (!measure)
+        return;
+      if (rate_count == 0)
+        rate_first = cycle;
+      rate_last = cycle;
+      rate_count++;
+    endfunction
+
+    function int rate();
+      if (rate_count < 2)
+        return 0;
+      return int'((longint'(rate_count) * 1000) / (rate_last - rate_first + 1));
+    endfunction
+
+    function void retryable(input logic [527:0] f, input longint cycle, input bit is_data);
+      if (mode == MODE_GAP)
+        mode = MODE_REPLAY;
+      if (mode == MODE_REPLAY) begin
+        last_cat = CAT_REPLAY;
+        if (f !== store[rp])
+          bench_fail($sformatf("replayed flit %0d differs from the flit first sent with that number (%s against %s)",
+                               rp, is_data ? "D" : kind_name(f), kind_name(store[rp])));
+        data_owed = left[rp];
+        rp++;
+        replayed++;
+        if (rp == rend && data_owed == 0)
+          mode = MODE_NEW;
+        return;
+      end
+      if (!is_data && !is_ctl(f))
+        data_owed = drs_slots(f);
+      last_cat    = is_data ? CAT_D : is_ctl(f) ? CAT_LLCRD : CAT_H;
+      store[next] = f;
+      left[next]  = data_owed;
+      dflag[next] = is_data;
+      next++;
+      if (is_data || !is_ctl(f)) begin
+        new_flits++;
+        count_rate(cycle);
+      end
+    endfunction
+
+    function void note_fields(input logic [527:0] f);
+      flit_hdr_t h;
+      h = get_fh(f);
+      if (h.viral)
+        any_viral = 1;
+      else if (any_viral)
+        nonviral_after_viral = 1;
+      viral_last = h.viral;
+      if (viral_must && !h.viral)
+        bench_fail($sformatf("%s flit from the block without viral while the block must be viral", kind_name(f)));
+      if (viral_mustnot && h.viral)
+        bench_fail($sformatf("%s flit from the block is viral with no cause since its link reset", kind_name(f)));
+      if (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) begin
+        ack_valid_last = h.ack_valid;
+        ack_seq_last   = h.ack_seq;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One flit from the block
+    // ------------------------------------------------------------------------
+    function void observe(input logic [527:0] f, input longint cycle);
+      flit_hdr_t h;
+      h = get_fh(f);
+
+      if (!crc_good(f))
+        bench_fail("flit from the block has a bad CRC");
+
+      if (data_owed > 0) begin
+        data_owed--;
+        retryable(f, cycle, 1);
+        return;
+      end
+
+      // a replay may start inside a data group
+      if (mode != MODE_NEW && !(is_ctl(f) && ctl_clean(f) && ctl_kind(f) != KIND_LLCRD)) begin
+        retryable(f, cycle, dflag[rp]);
+        return;
+      end
+
+      note_fields(f);
+      if (h.reserved != 0)
+        bench_fail($sformatf("%s flit from the block has reserved header bits set", kind_name(f)));
+
+      if (is_ctl(f)) begin
+        if (!ctl_clean(f))
+          bench_fail($sformatf("%s control flit from the block has nonzero bits outside its header", kind_name(f)));
+        if (ctl_kind(f) > KIND_INIT)
+          bench_fail($sformatf("control flit of reserved kind %0d from the block", ctl_kind(f)));
+        if (ctl_kind(f) != KIND_LLCRD && (h.crd0 != 0 || h.crd1 != 0))
+          bench_fail($sformatf("%s flit from the block carries credits", kind_name(f)));
+        if (ctl_kind(f) != KIND_RETRY_REQ && ctl_kind(f) != KIND_RETRY_ACK && h.eseq != 0)
+          bench_fail($sformatf("%s flit from the block has a nonzero eseq field", kind_name(f)));
+        last_cat = ctl_kind(f) == KIND_RETRY_REQ ? CAT_RETRY_REQ :
+                   ctl_kind(f) == KIND_RETRY_ACK ? CAT_RETRY_ACK : CAT_OTHER;
+        case (ctl_kind(f))
+          KIND_LLCRD:
+            retryable(f, cycle, 0);
+          KIND_RETRY_REQ: begin
+            if (last_req_cycle >= 0 && h.eseq == last_req_eseq) begin
+              int gap;
+              gap = int'(cycle - last_req_cycle);
+              if (gap < req_gap_min) req_gap_min = gap;
+              if (gap > req_gap_max) req_gap_max = gap;
+            end
+            last_req_cycle = cycle;
+            last_req_eseq  = h.eseq;
+            retry_reqs++;
+          end
+          KIND_RETRY_ACK: begin
+            retry_acks++;
+            if (int'(8'(next - h.eseq)) > 255)
+              bench_fail("RETRY_ACK outside the window");
+            rp   = h.eseq;
+            rend = next;
+            mode = rp == rend ? MODE_NEW : MODE_GAP;
+          end
+          KIND_IDLE, KIND_INIT: ;
+          default: ;
+        endcase
+        return;
+      end
+
+      // header flit
+      if (h.kind != 0 || h.eseq != 0)
+        bench_fail("header flit from the block has nonzero kind or eseq bits");
+      for (int k = 1; k < 4; k++)
+        if (f[128*k +: 32] != '0)
+          bench_fail($sformatf("header flit from the block has nonzero aux bits in slot %0d", k));
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        c = int'(f[128*k+32 +: 3]);
+        if (c != CLS_EMPTY && c != CLS_NDR && c != CLS_DRS)
+          bench_fail($sformatf("header flit from the block has class %0d in slot %0d", c, k));
+      end
+      retryable(f, cycle, 0);
+    endfunction
+
+  endclass
+
+endpackage
