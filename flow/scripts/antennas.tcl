@@ -1,0 +1,6 @@
+# ==============================================================================
+# antennas.tcl : antenna repair after global route
+# ==============================================================================
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
