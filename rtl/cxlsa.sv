@@ -186,6 +186,7 @@ module cxlsa
     .clk          (lclk),
     .rst          (lnk_rst),
     .scan_en      (scan_en),
+    .ll_up        (lnk_ll_up),
     .rx_valid     (lnk_rx_valid),
     .rx_flit      (lnk_rx_flit),
     .retrain      (lnk_retrain),
@@ -213,12 +214,14 @@ module cxlsa
   logic [7:0]  ack_seq;
   logic        retry_req_pending;
   logic [7:0]  rx_eseq;
+  logic [1:0]  retry_num;
   logic        ack_sent;
   logic        retry_req_sent;
   logic        peer_ack;
   logic [7:0]  peer_ack_seq;
   logic        peer_retry_req;
   logic [7:0]  peer_retry_eseq;
+  logic [1:0]  peer_retry_num;
   logic [7:0]  ndr_credits;
   logic [7:0]  drs_credits;
   logic [2:0]  ndr_spent;
@@ -268,12 +271,14 @@ module cxlsa
     .ack_seq           (ack_seq),
     .retry_req_pending (retry_req_pending),
     .rx_eseq           (rx_eseq),
+    .retry_num         (retry_num),
     .ack_sent          (ack_sent),
     .retry_req_sent    (retry_req_sent),
     .peer_ack          (peer_ack),
     .peer_ack_seq      (peer_ack_seq),
     .peer_retry_req    (peer_retry_req),
     .peer_retry_eseq   (peer_retry_eseq),
+    .peer_retry_num    (peer_retry_num),
     .ndr_credits       (ndr_credits),
     .drs_credits       (drs_credits),
     .ndr_spent         (ndr_spent),
@@ -593,6 +598,7 @@ module cxlsa
     .ack_seq           (ack_seq),
     .retry_req_pending (retry_req_pending),
     .rx_eseq           (rx_eseq),
+    .retry_num         (retry_num),
     .viral_tx          (viral_tx),
     .ack_sent          (ack_sent),
     .retry_req_sent    (retry_req_sent),
@@ -600,6 +606,7 @@ module cxlsa
     .peer_ack_seq      (peer_ack_seq),
     .peer_retry_req    (peer_retry_req),
     .peer_retry_eseq   (peer_retry_eseq),
+    .peer_retry_num    (peer_retry_num),
     .ndr_credits       (ndr_credits),
     .drs_credits       (drs_credits),
     .ndr_spent         (ndr_spent),

@@ -27,7 +27,7 @@ package cxlsa_pkg;
   localparam int FH_CRD0      = 14;
   localparam int FH_CRD1      = 18;
   localparam int FH_ESEQ      = 22;
-  localparam int FH_RESERVED  = 30;
+  localparam int FH_RETRY     = 30;
 
   // Late fields are bits 21:4 of the flit header, viral first
   localparam int LATE_LSB  = FH_VIRAL;
@@ -65,6 +65,9 @@ package cxlsa_pkg;
 
   // Most retryable flits that may be unacknowledged
   localparam logic [7:0] MAX_OUTSTANDING = 8'd255;
+
+  // Received retryable flits left unacknowledged before an LLCRD goes anyway
+  localparam int UNACKED_LIMIT = 32;
 
   // --------------------------------------------------------------------------
   // Transmit body sources

@@ -34,6 +34,7 @@ module ll_ctrl
   output logic [7:0]  ack_seq,
   output logic        retry_req_pending,
   output logic [7:0]  rx_eseq,
+  output logic [1:0]  retry_num,
   input  logic        ack_sent,
   input  logic        retry_req_sent,
 
@@ -42,6 +43,7 @@ module ll_ctrl
   output logic [7:0]  peer_ack_seq,
   output logic        peer_retry_req,
   output logic [7:0]  peer_retry_eseq,
+  output logic [1:0]  peer_retry_num,
 
   // Host credits for NDR and DRS
   output logic [7:0]  ndr_credits,
@@ -100,7 +102,13 @@ module ll_ctrl
   assign llcrd           = ctl_taken & framed & (kind == KIND_LLCRD);
   assign carrier         = take_hdr | llcrd;
   assign retryable       = take_hdr | take_data | llcrd;
-  assign retry_ack_match = ctl_taken & retry_wait & (kind == KIND_RETRY_ACK) & (r1_hdr[FH_ESEQ +: 8] == rx_eseq);
+  // Only the answer to the latest request ends the wait. The answer to an
+  // earlier one, and the replay behind it, would be taken twice.
+  logic [2:0] retry_attempts;
+  logic       answers_latest;
+
+  assign answers_latest  = (r1_hdr[FH_ESEQ +: 8] == rx_eseq) & (r1_hdr[FH_RETRY +: 2] == retry_num - 2'd1);
+  assign retry_ack_match = ctl_taken & retry_wait & (kind == KIND_RETRY_ACK) & answers_latest & (retry_attempts != 3'd0);
 
   // --------------------------------------------------------------------------
   // Recovery edges
@@ -125,7 +133,12 @@ module ll_ctrl
   // Expected sequence and framing (R2 loop)
   // --------------------------------------------------------------------------
 
-  logic rx_any;
+  logic       rx_any;
+  logic [5:0] unacked;
+  logic [5:0] unacked_next;
+
+  // LLCRDs count toward a forced acknowledgment, so an exchange of them dies out
+  assign unacked_next = (ack_sent ? 6'd0 : unacked) + {5'd0, retryable};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,6 +147,7 @@ module ll_ctrl
       rx_any    <= 1'b0;
       data_owed <= 3'd0;
       ack_need  <= 1'b0;
+      unacked   <= 6'd0;
       tx_up     <= 1'b0;
     end else begin
       if (retryable) begin
@@ -148,8 +162,13 @@ module ll_ctrl
         data_owed <= data_owed - 3'd1;
       end
 
-      // LLCRDs alone never ask for an acknowledgment, to avoid a ping-pong
-      ack_need <= take_hdr | take_data | (ack_need & ~ack_sent);
+      ack_need <= take_hdr | take_data | (ack_need & ~ack_sent) | (unacked_next >= 6'(UNACKED_LIMIT));
+
+      if (unacked_next < 6'(UNACKED_LIMIT)) begin
+        unacked <= unacked_next;
+      end else begin
+        unacked <= 6'(UNACKED_LIMIT);
+      end
 
       if (flit_ok) begin
         tx_up <= 1'b1;
@@ -167,8 +186,8 @@ module ll_ctrl
   logic       timer_run;
   logic       timer_expired;
   logic [7:0] retry_timer;
-  logic [2:0] retry_attempts;
 
+  // The timer stands still in Recovery and restarts at every request sent
   assign retry_enter   = (flit_bad & ~retry_wait) | retrain_fall;
   assign timer_run     = retry_wait & ~retry_req_pending & ~retrain_req & ~retrain_q;
   assign timer_expired = timer_run & (retry_timer == cfg_retry_timeout - 8'd1);
@@ -179,6 +198,7 @@ module ll_ctrl
       retry_req_pending <= 1'b0;
       retry_timer       <= 8'd0;
       retry_attempts    <= 3'd0;
+      retry_num         <= 2'd0;
       retrain_req       <= 1'b0;
     end else begin
       if (retry_enter) begin
@@ -195,9 +215,10 @@ module ll_ctrl
         retry_req_pending <= 1'b1;
       end
 
-      if (retry_req_sent | ~timer_run) begin
+      if (retry_req_sent) begin
         retry_timer <= 8'd0;
-      end else begin
+        retry_num   <= retry_num + 2'd1;
+      end else if (timer_run) begin
         retry_timer <= retry_timer + 8'd1;
       end
 
@@ -232,6 +253,7 @@ module ll_ctrl
   always_ff @(posedge clk) begin
     peer_ack_seq    <= r1_hdr[FH_ACK_SEQ +: 8];
     peer_retry_eseq <= r1_hdr[FH_ESEQ +: 8];
+    peer_retry_num  <= r1_hdr[FH_RETRY +: 2];
   end
 
   // --------------------------------------------------------------------------

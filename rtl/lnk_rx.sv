@@ -9,6 +9,7 @@ module lnk_rx
   input  logic                    rst,
   input  logic                    scan_en,
 
+  input  logic                    ll_up,
   input  logic                    rx_valid,
   input  logic [FLIT_BITS-1:0]    rx_flit,
   input  logic                    retrain,
@@ -45,7 +46,7 @@ module lnk_rx
       r0_valid  <= 1'b0;
       retrain_q <= 1'b0;
     end else begin
-      r0_valid  <= rx_valid;
+      r0_valid  <= rx_valid & ll_up & ~retrain;
       retrain_q <= retrain;
     end
   end
@@ -63,12 +64,29 @@ module lnk_rx
 
   logic       r0_crc_ok;
   logic       r0_clean;
+  logic       kind_ok;
+  logic       no_ack_fields;
+  logic       no_retry_fields;
   logic [2:0] r0_rwd_count;
 
   assign r0_crc_ok = (r0_crc == r0_flit[FLIT_BITS-1:PAYLOAD_BITS]);
 
-  // A control flit is zero outside the flit header's defined fields
-  assign r0_clean = ~|r0_flit[PAYLOAD_BITS-1:AUX_BITS] & ~|r0_flit[AUX_BITS-1:FH_RESERVED];
+  // A control flit is zero outside the fields of its kind
+  assign no_ack_fields   = ~|r0_flit[FH_CRD1+3:FH_ACK_VALID];
+  assign no_retry_fields = ~|r0_flit[AUX_BITS-1:FH_ESEQ];
+
+  always_comb begin
+    case (r0_flit[FH_KIND +: 3])
+      KIND_IDLE:      kind_ok = no_ack_fields & no_retry_fields;
+      KIND_INIT:      kind_ok = no_ack_fields & no_retry_fields;
+      KIND_LLCRD:     kind_ok = no_retry_fields;
+      KIND_RETRY_REQ: kind_ok = no_ack_fields;
+      KIND_RETRY_ACK: kind_ok = no_ack_fields;
+      default:        kind_ok = 1'b0;
+    endcase
+  end
+
+  assign r0_clean = ~|r0_flit[PAYLOAD_BITS-1:AUX_BITS] & kind_ok;
 
   always_comb begin
     r0_rwd_count = 3'd0;

@@ -17,6 +17,7 @@ module tx_sched
   input  logic [7:0]               ack_seq,
   input  logic                     retry_req_pending,
   input  logic [7:0]               rx_eseq,
+  input  logic [1:0]               retry_num,
   input  logic                     viral_tx,
   output logic                     ack_sent,
   output logic                     retry_req_sent,
@@ -26,6 +27,7 @@ module tx_sched
   input  logic [7:0]               peer_ack_seq,
   input  logic                     peer_retry_req,
   input  logic [7:0]               peer_retry_eseq,
+  input  logic [1:0]               peer_retry_num,
 
   // Credits both ways
   input  logic [7:0]               ndr_credits,
@@ -115,7 +117,9 @@ module tx_sched
   // --------------------------------------------------------------------------
 
   // Messages go in arrival order, each with its credit and, for a DRS, a
-  // prefetched line for its data flit.
+  // prefetched line for its data flit. The whole data group must also leave
+  // one retry entry free.
+  logic [7:0]               group_room;
   logic [3:0][HDR_BITS-1:0] msg;
   logic [3:0]               msg_ok;
   logic [3:0][2:0]          drs_upto;
@@ -146,7 +150,7 @@ module tx_sched
       end
       drs_upto[j] = drs_run;
       ok_run      = ok_run & (3'(j) < stage_count) & covers(ndr_credits, ndr_run)
-                  & covers(drs_credits, drs_run) & (pf_count >= drs_run);
+                  & covers(drs_credits, drs_run) & (pf_count >= drs_run) & covers(group_room, drs_run);
       msg_ok[j]   = ok_run;
       if (ok_run) begin
         msg_count = 3'(j + 1);
@@ -173,6 +177,8 @@ module tx_sched
   logic [7:0] next_seq;
   logic [7:0] tail_seq;
   logic [7:0] outstanding;
+
+  assign group_room = (MAX_OUTSTANDING - 8'd1) - outstanding;
   logic [7:0] ack_span;
   logic [7:0] retry_span;
   logic       ack_frees;
@@ -207,7 +213,9 @@ module tx_sched
   replay_state_t replay_state;
   logic          replay_pending;
   logic [7:0]    replay_from;
+  logic [1:0]    replay_from_num;
   logic [7:0]    replay_echo;
+  logic [1:0]    replay_echo_num;
   logic          replay_empty;
   logic [2:0]    group_left;
   logic          at_boundary;
@@ -258,7 +266,7 @@ module tx_sched
       pick = replay_ready ? PICK_RETRY_ACK : PICK_IDLE;
     end else if (replay_state == REPLAY_RUN) begin
       pick = rb_valid ? PICK_REPLAY : PICK_IDLE;
-    end else if ((msg_count != 3'd0) & (outstanding <= MAX_OUTSTANDING - 8'd5)) begin
+    end else if ((msg_count != 3'd0) & (outstanding < MAX_OUTSTANDING)) begin
       pick = PICK_HDR;
     end else if ((ack_need | credits_owed) & (outstanding != MAX_OUTSTANDING)) begin
       pick = PICK_LLCRD;
@@ -272,15 +280,17 @@ module tx_sched
   logic [3:0] rwd_grant;
   logic [2:0] kind;
   logic [7:0] eseq_field;
+  logic [1:0] retry_field;
 
   assign carrier   = (pick == PICK_HDR) | (pick == PICK_LLCRD);
   assign req_grant = (req_owed > 5'd15) ? 4'd15 : req_owed[3:0];
   assign rwd_grant = (rwd_owed > 5'd15) ? 4'd15 : rwd_owed[3:0];
 
   always_comb begin
-    kind       = KIND_IDLE;
-    eseq_field = 8'd0;
-    body_sel   = BODY_CTL;
+    kind        = KIND_IDLE;
+    eseq_field  = 8'd0;
+    retry_field = 2'd0;
+    body_sel    = BODY_CTL;
     case (pick)
       PICK_DATA:      body_sel = BODY_LINE;
       PICK_REPLAY:    body_sel = BODY_REPLAY;
@@ -288,18 +298,20 @@ module tx_sched
       PICK_INIT:      kind = KIND_INIT;
       PICK_LLCRD:     kind = KIND_LLCRD;
       PICK_RETRY_REQ: begin
-        kind       = KIND_RETRY_REQ;
-        eseq_field = rx_eseq;
+        kind        = KIND_RETRY_REQ;
+        eseq_field  = rx_eseq;
+        retry_field = retry_num;
       end
       PICK_RETRY_ACK: begin
-        kind       = KIND_RETRY_ACK;
-        eseq_field = replay_echo;
+        kind        = KIND_RETRY_ACK;
+        eseq_field  = replay_echo;
+        retry_field = replay_echo_num;
       end
       default:        kind = KIND_IDLE;
     endcase
   end
 
-  assign ctl_word = {2'd0, eseq_field, 18'd0, kind, 1'b1};
+  assign ctl_word = {retry_field, eseq_field, 18'd0, kind, 1'b1};
 
   // Late fields: viral in every header, acknowledgment and credits in carriers
   always_comb begin
@@ -361,21 +373,25 @@ module tx_sched
     if (rst) begin
       replay_state   <= REPLAY_NONE;
       replay_pending <= 1'b0;
-      replay_from    <= 8'd0;
-      replay_echo    <= 8'd0;
-      replay_empty   <= 1'b0;
+      replay_from     <= 8'd0;
+      replay_from_num <= 2'd0;
+      replay_echo     <= 8'd0;
+      replay_echo_num <= 2'd0;
+      replay_empty    <= 1'b0;
     end else begin
       if (retry_in_window) begin
-        replay_pending <= 1'b1;
-        replay_from    <= peer_retry_eseq;
+        replay_pending  <= 1'b1;
+        replay_from     <= peer_retry_eseq;
+        replay_from_num <= peer_retry_num;
       end else if (start_replay) begin
         replay_pending <= 1'b0;
       end
 
       if (start_replay) begin
-        replay_state <= REPLAY_FETCH;
-        replay_echo  <= replay_from;
-        replay_empty <= (replay_from == next_seq);
+        replay_state    <= REPLAY_FETCH;
+        replay_echo     <= replay_from;
+        replay_echo_num <= replay_from_num;
+        replay_empty    <= (replay_from == next_seq);
       end else if (adv & (pick == PICK_RETRY_ACK)) begin
         replay_state <= replay_empty ? REPLAY_NONE : REPLAY_RUN;
       end else if (rb_take & rb_last) begin
