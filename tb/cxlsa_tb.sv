@@ -197,6 +197,9 @@ module cxlsa_tb;
 
   // acknowledgment latency
   bit     lat_measure;
+  bit     lat_retry;
+  longint lat_bad_cyc;
+  real    host_viral_at;
   int     lat_seq [$];
   longint lat_cyc [$];
   int     lat_max;
@@ -273,6 +276,15 @@ module cxlsa_tb;
         void'(lat_cyc.pop_front());
       end
 
+    if (lat_bad_cyc >= 0 && mon.last_cat == CAT_RETRY_REQ) begin
+      int l;
+      l = int'((lcyc - 1) - lat_bad_cyc);
+      if (l > lat_max)
+        lat_max = l;
+      lat_samples++;
+      lat_bad_cyc = -1;
+    end
+
     hit = 0;
     if (arm_tx_count > 0 && arm_hit(arm_tx_cat, mon.last_cat)) begin
       hit = 1;
@@ -320,6 +332,10 @@ module cxlsa_tb;
         bench_fail("lnk_tx_valid is high while rst_lnk_n is asserted");
     end
 
+    // the block offers a flit in every cycle while the link layer is up
+    if (checks_on && ll_up_q && lnk_ll_up === 1'b1 && !lnk_retrain && !retrain_q && lnk_tx_valid !== 1'b1)
+      bench_fail("lnk_tx_valid is low while lnk_ll_up is high");
+
     // flit taken from the block in the cycle now ending
     if (tx_ready_q && lnk_tx_valid === 1'b1 && lnk_ll_up === 1'b1)
       take_block_flit(lnk_tx_flit);
@@ -339,7 +355,8 @@ module cxlsa_tb;
       host.retrain_exit();
     retrain_q = lnk_retrain;
 
-    host.tick();
+    if (!lnk_retrain)
+      host.tick();
 
     // PCS decision for the next cycle
     moving = ll_up_q && !lnk_retrain && lnk_rate16_sel === pcs_rate16;
@@ -375,10 +392,13 @@ module cxlsa_tb;
           f[$urandom_range(0, 527)] ^= 1'b1;
           arm_rx_count--;
           rx_corrupted++;
+          if (lat_retry && (cat == CAT_H || cat == CAT_D))
+            lat_bad_cyc = lcyc;
         end else if (rx_err_pm > 0 && $urandom_range(0, 999) < rx_err_pm) begin
           f[$urandom_range(0, 527)] ^= 1'b1;
           rx_corrupted++;
-        end
+        end else if (host_viral_at < 0 && cat != CAT_D && cat != CAT_REPLAY && get_fh(f).viral)
+          host_viral_at = $realtime;
         drv_rx_valid = 1;
         drv_rx_flit  = f;
       end else if (m2s_measure && m2s_counting)
@@ -415,6 +435,7 @@ module cxlsa_tb;
   int  lnk_flush_cycles;
   bit  m2s_viral_must;
   bit  m2s_viral_mustnot;
+  bit  m2s_viral_watch;
 
   initial begin
     wait (emu != null);
@@ -426,10 +447,15 @@ module cxlsa_tb;
       else
         lnk_flush_cycles = 0;
 
-      if (checks_on && lnk_flush_cycles > 8 && emu_m2s_hdr_valid === 1'b1)
-        bench_fail("emu_m2s_hdr_valid is high while the link domain is in reset");
+      if (checks_on && lnk_flush_cycles > 3 &&
+          (emu_m2s_hdr_valid !== 1'b0 || emu_m2s_dat_valid !== 1'b0 ||
+           emu_s2m_hdr_ready !== 1'b0 || emu_s2m_dat_ready !== 1'b0))
+        bench_fail("an emulator port handshake output is high three eclk cycles into a link reset");
+      if (checks_on && host_viral_at >= 0 && m2s_viral_watch &&
+          $realtime > host_viral_at + 3.0 * link_period() + 5.0 * ECLK_NS && emu_m2s_viral !== 1'b1)
+        bench_fail("emu_m2s_viral is low 3 link cycles and 4 eclk cycles after a viral flit from the host");
       if (checks_on && m2s_viral_must && emu_m2s_viral !== 1'b1)
-        bench_fail("emu_m2s_viral is low after a viral flit from the host");
+        bench_fail("emu_m2s_viral is low while viral from the host stands");
       if (checks_on && m2s_viral_mustnot && emu_m2s_viral !== 1'b0)
         bench_fail("emu_m2s_viral is high with no viral flit from the host since the last reset");
 
@@ -460,6 +486,8 @@ module cxlsa_tb;
   // ==========================================================================
   // Register port
   // ==========================================================================
+  real last_ack_time;
+
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_LINK_CTRL   = 12'h004;
   localparam logic [11:0] REG_LINK_STATUS = 12'h008;
@@ -486,9 +514,10 @@ module cxlsa_tb;
     do begin
       @(negedge rclk);
       n++;
-      if (n > 200)
-        bench_fail($sformatf("no cfg_ack for the access to 0x%03h", addr));
+      if (n > 17)
+        bench_fail($sformatf("no cfg_ack within 16 rclk cycles for the access to 0x%03h", addr));
     end while (cfg_ack !== 1'b1);
+    last_ack_time = $realtime;
     rdata = cfg_rdata;
     cfg_req = 0;
     n = 0;
@@ -604,10 +633,10 @@ module cxlsa_tb;
     end
     n = 0;
     while (lnk_rate16_sel !== pcs_rate16) begin
-      @(posedge lclk32);
+      #1;
       n++;
-      if (n > 200)
-        bench_fail($sformatf("lnk_rate16_sel did not follow pcs_rate16 = %0b", pcs_rate16));
+      if (n > 40)
+        bench_fail($sformatf("lnk_rate16_sel did not follow pcs_rate16 = %0b within 40 ns", pcs_rate16));
     end
     wait_link(hold_cycles);
     if (lnk_ll_up !== 1'b1)
@@ -626,7 +655,18 @@ module cxlsa_tb;
       bench_fail("lnk_ll_up did not fall at once with rst_lnk_n");
     #(hold_ns);
     rst_lnk_n = 1;
+    wait_ll_up();
     wait_up("link reset");
+  endtask
+
+  task automatic wait_ll_up();
+    real t0;
+    t0 = $realtime;
+    while (lnk_ll_up !== 1'b1) begin
+      #1;
+      if ($realtime - t0 > 100.0)
+        bench_fail("lnk_ll_up did not rise within 100 ns of the end of the link reset");
+    end
   endtask
 
   // ==========================================================================
@@ -658,6 +698,8 @@ module cxlsa_tb;
     traffic_rwd_pct   = 40;
     tag_next          = 1;
     lat_max           = 0;
+    lat_bad_cyc       = -1;
+    host_viral_at     = -1;
     checks_on         = 0;
 
     if (test_name == "random2")

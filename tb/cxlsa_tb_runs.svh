@@ -279,7 +279,21 @@
       $display("ack_latency: %0d samples, largest %0d cycles at %s", lat_samples, lat_max,
                pcs_rate16 ? "16 GT/s" : "32 GT/s");
     end
-    retrain(1, 20);
+
+    // a bad flit is answered by a RETRY_REQ within the same bound
+    lat_retry = 1;
+    for (int i = 0; i < 8; i++) begin
+      arm_rx_cat   = CAT_H;
+      arm_rx_count = 1;
+      queue_msgs(1, 0, 0);
+      wait_link(300);
+      if (lat_bad_cyc >= 0)
+        bench_fail("no RETRY_REQ for a flit with a bad CRC");
+      if (i == 3)
+        retrain(1, 20);
+    end
+    lat_retry = 0;
+    $display("ack_latency: %0d samples with RETRY_REQ, largest %0d cycles", lat_samples, lat_max);
     $display("FIGURE ack_latency_cycles %0d", lat_max);
     if (lat_samples < 40)
       bench_fail($sformatf("ack_latency: only %0d samples", lat_samples));
@@ -335,6 +349,8 @@
                              host.crd_tx0, host.crd_tx1));
     end
     $display("emu_stall: all credits back %0d cycles after the last protocol flit", lcyc - t0);
+
+    cfg_expect(REG_EMU_STATUS, 32'h0000_FFFF, 32'd32, "EMU_STATUS responses owed");
 
     // indefinite stall with four-header flits
     emu.stall = 1;
@@ -439,11 +455,14 @@
     cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0480, "LINK_CTRL written during the link reset");
     cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS after the link reset");
 
-    // resets at random phases of the running link clock
-    for (int i = 0; i < 4; i++) begin
+    // resets at random phases of the running link clock, in both rates
+    for (int i = 0; i < 6; i++) begin
       wait_link($urandom_range(100, 400));
-      reset_at_random_phase($urandom_range(5, 40));
+      if (i == 3)
+        retrain(1, 10);
+      reset_at_random_phase($urandom_range(10, 40));
     end
+    retrain(1, 10);
     wait_link(500);
     finish_run(20000);
     $display("reset_link: %0d link resets", lnk_resets);
@@ -464,7 +483,7 @@
     emu.o_m2s_dat_ready = 1;
     fork
       begin
-        wait_link(300);
+        wait_link(13);
         mon.viral_must = 1;
       end
     join_none
@@ -474,7 +493,7 @@
       #(hold_ns);
     rst_emu_n = 1;
     emu.clear();
-    wait_eclk(64);
+    wait_eclk(30);
     sb.lossy = 0;
   endtask
 
@@ -535,6 +554,14 @@
     cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1234_5678, "SCRATCH");
     cfg_write_reg(12'h100, 32'hFFFF_FFFF);
     cfg_expect(12'h100, 32'hFFFF_FFFF, 32'h0, "undefined address");
+    cfg_expect(12'h026, 32'hFFFF_FFFF, 32'h0, "unaligned address");
+    cfg_write_reg(REG_LINK_CTRL, 32'hFFFF_FFFF);
+    cfg_expect(REG_LINK_CTRL, 32'hFFFF_FFFF, 32'h0001_07FF, "LINK_CTRL unlisted bits");
+    cfg_write_reg(REG_LINK_CTRL, 32'h0000_0480);
+    mon.viral_must = 1;
+    link_reset(20);
+    mon.viral_must    = 0;
+    mon.viral_mustnot = 1;
     cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS");
     cfg_expect(REG_CRC_ERRORS, 32'hFFFF_FFFF, 32'h0, "CRC_ERRORS");
     cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0480, "LINK_CTRL after reset");
@@ -626,9 +653,12 @@
 
     // viral from the host
     m2s_viral_mustnot = 0;
+    m2s_viral_watch   = 1;
     host.viral        = 1;
-    wait_link(40);
+    wait_link(20);
     wait_eclk(6);
+    if (host_viral_at < 0)
+      bench_fail("poison_viral: no viral flit reached the block");
     m2s_viral_must = 1;
     cfg_expect(REG_LINK_STATUS, 32'h0000_0008, 32'h0000_0008, "LINK_STATUS viral_rx");
     cfg_expect(REG_EMU_STATUS, 32'h0001_0000, 32'h0001_0000, "EMU_STATUS emu_m2s_viral");
@@ -636,7 +666,10 @@
     // viral from the emulator, sticky until a link reset
     mon.viral_mustnot = 0;
     emu.viral_out     = 1;
-    wait_link(300);
+    @(posedge eclk);
+    @(posedge eclk);
+    wait_eclk(2);
+    wait_link(9);
     mon.viral_must = 1;
     wait_link(500);
     emu.viral_out = 0;
@@ -644,9 +677,10 @@
     finish_run(20000);
 
     // a link reset clears both
-    m2s_viral_must = 0;
-    mon.viral_must = 0;
-    host.viral     = 0;
+    m2s_viral_must  = 0;
+    m2s_viral_watch = 0;
+    mon.viral_must  = 0;
+    host.viral      = 0;
     link_reset(50);
     wait_eclk(8);
     m2s_viral_mustnot = 1;
@@ -658,7 +692,8 @@
     wait_link(300);
     mon.viral_mustnot = 0;
     cfg_write_reg(REG_LINK_CTRL, 32'h0001_0480);
-    wait_link(100);
+    while ($realtime < last_ack_time + 9.0 * link_period())
+      wait_link(1);
     mon.viral_must = 1;
     cfg_expect(REG_LINK_STATUS, 32'h0000_0010, 32'h0000_0010, "LINK_STATUS viral_tx");
     cfg_write_reg(REG_LINK_CTRL, 32'h0000_0480);

@@ -58,9 +58,14 @@ package tb_flit_pkg;
     return h;
   endfunction
 
+  // A line must never look like a control flit, because a receiver waiting
+  // for a retry has lost the framing.
   function automatic logic [511:0] random_line();
     logic [511:0] l;
-    for (int i = 0; i < 16; i++) l[32*i +: 32] = $urandom;
+    do begin
+      for (int i = 0; i < 16; i++)
+        l[32*i +: 32] = $urandom;
+    end while (l[0] && l[511:32] == '0);
     return l;
   endfunction
 
@@ -68,7 +73,7 @@ package tb_flit_pkg;
   // Flit header
   // --------------------------------------------------------------------------
   typedef struct packed {
-    logic [1:0] reserved;
+    logic [1:0] retry;
     logic [7:0] eseq;
     logic [3:0] crd1;
     logic [3:0] crd0;
@@ -91,9 +96,16 @@ package tb_flit_pkg;
     return int'(f[3:1]);
   endfunction
 
-  // A control flit is valid only with every bit outside its header zero
+  // A control flit is acted on only with a known kind and every bit outside
+  // the fields of its kind zero.
   function automatic bit ctl_clean(input logic [527:0] f);
-    return f[511:32] == '0 && f[31:30] == 2'b00;
+    if (f[511:32] != '0 || f[3:1] > 3'(KIND_INIT))
+      return 0;
+    case (int'(f[3:1]))
+      KIND_LLCRD:                     return f[31:22] == '0;
+      KIND_RETRY_REQ, KIND_RETRY_ACK: return f[21:5] == '0;
+      default:                        return f[31:5] == '0;
+    endcase
   endfunction
 
   // --------------------------------------------------------------------------
@@ -147,7 +159,8 @@ package tb_flit_pkg;
 
   function automatic logic [527:0] ctl_flit(input int kind, input bit viral,
                                             input bit ack_valid, input int ack_seq,
-                                            input int crd0, input int crd1, input int eseq);
+                                            input int crd0, input int crd1, input int eseq,
+                                            input int retry);
     flit_hdr_t    h;
     logic [511:0] p;
     h           = '0;
@@ -159,6 +172,7 @@ package tb_flit_pkg;
     h.crd0      = 4'(crd0);
     h.crd1      = 4'(crd1);
     h.eseq      = 8'(eseq);
+    h.retry     = 2'(retry);
     p           = '0;
     p[31:0]     = h;
     return seal(p);

@@ -58,6 +58,11 @@ package tb_partner_pkg;
     bit           ack_pending;
     bit           rx_wait;
     bit           resumed;
+    logic [1:0]   req_num;
+    logic [1:0]   ack_num;
+    bit           replay_first;
+    int           unacked_rx;
+    int           stray_retry_reqs;
     bit           req_owed;
     int           req_timer;
     int           req_attempts;
@@ -114,6 +119,9 @@ package tb_partner_pkg;
       ack_pending       = 0;
       rx_wait           = 0;
       resumed           = 0;
+      req_num           = 0;
+      replay_first      = 0;
+      unacked_rx        = 0;
       req_owed          = 0;
       req_timer         = 0;
       req_attempts      = 0;
@@ -214,7 +222,7 @@ package tb_partner_pkg;
       if (!rx_wait && resumed && data_owed > 0 && is_ctl(f) && ctl_clean(f) && ctl_kind(f) != KIND_LLCRD &&
           ctl_kind(f) != KIND_INIT) begin
         if (ctl_kind(f) == KIND_RETRY_REQ)
-          take_retry_req(h.eseq);
+          take_retry_req(h.eseq, h.retry);
         return;
       end
 
@@ -227,6 +235,7 @@ package tb_partner_pkg;
           data_index++;
         data_owed--;
         eseq++;
+        unacked_rx++;
         rx_any      = 1;
         ack_pending = 1;
         if (data_owed == 0)
@@ -238,11 +247,11 @@ package tb_partner_pkg;
         if (h.viral)
           peer_viral = 1;
         if (ctl_kind(f) == KIND_RETRY_REQ) begin
-          take_retry_req(h.eseq);
+          take_retry_req(h.eseq, h.retry);
           return;
         end
         if (ctl_kind(f) == KIND_RETRY_ACK) begin
-          if (rx_wait && h.eseq == eseq) begin
+          if (rx_wait && h.eseq == eseq && h.retry == req_num) begin
             rx_wait  = 0;
             req_owed = 0;
             resumed  = 1;
@@ -260,6 +269,7 @@ package tb_partner_pkg;
         if (ctl_kind(f) == KIND_LLCRD) begin
           resumed = 0;
           eseq++;
+          unacked_rx++;
           rx_any = 1;
           take_ack(h);
           take_credits(h);
@@ -272,6 +282,7 @@ package tb_partner_pkg;
       if (h.viral)
         peer_viral = 1;
       eseq++;
+      unacked_rx++;
       rx_any      = 1;
       ack_pending = 1;
       take_ack(h);
@@ -321,19 +332,20 @@ package tb_partner_pkg;
         deliver_group();
     endfunction
 
-    function void take_retry_req(input logic [7:0] e);
+    function void take_retry_req(input logic [7:0] e, input logic [1:0] num);
       int span;
       retry_reqs_seen++;
       span = int'(8'(e - oldest));
-      if (span > outstanding)
-        bench_fail($sformatf("%s: retry request for %0d outside the window %0d..%0d",
-                             name, e, oldest, next_seq));
+      if (span > outstanding) begin
+        stray_retry_reqs++;
+        return;
+      end
+      ack_num     = num;
+      idles_left  = replay_idles;
       oldest      = e;
       outstanding = int'(8'(next_seq - oldest));
       ack_owed    = 1;
       ack_eseq    = e;
-      replaying   = 0;
-      replay_left = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -368,6 +380,7 @@ package tb_partner_pkg;
       granted0    += c0;
       granted1    += c1;
       ack_pending  = 0;
+      unacked_rx   = 0;
       p[31:0] = h;
       return seal(p);
     endfunction
@@ -494,12 +507,6 @@ package tb_partner_pkg;
         flits_sent++;
         return 1;
       end
-      if (idles_left > 0) begin
-        idles_left--;
-        flits_sent++;
-        f = ctl_flit(KIND_IDLE, viral, 0, 0, 0, 0, 0);
-        return 1;
-      end
       if (replay_group_left > 0) begin
         f = rbuf[replay_ptr];
         replay_ptr++;
@@ -515,16 +522,33 @@ package tb_partner_pkg;
         return 0;
       flits_sent++;
 
+      if (replay_first && replay_left > 0) begin
+        replay_first = 0;
+        f = rbuf[replay_ptr];
+        replay_group_left = rleft[replay_ptr];
+        replay_ptr++;
+        replay_left--;
+        if (replay_left == 0)
+          replaying = 0;
+        return 1;
+      end
+      if (ack_owed && idles_left > 0) begin
+        idles_left--;
+        f = ctl_flit(KIND_IDLE, viral, 0, 0, 0, 0, 0, 0);
+        return 1;
+      end
       if (ack_owed) begin
         ack_owed    = 0;
-        f           = ctl_flit(KIND_RETRY_ACK, viral, 0, 0, 0, 0, ack_eseq);
+        f           = ctl_flit(KIND_RETRY_ACK, viral, 0, 0, 0, 0, ack_eseq, ack_num);
         replay_ptr  = ack_eseq;
         replay_left = int'(8'(next_seq - ack_eseq));
         replaying   = replay_left > 0;
+        replay_first = replaying;
         // a replay from inside a data group finishes that group first
-        if (replaying && rdata[replay_ptr])
+        if (replaying && rdata[replay_ptr]) begin
           replay_group_left = rleft[replay_ptr] + 1;
-        idles_left = replaying ? replay_idles : 0;
+          replay_first      = 0;
+        end
         retry_acks_sent++;
         return 1;
       end
@@ -533,7 +557,8 @@ package tb_partner_pkg;
         req_timer = retry_timeout;
         req_attempts++;
         retry_reqs_sent++;
-        f = ctl_flit(KIND_RETRY_REQ, viral, 0, 0, 0, 0, eseq);
+        req_num++;
+        f = ctl_flit(KIND_RETRY_REQ, viral, 0, 0, 0, 0, eseq, req_num);
         return 1;
       end
       if (replaying) begin
@@ -546,12 +571,12 @@ package tb_partner_pkg;
         return 1;
       end
       if (!up) begin
-        f = ctl_flit(KIND_INIT, viral, 0, 0, 0, 0, 0);
+        f = ctl_flit(KIND_INIT, viral, 0, 0, 0, 0, 0, 0);
         return 1;
       end
       if (!hold_new && outstanding < 254 && build_header(f))
         return 1;
-      if (outstanding < 255 && (ack_pending || grants_wanted())) begin
+      if (outstanding < 255 && (ack_pending || unacked_rx >= 32 || grants_wanted())) begin
         logic [511:0] p;
         p = '0;
         f = stamp_header(p, 1, KIND_LLCRD);
@@ -559,7 +584,7 @@ package tb_partner_pkg;
         protocol_flits_sent--;
         return 1;
       end
-      f = ctl_flit(KIND_IDLE, viral, 0, 0, 0, 0, 0);
+      f = ctl_flit(KIND_IDLE, viral, 0, 0, 0, 0, 0, 0);
       return 1;
     endfunction
 

@@ -130,9 +130,17 @@ package tb_monitor_pkg;
       end
     endfunction
 
-    function void note_fields(input logic [527:0] f);
+    // Replayed flits keep the viral bit they were first sent with, so only
+    // new flits are held to the viral state.
+    function void note_fields(input logic [527:0] f, input bit replay);
       flit_hdr_t h;
       h = get_fh(f);
+      if (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) begin
+        ack_valid_last = h.ack_valid;
+        ack_seq_last   = h.ack_seq;
+      end
+      if (replay)
+        return;
       if (h.viral)
         any_viral = 1;
       else if (any_viral)
@@ -142,10 +150,6 @@ package tb_monitor_pkg;
         bench_fail($sformatf("%s flit from the block without viral while the block must be viral", kind_name(f)));
       if (viral_mustnot && h.viral)
         bench_fail($sformatf("%s flit from the block is viral with no cause since its link reset", kind_name(f)));
-      if (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) begin
-        ack_valid_last = h.ack_valid;
-        ack_seq_last   = h.ack_seq;
-      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -164,25 +168,26 @@ package tb_monitor_pkg;
         return;
       end
 
-      // a replay may start inside a data group
-      if (mode != MODE_NEW && !(is_ctl(f) && ctl_clean(f) && ctl_kind(f) != KIND_LLCRD)) begin
+      // the first replayed flit follows RETRY_ACK directly
+      if (mode == MODE_GAP) begin
+        if (!dflag[rp] && is_ctl(f) && ctl_kind(f) != KIND_LLCRD)
+          bench_fail($sformatf("%s flit between RETRY_ACK and the first replayed flit", kind_name(f)));
+        note_fields(f, 1);
         retryable(f, cycle, dflag[rp]);
         return;
       end
 
-      note_fields(f);
-      if (h.reserved != 0)
-        bench_fail($sformatf("%s flit from the block has reserved header bits set", kind_name(f)));
+      // a replay may start inside a data group
+      if (mode == MODE_REPLAY && !(is_ctl(f) && ctl_clean(f) && ctl_kind(f) != KIND_LLCRD)) begin
+        note_fields(f, 1);
+        retryable(f, cycle, dflag[rp]);
+        return;
+      end
 
       if (is_ctl(f)) begin
         if (!ctl_clean(f))
-          bench_fail($sformatf("%s control flit from the block has nonzero bits outside its header", kind_name(f)));
-        if (ctl_kind(f) > KIND_INIT)
-          bench_fail($sformatf("control flit of reserved kind %0d from the block", ctl_kind(f)));
-        if (ctl_kind(f) != KIND_LLCRD && (h.crd0 != 0 || h.crd1 != 0))
-          bench_fail($sformatf("%s flit from the block carries credits", kind_name(f)));
-        if (ctl_kind(f) != KIND_RETRY_REQ && ctl_kind(f) != KIND_RETRY_ACK && h.eseq != 0)
-          bench_fail($sformatf("%s flit from the block has a nonzero eseq field", kind_name(f)));
+          bench_fail($sformatf("%s control flit from the block has bits set outside the fields of its kind", kind_name(f)));
+        note_fields(f, 0);
         last_cat = ctl_kind(f) == KIND_RETRY_REQ ? CAT_RETRY_REQ :
                    ctl_kind(f) == KIND_RETRY_ACK ? CAT_RETRY_ACK : CAT_OTHER;
         case (ctl_kind(f))
@@ -201,21 +206,22 @@ package tb_monitor_pkg;
           end
           KIND_RETRY_ACK: begin
             retry_acks++;
-            if (int'(8'(next - h.eseq)) > 255)
-              bench_fail("RETRY_ACK outside the window");
             rp   = h.eseq;
             rend = next;
             mode = rp == rend ? MODE_NEW : MODE_GAP;
           end
-          KIND_IDLE, KIND_INIT: ;
+          KIND_INIT:
+            if (mode == MODE_REPLAY)
+              bench_fail("INIT flit from the block inside a replay");
           default: ;
         endcase
         return;
       end
 
       // header flit
-      if (h.kind != 0 || h.eseq != 0)
-        bench_fail("header flit from the block has nonzero kind or eseq bits");
+      note_fields(f, 0);
+      if (h.kind != 0 || h.eseq != 0 || h.retry != 0)
+        bench_fail("header flit from the block has nonzero kind, eseq or retry bits");
       for (int k = 1; k < 4; k++)
         if (f[128*k +: 32] != '0)
           bench_fail($sformatf("header flit from the block has nonzero aux bits in slot %0d", k));
