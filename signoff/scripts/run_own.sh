@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_own.sh  Run the project's own sign-off scripts
+# ============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+scripts=signoff/scripts
+out=${OWN_OUT:-build/own}
+pending=${OWN_PENDING:-signoff/pending}
+mkdir -p "$out/logs"
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+platform=$FLOW_HOME/platforms/asap7
+results=${OWN_RESULTS:-build/pnr/results/asap7/cxlsa/base}
+macros="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64"
+
+cell_lefs="$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+cell_lefs="$cell_lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+macro_lefs=$(for name in $macros; do echo "$platform/lef/$name.lef"; done)
+macro_libs=$(for name in $macros; do echo "$platform/lib/NLDM/$name.lib"; done)
+
+corner_libs() {
+  ls "$platform"/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_"$1"_nldm_*.lib* | grep -v FAKE
+  echo "$macro_libs"
+}
+
+export TREE_DEF=${TREE_DEF:-$results/6_final.def}
+export TREE_LEFS=${TREE_LEFS:-$(echo "$platform/lef/asap7_tech_1x_201209.lef" $cell_lefs $macro_lefs)}
+export TREE_LIBS_SLOW=${TREE_LIBS_SLOW:-$(echo $(corner_libs SS))}
+export TREE_LIBS_FAST=${TREE_LIBS_FAST:-$(echo $(corner_libs FF))}
+export TREE_SDC_DIR=${TREE_SDC_DIR:-flow/sdc}
+export TREE_OUT=${TREE_OUT:-$out/clock_tree}
+export TREE_THREADS=${TREE_THREADS:-2}
+for corner in SLOW FAST; do
+  variable=TREE_SPEF_$corner
+  if [ -z "${!variable:-}" ] && [ -f "$results/6_final.spef" ]; then
+    export "$variable=$results/6_final.spef"
+  fi
+done
+
+placed_def=${AREA_DEF:-$results/3_place.def}
+area_lefs=${AREA_LEFS:-$(echo $cell_lefs $macro_lefs)}
+netlist=${SCAN_NETLIST:-$results/6_final.v}
+
+# ----------------------------------------------------------------------------
+# Scripts
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+failures=()
+
+run() {
+  local key=$1
+  shift
+  local log=$out/logs/$key.log
+  echo "== $key"
+  "$@" > "$log" 2>&1
+  local status=$?
+  grep -E '^(FIGURE|ERROR)' "$log"
+  if [ $status -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    local cause
+    cause=$(grep -m3 -E '^(FIGURE .* FAIL|ERROR)' "$log" |
+            sed -E 's/^FIGURE ([^ ]+) ([^ ]+) ([^ ]+) FAIL.*/\1 \2 against \3/; s/^ERROR //' | paste -sd ';' -)
+    failures+=("$key  ${cause:-exit status $status, see $log}")
+  fi
+}
+
+run own_clock_tree openroad -no_init -no_splash -threads "$TREE_THREADS" -exit $scripts/clock_tree.tcl
+run own_area_vt python3 $scripts/area_vt.py --def "$placed_def" --lef $area_lefs
+run own_scan_shift python3 $scripts/scan_shift.py --netlist "$netlist" --macros tb/macros/*.sv --work "$out/scan"
+run own_four_state python3 $scripts/four_state.py --work "$out/four_state"
+
+# ----------------------------------------------------------------------------
+# Pending list
+# ----------------------------------------------------------------------------
+
+# Only this script's own rows are replaced; rows of other checks stay.
+if [ -f "$pending" ] || [ $failed -gt 0 ]; then
+  touch "$pending"
+  grep -v -E '^own_(clock_tree|area_vt|scan_shift|four_state)[[:space:]]' "$pending" > "$pending.new"
+  for row in "${failures[@]}"; do
+    echo "$row" >> "$pending.new"
+  done
+  mv "$pending.new" "$pending"
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
