@@ -1,0 +1,77 @@
+# ============================================================================
+# tools.mk  Synthesis, layout, simulation and equivalence commands
+# ============================================================================
+
+SYNTH_EXE   := gatesyn
+PNR_EXE     := $(shell command -v laypnr)
+SIM_EXE     := poppy
+EQCHECK_EXE := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# LVT first, since the first library sets the units; SLVT only on request
+SYNTH_VT      ?= LVT RVT
+SYNTH_THREADS ?= 4
+
+lib_dir     := $(PLATFORM_DIR)/lib/NLDM
+macro_libs  := $(foreach m,$(MACROS),$(lib_dir)/$(m).lib)
+synth_libs  := $(foreach vt,$(SYNTH_VT),\
+                 $(lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+               $(macro_libs)
+synth_lefs  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+               $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# $(call synthesize,netlist,stage folder,depth,log)
+synthesize = PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' \
+             SYNTH_SDC='$(SYNTH_SDC)' SYNTH_LIBS='$(synth_libs)' SYNTH_LEFS='$(synth_lefs)' \
+             SYNTH_NETLIST='$(1)' SYNTH_STAGES='$(2)' XFIFO_DEPTH='$(3)' \
+             SYNTH_THREADS='$(SYNTH_THREADS)' \
+             $(SYNTH_EXE) tools/synth.tcl > $(4) 2>&1 || { tail -30 $(4); false; }
+
+# $(call count_cells,netlist,report)
+count_cells = $(SYNTH_EXE) counts --top $(TOP) $(foreach l,$(synth_libs),--lib $(l)) -o $(2) $(1) \
+              > $(2).log 2>&1 || { cat $(2).log; false; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The stock flow runs on the place-and-route tool, from the netlist above
+flow_tool = OPENROAD_EXE=$(PNR_EXE)
+
+# Placement in CI ends with an error on an unclocked or untimed endpoint, a
+# constraint that matches nothing, an illegal macro or a loose supply
+flow_checks = RUN_RECORD=1 NO_GUESS=1
+
+# $(call pnr_script,script,log)
+pnr_script = $(PNR_EXE) -no_splash -threads 4 -exit $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(call eq_reference,reference,log): the RTL as the checker reads it
+eq_reference = $(SYNTH_EXE) ref --top $(TOP) -G XFIFO_DEPTH=$(XFIFO_DEPTH) \
+               $(foreach l,$(synth_libs),--lib $(l)) --remove-port scan_out \
+               -o $(1) $(RTL_FILES) > $(2) 2>&1 || { tail -30 $(2); false; }
+
+comma  := ,
+eq_libs = $(subst ' ','$(comma) ',$(strip $(foreach l,$(synth_libs),'$(l)')))
+
+# $(call eq_run,folder,log): run inside the real folder, inputs one below
+eq_run = cd $(1) && $(EQCHECK_EXE) --config job.yaml > $(2) 2>&1; status=$$?; \
+         tail -5 $(2); exit $$status
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call simulate,file list,top,seed,log)
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); false; }
