@@ -1,0 +1,181 @@
+# ============================================================================
+# Makefile  Netlist, layout, hand-off views and sign-off of cxlsa
+# ============================================================================
+
+TOP          := cxlsa
+XFIFO_DEPTH  ?= 8
+MACROS       := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+BUILD   := build
+STAMPS  := $(BUILD)/stamps
+
+RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) \
+             $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SDC_FILES := $(wildcard flow/sdc/*.sdc)
+SYNTH_SDC := flow/sdc/func32.sdc
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth depths floorplan place cts route final views model bench \
+        signoff ci eqcheck early clean FORCE
+.DELETE_ON_ERROR:
+
+all: views
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the settings and the sha256 of its stage's inputs, and is
+# rewritten only when they change, so a stage runs again on new content
+# and never on a new date alone.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$($*_settings)'; sha256sum $($*_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth_inputs   := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+synth_settings := XFIFO_DEPTH=$(XFIFO_DEPTH) SYNTH_VT=$(SYNTH_VT)
+
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(call synthesize,$@,$(@D)/stages,$(XFIFO_DEPTH),$(@D)/synth.log)
+	$(call count_cells,$@,$(@D)/cells.txt)
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@grep -m1 ' cells$$' $(@D)/cells.txt
+
+# Trial depths of the crossing FIFOs, for the sizing record
+DEPTHS := 4 8 12
+
+depths: $(foreach d,$(DEPTHS),$(BUILD)/synth/depth$(d)/$(TOP).v)
+	@for d in $(DEPTHS); do \
+	  printf 'XFIFO_DEPTH %-3s ' $$d; grep -m1 ' cells$$' $(BUILD)/synth/depth$$d/cells.txt; \
+	done
+
+$(BUILD)/synth/depth%/$(TOP).v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(call synthesize,$@,$(@D)/stages,$*,$(@D)/synth.log)
+	$(call count_cells,$@,$(@D)/cells.txt)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+FLOW_WORK := $(abspath $(BUILD)/pnr)
+RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/base
+LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
+
+# The flow starts from the synthesized netlist. Its own synthesis step is
+# never run, so make gets both results as old files.
+FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base SDC_FILE=$(abspath $(SYNTH_SDC)) \
+             SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(TOP).v) $(flow_tool) \
+             -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
+                 $(wildcard flow/scripts/*) tools/tools.mk
+flow_settings := $(synth_settings)
+
+$(STAMPS)/flow.sha: $(BUILD)/synth/$(TOP).v
+
+# A new netlist, script or setting starts the layout again from the floorplan
+$(STAMPS)/flow.start: $(STAMPS)/flow.sha
+	@mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	touch $@
+
+floorplan: $(STAMPS)/flow.start
+	$(FLOW_MAKE) floorplan
+
+place: floorplan
+	$(FLOW_MAKE) place
+
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+final: route
+	$(FLOW_MAKE) finish
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS   := $(BUILD)/views
+CORNERS := slow typical fast
+
+# Each timing view is written in a session of its own, because with several
+# corners loaded every view gets the slow corner's clock-to-output
+views: final
+	@mkdir -p $(VIEWS)/sdc
+	for corner in $(CORNERS); do \
+	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v    $(VIEWS)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp $(RESULTS)/$(TOP).lef   $(VIEWS)/$(TOP).lef
+	cp $(RESULTS)/$(TOP)_*.lib $(VIEWS)/
+	cp $(SDC_FILES) $(VIEWS)/sdc/
+
+# ----------------------------------------------------------------------------
+# Models and testbench
+# ----------------------------------------------------------------------------
+
+-include model/model.mk
+
+bench:
+	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff_bench
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one below.
+EQ_DIR     := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+EQ_NETLIST ?= $(BUILD)/synth/$(TOP).v
+EQ_STAGES  ?= $(BUILD)/synth/stages
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call eq_reference,$(EQ_DIR)/in/ref.v,$(EQ_DIR)/ref.log)
+	python3 tools/strip_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(eq_libs)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	$(call eq_run,$(EQ_DIR),$(EQ_DIR)/eqcheck.log)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: final
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+
+early: $(BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $(BUILD)/synth/$(TOP).v --out $(BUILD)/signoff_early_synth
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	.ci/steps
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views $(BUILD)/eqcheck $(STAMPS)
+
+FORCE:

@@ -1,0 +1,126 @@
+# ============================================================================
+# cxlsa.toml  Sign-off configuration of the flat cxlsa block
+# ============================================================================
+
+include = "signoff/cxlsa.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/cxlsa.v"
+def   = "build/pnr/results/asap7/cxlsa/base/6_final.def"
+gds   = "build/pnr/results/asap7/cxlsa/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func32"
+sdc  = ["flow/sdc/func32.sdc"]
+
+[[mode]]
+name = "func16"
+sdc  = ["flow/sdc/func16.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port drive and scan budgets
+# ----------------------------------------------------------------------------
+
+# Driver and load of every port, as derived in the integration notes
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The tester's budget in shift, a fifth of the sclk period at each end
+[[timing.port]]
+name      = "lnk_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "emu_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships no usable model of the two fakeram7 and fakeregfile views
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pcs_rate16"]
+reason = "the PCS changes the rate select with both link clocks running; a chain on each clock's falling edge takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["emu_s2m_viral"]
+reason = "viral from the emulator sets the link domain's viral_tx through a two-flop chain"
+
+# In test mode the reset synchronizers are bypassed and the tester holds the
+# resets, so shift takes its own entry ahead of the reset scheme
+[[crossing]]
+scheme = "other"
+from   = ["rst_lnk_n", "rst_emu_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "test_mode routes each reset port around its synchronizer; the tester holds the resets during shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_lnk_n", "rst_emu_n", "rst_cfg_n"]
+modes  = ["func32", "func16"]
+reason = "each reset asserts at once and is released through a synchronizer on its own domain's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_*/wgray", "u_*/rgray", "u_*/igray"]
+reason = "Gray-coded FIFO and header queue pointers, three stages on the reading clock"
