@@ -18,8 +18,8 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final views model bench \
-        signoff ci eqcheck early clean FORCE
+.PHONY: all synth depths floorplan place cts route final views bench signoff \
+        eqcheck early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -172,8 +172,45 @@ early: $(BUILD)/synth/$(TOP).v
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+CI_DIR   := $(BUILD)/ci
+CI_STEPS := ci-bench ci-tests ci-place ci-eqcheck ci-early ci-floorplan
+.PHONY: $(CI_STEPS)
+
+# Every step runs, and the last line counts them
 ci:
-	.ci/steps
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "---- $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "---- $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci
+
+# pytest ends with 5 when it finds no test, which is no failure here
+ci-tests:
+	python3 -m pytest -q tests/; status=$$?; test $$status -eq 0 -o $$status -eq 5
+
+# Through global placement, with the flow's own checks turned to errors
+ci-place: $(STAMPS)/flow.start
+	$(FLOW_MAKE) $(flow_checks) 3_3_place_gp
+	@mkdir -p $(CI_DIR)
+	printf '%s\n' 'read_db $(RESULTS)/3_3_place_gp.odb' \
+	  'write_def $(abspath $(CI_DIR))/placed.def' \
+	  'write_verilog $(abspath $(CI_DIR))/placed.v' > $(CI_DIR)/write_placed.tcl
+	$(call pnr_script,$(CI_DIR)/write_placed.tcl,$(CI_DIR)/write_placed.log)
+
+ci-eqcheck:
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_DIR)/placed.v
+
+ci-early:
+	signoff run signoff/$(TOP).toml --early $(CI_DIR)/placed.def --out $(BUILD)/signoff_early
+
+ci-floorplan:
+	python3 flow/check_floorplan.py $(CI_DIR)/placed.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views $(BUILD)/eqcheck $(STAMPS)
