@@ -82,6 +82,7 @@ module ll_ctrl
   logic       flit_bad;
   logic       framed;
   logic       ctl_taken;
+  logic       ctl_accepted;
   logic       llcrd;
   logic       carrier;
   logic       retryable;
@@ -100,6 +101,7 @@ module ll_ctrl
   assign ctl_taken = flit_ok & r1_hdr[FH_CTL] & r1_clean & (retry_wait | (data_owed == 3'd0));
 
   assign llcrd           = ctl_taken & framed & (kind == KIND_LLCRD);
+  assign ctl_accepted    = ctl_taken & (framed | (kind == KIND_RETRY_REQ) | (kind == KIND_RETRY_ACK));
   assign carrier         = take_hdr | llcrd;
   assign retryable       = take_hdr | take_data | llcrd;
   // Only the answer to the latest request ends the wait. The answer to an
@@ -313,7 +315,7 @@ module ll_ctrl
       viral_rx <= 1'b0;
       viral_tx <= 1'b0;
     end else begin
-      if ((take_hdr | ctl_taken) & r1_hdr[FH_VIRAL]) begin
+      if ((take_hdr | ctl_accepted) & r1_hdr[FH_VIRAL]) begin
         viral_rx <= 1'b1;
       end
       if (emu_viral | emu_reset_seen | cfg_force_viral) begin

@@ -83,13 +83,14 @@ module tx_sched
   logic [3:0][HDR_BITS-1:0] stage_hdr;
   logic [1:0]               stage_head;
   logic [1:0]               stage_tail;
-  logic [2:0]               stage_count;
+  logic [3:0]               stage_valid;
+  logic [3:0]               stage_drs;
   logic                     stage_push;
   logic [2:0]               stage_taken;
   logic [2:0]               rsp_class;
 
   assign rsp_class  = rsp_data[2:0];
-  assign rsp_ready  = (stage_count != 3'd4) & ~flush;
+  assign rsp_ready  = ~stage_valid[3] & ~flush;
   assign stage_push = rsp_valid & rsp_ready & ((rsp_class == CLASS_NDR) | (rsp_class == CLASS_DRS));
 
   for (genvar s = 0; s < 4; s++) begin : g_stage
@@ -100,15 +101,27 @@ module tx_sched
     end
   end
 
+  // Valid and DRS flags are kept in order from the head, so the choice
+  // starts from flops rather than from the rotated headers.
+  logic [3:0] kept_valid;
+  logic [3:0] kept_drs;
+  logic [3:0] push_slot;
+
+  assign kept_valid = stage_valid >> stage_taken;
+  assign kept_drs   = stage_drs >> stage_taken;
+  assign push_slot  = stage_push ? (kept_valid + 4'd1) & ~kept_valid : 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       stage_head  <= 2'd0;
       stage_tail  <= 2'd0;
-      stage_count <= 3'd0;
+      stage_valid <= 4'd0;
+      stage_drs   <= 4'd0;
     end else begin
       stage_head  <= stage_head + stage_taken[1:0];
       stage_tail  <= stage_tail + {1'b0, stage_push};
-      stage_count <= stage_count + {2'd0, stage_push} - stage_taken;
+      stage_valid <= kept_valid | push_slot;
+      stage_drs   <= kept_drs | (push_slot & {4{rsp_class == CLASS_DRS}});
     end
   end
 
@@ -119,7 +132,11 @@ module tx_sched
   // Messages go in arrival order, each with its credit and, for a DRS, a
   // prefetched line for its data flit. The whole data group must also leave
   // one retry entry free.
-  logic [7:0]               group_room;
+  logic [7:0]               outstanding;
+  logic [4:0]               ndr_have;
+  logic [4:0]               drs_have;
+  logic [4:0]               line_have;
+  logic [4:0]               room_have;
   logic [3:0][HDR_BITS-1:0] msg;
   logic [3:0]               msg_ok;
   logic [3:0][2:0]          drs_upto;
@@ -127,9 +144,15 @@ module tx_sched
   logic [2:0]               msg_ndr;
   logic [2:0]               msg_drs;
 
-  function automatic logic covers(input logic [7:0] have, input logic [2:0] need);
-    return (have[7:3] != 5'd0) | (have[2:0] >= need);
-  endfunction
+  // Bit k: at least k available
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      ndr_have[k]  = (ndr_credits >= 8'(k));
+      drs_have[k]  = (drs_credits >= 8'(k));
+      line_have[k] = (pf_count >= 3'(k));
+      room_have[k] = (outstanding <= MAX_OUTSTANDING - 8'd1 - 8'(k));
+    end
+  end
 
   always_comb begin
     logic [2:0] ndr_run;
@@ -143,14 +166,14 @@ module tx_sched
     msg_drs   = 3'd0;
     for (int j = 0; j < 4; j++) begin
       msg[j] = stage_hdr[stage_head + 2'(j)];
-      if (msg[j][2:0] == CLASS_DRS) begin
+      if (stage_drs[j]) begin
         drs_run = drs_run + 3'd1;
       end else begin
         ndr_run = ndr_run + 3'd1;
       end
       drs_upto[j] = drs_run;
-      ok_run      = ok_run & (3'(j) < stage_count) & covers(ndr_credits, ndr_run)
-                  & covers(drs_credits, drs_run) & (pf_count >= drs_run) & covers(group_room, drs_run);
+      ok_run      = ok_run & stage_valid[j] & ndr_have[ndr_run] & drs_have[drs_run]
+                  & line_have[drs_run] & room_have[drs_run];
       msg_ok[j]   = ok_run;
       if (ok_run) begin
         msg_count = 3'(j + 1);
@@ -164,7 +187,7 @@ module tx_sched
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       slot_hdr[j] = msg_ok[j] ? msg[j] : '0;
-      if (msg[j][2:0] == CLASS_DRS) begin
+      if (stage_drs[j]) begin
         slot_hdr[j][HDR_POISON] = msg_ok[j] & (msg[j][HDR_POISON] | pf_poisoned[drs_upto[j][1:0] - 2'd1]);
       end
     end
@@ -176,9 +199,6 @@ module tx_sched
 
   logic [7:0] next_seq;
   logic [7:0] tail_seq;
-  logic [7:0] outstanding;
-
-  assign group_room = (MAX_OUTSTANDING - 8'd1) - outstanding;
   logic [7:0] ack_span;
   logic [7:0] retry_span;
   logic       ack_frees;
