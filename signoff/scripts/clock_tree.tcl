@@ -200,6 +200,8 @@ proc run_session {mode corner} {
   set table [open [file join $out ${mode}_$corner.tsv] w]
 
   # Arrivals at every sink of each tree
+  # Every arrival is a late one, with the mode's OCV derates, so that skew is
+  # exactly latest minus earliest and errs on the safe side.
   dict for {tree root_name} $roots {
     set root [find_root $root_name]
     if {$root eq ""} {
@@ -304,7 +306,7 @@ proc run_all {} {
   }
   unset ::env(TREE_MODE) ::env(TREE_CORNER)
 
-  if {![info exists ::env(TREE_SPEF_SLOW)] || ![info exists ::env(TREE_SPEF_FAST)]} {
+  if {[setting TREE_SPEF_SLOW none] eq "none" || [setting TREE_SPEF_FAST none] eq "none"} {
     puts "INFO no SPEF for a corner: its wires are estimated from placement"
   }
 

@@ -45,7 +45,7 @@ for corner in SLOW FAST; do
   fi
 done
 
-placed_def=${AREA_DEF:-$results/3_place.def}
+placed_def=${AREA_DEF:-$results/3_3_place_gp.def}
 area_lefs=${AREA_LEFS:-$(echo $cell_lefs $macro_lefs)}
 netlist=${SCAN_NETLIST:-$results/6_final.v}
 

@@ -70,9 +70,9 @@ def read_netlist(path, top):
 # ----------------------------------------------------------------------------
 
 class Netlist:
-    def __init__(self, ports, aliases, instances):
-        self.ports = ports
+    def __init__(self, aliases, instances, scan_out_nets):
         self.instances = instances
+        self.scan_out_nets = scan_out_nets
         self.parent = {}
         for left, right in aliases:
             self.join(left, right)
@@ -172,7 +172,7 @@ def write_wrapper(path, top, ports, chains):
              f"                 output logic [{chains - 1}:0] scan_out);",
              f"  {top} dut ("]
     connections = []
-    for name, (direction, width, msb, lsb) in ports.items():
+    for name, (direction, _, _, _) in ports.items():
         if name in ("sclk", "scan_in", "scan_out"):
             connections.append(f"    .{name}({name})")
         elif name in ties:
@@ -229,8 +229,7 @@ def main():
         fail(f"scan_in and scan_out are not {CHAINS} bits wide")
 
     # Structure
-    netlist = Netlist(ports, aliases, instances)
-    netlist.scan_out_nets = [f"scan_out[{i}]" for i in range(CHAINS)]
+    netlist = Netlist(aliases, instances, [f"scan_out[{i}]" for i in range(CHAINS)])
     scan_flops = [i for i, (master, _, _) in enumerate(instances) if master.startswith("SDF")]
     if not scan_flops:
         fail("the netlist has no scan flop")
