@@ -485,8 +485,6 @@ module cxlsa
 
   logic        owed_hold;
   logic [15:0] emu_owed;
-  logic        m2s_hdr_valid;
-  logic        m2s_dat_valid;
   logic        s2m_hdr_ready;
   logic        s2m_dat_ready;
 
@@ -494,6 +492,7 @@ module cxlsa
     .eclk           (eclk_t),
     .rst            (emu_rst),
     .flush          (emu_flush),
+    .scan_en        (scan_en),
     .req_valid      (qreq_rvalid),
     .req_ready      (qreq_rready),
     .req_data       (qreq_rdata),
@@ -505,11 +504,11 @@ module cxlsa
     .line_data      (xm2s_rdata),
     .owed_hold      (owed_hold),
     .viral_rx       (viral_rx),
-    .hdr_valid      (m2s_hdr_valid),
+    .hdr_valid      (emu_m2s_hdr_valid),
     .hdr_ready      (emu_m2s_hdr_ready),
     .hdr_data       (emu_m2s_hdr_data),
     .hdr_poison     (emu_m2s_hdr_poison),
-    .dat_valid      (m2s_dat_valid),
+    .dat_valid      (emu_m2s_dat_valid),
     .dat_ready      (emu_m2s_dat_ready),
     .dat_data       (emu_m2s_dat_data),
     .dat_poison     (emu_m2s_dat_poison),
@@ -528,7 +527,7 @@ module cxlsa
     .dat_ready   (s2m_dat_ready),
     .dat_data    (emu_s2m_dat_data),
     .dat_poison  (emu_s2m_dat_poison),
-    .m2s_taken   (m2s_hdr_valid & emu_m2s_hdr_ready & emu_rst_n),
+    .m2s_taken   (emu_m2s_hdr_valid & emu_m2s_hdr_ready),
     .rsp_valid   (qrsp_wvalid),
     .rsp_ready   (qrsp_wready),
     .rsp_data    (qrsp_wdata),
@@ -540,8 +539,6 @@ module cxlsa
   );
 
   // Handshake outputs fall with the reset synchronizer at once
-  assign emu_m2s_hdr_valid = m2s_hdr_valid & emu_rst_n;
-  assign emu_m2s_dat_valid = m2s_dat_valid & emu_rst_n;
   assign emu_s2m_hdr_ready = s2m_hdr_ready & emu_rst_n;
   assign emu_s2m_dat_ready = s2m_dat_ready & emu_rst_n;
 
