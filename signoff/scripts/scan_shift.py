@@ -77,9 +77,14 @@ class Netlist:
         for left, right in aliases:
             self.join(left, right)
         self.loads = {}
+        self.drivers = {}
         for index, (master, name, pins) in enumerate(instances):
             for pin, net in pins.items():
-                if pin not in OUTPUT_PINS and net:
+                if not net:
+                    continue
+                if pin in OUTPUT_PINS:
+                    self.drivers[self.find(net)] = self.drivers.get(self.find(net), 0) + 1
+                else:
                     self.loads.setdefault(self.find(net), []).append((index, pin))
 
     def find(self, net):
@@ -94,6 +99,8 @@ class Netlist:
         """Scan flops and scan outputs that a net reaches through buffers."""
         stops = []
         root = self.find(net)
+        if self.drivers.get(root, 0) > 1:
+            return [("fight", net, inverted)]
         for port in self.scan_out_nets:
             if self.find(port) == root:
                 stops.append(("port", port, inverted))
@@ -112,8 +119,10 @@ class Netlist:
         seen = set()
         while True:
             stops = self.next_stops(net, inverted)
+            where = self.instances[flops[-1]][1] if flops else scan_in
+            if any(kind == "fight" for kind, _, _ in stops):
+                return flops, inverted, f"after {where} the chain meets a net with several drivers"
             if len(stops) != 1:
-                where = self.instances[flops[-1]][1] if flops else scan_in
                 names = [self.instances[s[1]][1] if s[0] == "flop" else s[1] for s in stops]
                 return flops, inverted, f"after {where} the chain reaches {len(stops)} stops {names[:4]}"
             kind, target, inverted = stops[0]
