@@ -485,8 +485,6 @@ module cxlsa
 
   logic        owed_hold;
   logic [15:0] emu_owed;
-  logic        s2m_hdr_ready;
-  logic        s2m_dat_ready;
 
   emu_m2s u_emu_m2s (
     .eclk           (eclk_t),
@@ -519,12 +517,13 @@ module cxlsa
     .eclk        (eclk_t),
     .rst         (emu_rst),
     .flush       (emu_flush),
+    .scan_en     (scan_en),
     .hdr_valid   (emu_s2m_hdr_valid),
-    .hdr_ready   (s2m_hdr_ready),
+    .hdr_ready   (emu_s2m_hdr_ready),
     .hdr_data    (emu_s2m_hdr_data),
     .hdr_poison  (emu_s2m_hdr_poison),
     .dat_valid   (emu_s2m_dat_valid),
-    .dat_ready   (s2m_dat_ready),
+    .dat_ready   (emu_s2m_dat_ready),
     .dat_data    (emu_s2m_dat_data),
     .dat_poison  (emu_s2m_dat_poison),
     .m2s_taken   (emu_m2s_hdr_valid & emu_m2s_hdr_ready),
@@ -537,10 +536,6 @@ module cxlsa
     .owed_hold   (owed_hold),
     .owed        (emu_owed)
   );
-
-  // Handshake outputs fall with the reset synchronizer at once
-  assign emu_s2m_hdr_ready = s2m_hdr_ready & emu_rst_n;
-  assign emu_s2m_dat_ready = s2m_dat_ready & emu_rst_n;
 
   // ==========================================================================
   // Transmit path
