@@ -50,7 +50,8 @@ def read_lef_sizes(lef_dir):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": [], "upper_wires": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": [], "upper_wires": [],
+              "blockages": [], "wire_points": []}
     section = None
     statement = ""
     for line in open(path):
@@ -64,7 +65,7 @@ def read_def(path):
             elif stripped.startswith("ROW "):
                 words = stripped.split()
                 design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
-            for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
                 if stripped.startswith(name + " "):
                     section = name
             continue
@@ -93,11 +94,21 @@ def read_def(path):
                 "box": tuple(int(layer.group(k)) for k in range(2, 6)) if layer else None,
                 "location": (int(placed.group(2)), int(placed.group(3))) if placed else None,
             }
-        elif section == "NETS":
-            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
-            for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", text):
-                if layer not in ROUTING_LAYERS:
-                    design["upper_wires"].append(words[1])
+        elif section == "BLOCKAGES":
+            kind = "PLACEMENT" if words[1] == "PLACEMENT" else words[2]
+            for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+                design["blockages"].append((kind, tuple(int(value) for value in box)))
+        if section in ("NETS", "SPECIALNETS"):
+            if section == "NETS":
+                design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
+                for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", text):
+                    if layer not in ROUTING_LAYERS:
+                        design["upper_wires"].append(words[1])
+            for route in re.split(r"\+ (?:ROUTED|FIXED|COVER)|NEW", text)[1:]:
+                last = (0, 0)
+                for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", route):
+                    last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+                    design["wire_points"].append((words[1], last))
     return design
 
 
@@ -132,9 +143,22 @@ def main(argv):
     ys = sorted({y for _, y in die})
     width, height = um(xs[-1] - xs[0]), um(ys[-1] - ys[0])
     notch_x, notch_y = width / 2, height / 2
+    # The die is the L itself, or its bounding box with the notch closed by a
+    # placement blockage and an obstruction on every metal.
     expected = {(0, 0), (xs[-1], 0), (xs[-1], ys[-1] // 2), (xs[-1] // 2, ys[-1] // 2), (xs[-1] // 2, ys[-1]), (0, ys[-1])}
-    l_shaped = len(die) == 6 and set(die) == expected and abs(width - 2 * height) < 0.01
-    check("outline", l_shaped, f"die {width:.2f} x {height:.2f} um, {len(die)} corners, notch at top right")
+    polygon = len(die) == 6 and set(die) == expected
+    notch_box = (xs[-1] // 2, ys[-1] // 2, xs[-1], ys[-1])
+    gap = EDGE_TOLERANCE_UM * dbu
+
+    def covers(box):
+        return (box[0] <= notch_box[0] + gap and box[1] <= notch_box[1] + gap
+                and box[2] >= notch_box[2] and box[3] >= notch_box[3])
+
+    closed = [kind for kind, box in design["blockages"] if covers(box)]
+    missing = [layer for layer in ["PLACEMENT"] + ROUTING_LAYERS + ["M8", "M9"] if layer not in closed]
+    outline_ok = abs(width - 2 * height) < 0.01 and (polygon or (len(die) <= 2 and not missing))
+    check("outline", outline_ok, f"die {width:.2f} x {height:.2f} um, "
+          + ("L polygon" if polygon else "bounding box, notch closed" + (f" except {missing}" if missing else "")))
 
     # Utilization over the L core
     margin = float(config.get("CORE_MARGIN_UM", "0"))
@@ -175,8 +199,11 @@ def main(argv):
         if component["master"].startswith(("fakeram", "fakeregfile")):
             macros.append((name, component, (x0, y0, x0 + w, y0 + h)))
     rows_in_notch = [row for row in design["rows"] if in_notch(um(row[0]), um(row[1]), um(row[0]) + 0.054 * row[2], um(row[1]) + 0.27)]
-    check("notch keep-out", not intruders and not rows_in_notch,
-          f"{len(intruders)} instances and {len(rows_in_notch)} rows in the notch" + (f", first {intruders[:3]}" if intruders else ""))
+    wires_in_notch = sorted({net for net, (x, y) in design["wire_points"]
+                             if um(x) > notch_x + EDGE_TOLERANCE_UM and um(y) > notch_y + EDGE_TOLERANCE_UM})
+    check("notch keep-out", not intruders and not rows_in_notch and not wires_in_notch,
+          f"{len(intruders)} instances, {len(rows_in_notch)} rows and {len(wires_in_notch)} nets in the notch"
+          + (f", first {(intruders + wires_in_notch)[:3]}" if intruders or wires_in_notch else ""))
 
     overlaps = []
     for name, component in design["components"].items():

@@ -15,7 +15,7 @@ export PLATFORM            = asap7
 export WORK_HOME          ?= $(PROJECT_ROOT)/build/pnr
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/cxlsa.v
-export SDC_FILE            ?= $(PROJECT_ROOT)/flow/constraints/cxlsa_func32.sdc
+export SDC_FILE            ?= $(PROJECT_ROOT)/flow/sdc/func32.sdc
 # The stock flow forgets SDC_FILE after the tree; the hook reads this copy.
 export MODE_SDC_FILE       ?= $(SDC_FILE)
 
@@ -46,8 +46,9 @@ export DONT_USE_CELLS
 export START_UTILIZATION   = 52
 export CORE_MARGIN_UM      = 1.08
 export PRE_FLOORPLAN_TCL   = $(PROJECT_FLOW_DIR)/scripts/floorplan.tcl
-export FOOTPRINT_TCL       = $(PROJECT_FLOW_DIR)/scripts/pins.tcl
+export FOOTPRINT_TCL       = $(PROJECT_FLOW_DIR)/scripts/notch.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS      = $(PROJECT_FLOW_DIR)/scripts/pins.tcl
 export PCS_PIN_ORDER      ?= $(PROJECT_ROOT)/build/views/pcs_pin_order.csv
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/scripts/macros.tcl

@@ -2,5 +2,6 @@
 # antennas.tcl : antenna repair after global route
 # ==============================================================================
 
-repair_antennas -iterations 5 -ratio_margin 30
+# The ratio margin leaves room for the longer wires of detailed routing.
+repair_antennas -ratio_margin 30
 check_antennas

@@ -57,18 +57,13 @@ set half_w [format %.3f [expr { $width / 2 }]]
 set half_h [format %.3f [expr { $height / 2 }]]
 
 # ------------------------------------------------------------------------------
-# Die and core polygons
+# Die and core
 # ------------------------------------------------------------------------------
-# Counter-clockwise from the lower left corner; the stock step passes these to
-# initialize_floorplan.
-set die [list 0 0  $width 0  $width $half_h  $half_w $half_h  $half_w $height  0 $height]
-set core {}
-foreach {x y} [list 0 0  $width 0  $width $half_h  $half_w $half_h  $half_w $height  0 $height] \
-  {dx dy} {1 1  -1 1  -1 -1  -1 -1  -1 -1  1 -1} {
-  lappend core [format %.3f [expr { $x + $dx * $margin }]] [format %.3f [expr { $y + $dy * $margin }]]
-}
-set ::env(DIE_AREA)  $die
-set ::env(CORE_AREA) $core
+# The die and core are the bounding box of the L; the notch is closed after
+# initialization. The stock step passes these to initialize_floorplan.
+set ::env(DIE_AREA)  [list 0 0 $width $height]
+set ::env(CORE_AREA) [list $margin $margin [format %.3f [expr { $width - $margin }]] \
+  [format %.3f [expr { $height - $margin }]]]
 
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, L core %.0f um2 at %s%%" \
   $cell_area $macro_area [l_core_area $height $margin] $::env(START_UTILIZATION)]

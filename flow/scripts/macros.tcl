@@ -44,14 +44,26 @@ foreach {group expected} [list retry 4 rdata 2 wdata 2 q_rsp 2 q_req 2 q_rwd 2] 
 }
 
 # ------------------------------------------------------------------------------
-# Placement on the manufacturing grid
+# Placement on the pin tracks
 # ------------------------------------------------------------------------------
 # Locations are the lower left corner of the placed outline in microns. R0 has
-# the pins on the west edge, MY on the east edge.
-proc place_macro { inst x y orient } {
-  set x [format %.3f [expr { round($x * 1000) / 1000.0 }]]
-  set y [format %.3f [expr { round($y * 1000) / 1000.0 }]]
-  place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
+# the pins on the west edge, MY on the east edge. The M4 pins lie on the 48 nm
+# track grid only if the macro's y is a multiple of the pitch, and an M5 track
+# crosses each pin only if the pin edge sits 24 nm off that grid. The macro is
+# moved toward the side given (1 east, -1 west) so that it never closes on the
+# macro placed before it.
+proc place_macro_on_tracks { inst x y orient side } {
+  set pitch 0.048
+  set width [macro_width $inst]
+  set y [expr { round($y / $pitch) * $pitch }]
+  set edge [expr { $orient eq "MY" ? $x + $width - 0.024 : $x }]
+  set steps [expr { $edge / $pitch }]
+  set steps [expr { $side > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6) }]
+  set x [expr { $steps * $pitch + ($orient eq "MY" ? 0.024 - $width : 0.0) }]
+  set location [list [format %.3f $x] [format %.3f $y]]
+  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  return $x
 }
 
 proc macro_width { inst } {
@@ -68,7 +80,8 @@ set retry_channel 12.0
 set x $core_x0
 foreach inst $retry {
   set height [expr { double([[$inst getMaster] getHeight]) / $dbu }]
-  place_macro $inst $x [expr { $core_y1 - $height }] MY
+  set top [expr { floor(($core_y1 - $height) / 0.048) * 0.048 }]
+  set x [place_macro_on_tracks $inst $x $top MY 1]
   set x [expr { $x + [macro_width $inst] + $retry_channel }]
 }
 
@@ -86,26 +99,45 @@ set row_y   [expr { $core_y0 + $strip }]
 
 set x $core_x0
 foreach inst $rdata {
-  place_macro $inst $x $row_y MY
+  set x [place_macro_on_tracks $inst $x $row_y MY 1]
   set x [expr { $x + [macro_width $inst] + $channel }]
 }
 lassign $q_rsp first second
-place_macro $first $x $row_y MY
+set x [place_macro_on_tracks $first $x $row_y MY 1]
 set x [expr { $x + [macro_width $first] + $channel }]
-place_macro $second $x $row_y R0
+place_macro_on_tracks $second $x $row_y R0 1
 
 set x $core_x1
 foreach inst [lreverse $wdata] {
-  set x [expr { $x - [macro_width $inst] }]
-  place_macro $inst $x $row_y R0
+  set x [place_macro_on_tracks $inst [expr { $x - [macro_width $inst] }] $row_y R0 -1]
   set x [expr { $x - $channel }]
 }
 foreach pair [list $q_rwd $q_req] {
   lassign $pair first second
-  set x [expr { $x - [macro_width $second] }]
-  place_macro $second $x $row_y R0
+  set x [place_macro_on_tracks $second [expr { $x - [macro_width $second] }] $row_y R0 -1]
   set x [expr { $x - $channel - [macro_width $first] }]
-  place_macro $first $x $row_y MY
+  set x [place_macro_on_tracks $first $x $row_y MY -1]
+}
+
+# ------------------------------------------------------------------------------
+# Register file pin access
+# ------------------------------------------------------------------------------
+# The register file's own M4 obstruction stops 0.1 um short of its pin edge,
+# where its M4 supply bars begin, and the router then reaches the pins from
+# inside and breaks spacing to the bars. An M4 obstruction over the rest of the
+# outline, for signal nets only, leaves the pins reachable from outside alone.
+foreach inst [concat $q_rsp $q_req $q_rwd] {
+  set box [$inst getBBox]
+  set x0 [expr { double([$box xMin]) / $dbu }]
+  set y0 [expr { double([$box yMin]) / $dbu }]
+  set x1 [expr { double([$box xMax]) / $dbu }]
+  set y1 [expr { double([$box yMax]) / $dbu }]
+  if { [$inst getOrient] eq "MY" } {
+    set x1 [expr { $x1 - 0.024 }]
+  } else {
+    set x0 [expr { $x0 + 0.024 }]
+  }
+  create_obstruction -layer M4 -except_pg -region [list $x0 $y0 $x1 $y1]
 }
 
 # ------------------------------------------------------------------------------
