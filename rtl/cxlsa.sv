@@ -684,7 +684,6 @@ module cxlsa
   // ==========================================================================
 
   logic [6:0] lnk_status;
-  logic       cfg_ack_raw;
 
   assign lnk_status = {replaying, retry_wait, viral_tx, viral_rx, lnk_retrain_req, rate16_sel, lnk_ll_up};
 
@@ -695,7 +694,7 @@ module cxlsa
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
-    .cfg_ack           (cfg_ack_raw),
+    .cfg_ack           (cfg_ack),
     .cfg_rdata         (cfg_rdata),
     .lclk              (lclk),
     .lnk_rst           (lnk_rst),
@@ -709,10 +708,9 @@ module cxlsa
     .eclk              (eclk_t),
     .emu_rst           (emu_rst),
     .emu_owed          (emu_owed),
-    .emu_viral         (emu_m2s_viral)
+    .emu_viral         (emu_m2s_viral),
+    .scan_en           (scan_en)
   );
-
-  assign cfg_ack = cfg_ack_raw & cfg_rst_n;
 
   // Scan chains are stitched into the netlist
   assign scan_out = '0;
