@@ -46,9 +46,18 @@ count_cells = $(SYNTH_EXE) counts --top $(TOP) $(foreach l,$(synth_libs),--lib $
 # The stock flow runs on the place-and-route tool, from the netlist above
 flow_tool = OPENROAD_EXE=$(PNR_EXE)
 
-# Placement in CI ends with an error on an unclocked or untimed endpoint, a
-# constraint that matches nothing, an illegal macro or a loose supply
-flow_checks = RUN_RECORD=1 NO_GUESS=1
+check_libs := $(foreach vt,LVT RVT SLVT,\
+                $(lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+              $(macro_libs)
+
+# $(call check_placed,odb,sdc,record stem): the run record decides
+check_placed = PLACED_ODB='$(1)' CHECK_SDC='$(2)' CHECK_LIBS='$(check_libs)' \
+               $(PNR_EXE) -no_splash -threads 4 --run-record $(3).json --no-guess \
+               -exit tools/check_placed.tcl > $(3).log 2>&1 || { tail -8 $(3).log; false; }
 
 # $(call pnr_script,script,log)
 pnr_script = $(PNR_EXE) -no_splash -threads 4 -exit $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
