@@ -78,7 +78,7 @@ LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
 # The flow starts from the synthesized netlist. Its own synthesis step is
 # never run, so make gets both results as old files.
 FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base SDC_FILE=$(abspath $(SYNTH_SDC)) \
+             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=4 SDC_FILE=$(abspath $(SYNTH_SDC)) \
              SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(TOP).v) $(flow_tool) \
              -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -194,14 +194,17 @@ ci-bench:
 ci-tests:
 	python3 -m pytest -q tests/; status=$$?; test $$status -eq 0 -o $$status -eq 5
 
-# Through global placement, with the flow's own checks turned to errors
+# Through placement, then the router's own checks of each mode's constraints
 ci-place: $(STAMPS)/flow.start
-	$(FLOW_MAKE) $(flow_checks) 3_3_place_gp
+	$(FLOW_MAKE) 3_5_place_dp
 	@mkdir -p $(CI_DIR)
-	printf '%s\n' 'read_db $(RESULTS)/3_3_place_gp.odb' \
+	printf '%s\n' 'read_db $(RESULTS)/3_5_place_dp.odb' \
 	  'write_def $(abspath $(CI_DIR))/placed.def' \
 	  'write_verilog $(abspath $(CI_DIR))/placed.v' > $(CI_DIR)/write_placed.tcl
 	$(call pnr_script,$(CI_DIR)/write_placed.tcl,$(CI_DIR)/write_placed.log)
+	status=0; for mode in func32 func16 shift; do \
+	  $(call check_placed,$(RESULTS)/3_5_place_dp.odb,flow/sdc/$$mode.sdc,$(CI_DIR)/check_$$mode) \
+	  || status=1; done; exit $$status
 
 ci-eqcheck:
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_DIR)/placed.v

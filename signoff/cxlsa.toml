@@ -40,6 +40,32 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# The rate select is asynchronous; its zero delay only starts its paths
+[[timing.port]]
+name      = "pcs_rate16"
+input_ns  = [0.0, 0.0]
+
+# Functional modes time the idle scan ports like the host ports
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func32"]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func32"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func16"]
+input_ns  = [0.0, 0.70]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func16"]
+output_ns = [0.0, 0.70]
+
 # The tester's budget in shift, a fifth of the sclk period at each end
 [[timing.port]]
 name      = "lnk_*"

@@ -6,14 +6,16 @@ set link_clock  lclk32
 set link_period 1000
 set link_budget 350
 
-source flow/sdc/common.sdc
-
 # ----------------------------------------------------------------------------
-# Link tree
+# Mode
 # ----------------------------------------------------------------------------
 
 # Functional operation, so the test muxes pass lclk32, eclk and rclk
 set_case_analysis 0 [get_ports test_mode]
+
+# Functional operation keeps scan_en low, so the scan inputs of the flops
+# and the test enables of the clock gates carry nothing
+set_case_analysis 0 [get_ports scan_en]
 
 # The lclk32 enable is held on: lclk32 passes the root mux to the link tree
 set_case_analysis 1 [get_pins u_clk_root/u_gate32/B]
@@ -24,4 +26,5 @@ set_case_analysis 0 [get_pins u_clk_root/u_gate16/B]
 # With one enable held, the mux output carries lclk32 itself, so the link
 # registers are timed on lclk32 and no clock is generated at the mux output.
 
+source flow/sdc/common.sdc
 source flow/sdc/functional.sdc

@@ -3,18 +3,8 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Scan controls
-# ----------------------------------------------------------------------------
-
-# Functional operation keeps scan_en low, so the scan inputs of the flops and
-# the test enables of the clock gates carry nothing.
-set_case_analysis 0 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Host flit ports (link clock)
 # ----------------------------------------------------------------------------
-
-source /opt/signoff/sdc.tcl
 
 set link_inputs  [get_ports -filter "direction == input"  lnk_*]
 set link_outputs [get_ports -filter "direction == output" lnk_*]
@@ -47,6 +37,21 @@ set_input_delay  {*}$outside -max 5500 $register_inputs
 set_input_delay  {*}$outside -min 0    $register_inputs
 set_output_delay {*}$outside -max 5500 $register_outputs
 set_output_delay {*}$outside -min 0    $register_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports (link clock)
+# ----------------------------------------------------------------------------
+
+# The chains shift only in test mode, so here the scan ports carry nothing.
+# They take the host ports' budget on the link clock, which keeps the head
+# and tail of every chain timed.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set outside [at_mean_arrival $link_clock]
+set_input_delay  {*}$outside -max $link_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $link_budget $scan_outputs
+set_output_delay {*}$outside -min 0            $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Resets

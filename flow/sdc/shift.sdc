@@ -3,16 +3,7 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Scan clock
-# ----------------------------------------------------------------------------
-
-create_clock -name sclk -period 10000 [get_ports sclk]
-set_clock_uncertainty -setup 300 [get_clocks sclk]
-
-source flow/sdc/common.sdc
-
-# ----------------------------------------------------------------------------
-# Clock trees
+# Mode
 # ----------------------------------------------------------------------------
 
 # Test mode: the test muxes of the link, eclk and rclk roots pass sclk
@@ -24,17 +15,24 @@ set_case_analysis 0 [get_pins u_clk_root/u_gate32/B]
 set_case_analysis 0 [get_pins u_clk_root/u_gate16/B]
 
 # scan_en is left free, so that shift and capture paths are both timed on
-# sclk and the clock gates keep their timed edges.
+# sclk and the clock gates keep their timed edges
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+
+create_clock -name sclk -period 10000 [get_ports sclk]
+set_clock_uncertainty -setup 300 [get_clocks sclk]
+
+source flow/sdc/common.sdc
 
 # ----------------------------------------------------------------------------
 # Ports (sclk)
 # ----------------------------------------------------------------------------
 
-# The tester drives and strobes every port on sclk. A fifth of the period is
-# given to its pins and wiring at each end. Functional ports get the same
-# budget, so that no path is left untimed while the tester holds them.
-source /opt/signoff/sdc.tcl
-
+# The tester drives and strobes every port on sclk and is given a fifth of
+# the period at each end. Functional ports take the same budget, so that no
+# path is left untimed while the tester holds them.
 set timed_inputs  [get_ports -filter "direction == input"  {lnk_* emu_* cfg_* scan_*}]
 set timed_outputs [get_ports -filter "direction == output" {lnk_* emu_* cfg_* scan_*}]
 set outside [at_mean_arrival sclk]
