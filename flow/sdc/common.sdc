@@ -59,11 +59,12 @@ set_false_path -hold                     -from [get_clocks lclk32] -to [get_cloc
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks lclk16] -to [get_clocks lclk32]
 set_false_path -hold                     -from [get_clocks lclk16] -to [get_clocks lclk32]
 
-# pcs_rate16 changes with both clocks running and enters a synchronizer on
-# each of them. Its zero delay on lclk32 only gives the timer a start, and
-# one lclk32 period bounds its way to the chains.
 source /opt/signoff/sdc.tcl
 
+# pcs_rate16 changes with both clocks running and enters a synchronizer on
+# each of them. Its zero delay on lclk32 only gives the timer a start.
 set_input_delay {*}[at_mean_arrival lclk32] 0 [get_ports pcs_rate16]
+
+# One lclk32 period bounds the rate select's way to both chains
 set_max_delay -ignore_clock_latency 1000 -from [get_ports pcs_rate16]
 set_false_path -hold                     -from [get_ports pcs_rate16]
