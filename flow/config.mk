@@ -78,7 +78,11 @@ export HOLD_SLACK_MARGIN   = 15
 # Clock tree
 # ------------------------------------------------------------------------------
 export PRE_CTS_TCL         = $(PROJECT_FLOW_DIR)/scripts/cts.tcl
-export CTS_ARGS            = -max_skew 45 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
+# Strong buffers and wide leaf clusters hold insertion under 350 ps; a tight
+# skew bound keeps the builder from spending skew on timing.
+export CTS_ARGS            = -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50 \
+                             -apply_ndr none -root_buf BUFx24_ASAP7_75t_L \
+                             -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_FLOW_DIR)/scripts/post_cts.tcl
 

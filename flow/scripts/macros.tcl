@@ -48,18 +48,22 @@ foreach {group expected} [list retry 4 rdata 2 wdata 2 q_rsp 2 q_req 2 q_rwd 2] 
 # ------------------------------------------------------------------------------
 # Locations are the lower left corner of the placed outline in microns. R0 has
 # the pins on the west edge, MY on the east edge. The M4 pins lie on the 48 nm
-# track grid only if the macro's y is a multiple of the pitch, and an M5 track
-# crosses each pin only if the pin edge sits 24 nm off that grid. The macro is
-# moved toward the side given (1 east, -1 west) so that it never closes on the
-# macro placed before it.
+# track grid only if the macro's y is a multiple of the pitch. The SRAMs cover
+# their pins with their own M4 obstruction and want an M5 track across each
+# pin. The register file's obstruction stops short of its pins, beside its M4
+# supply bars, so a via dropped on a pin breaks spacing to them; its pins are
+# put between M5 tracks, and the router reaches them on M4 from outside. The
+# macro is moved toward the side given (1 east, -1 west) so that it never
+# closes on the macro placed before it.
 proc place_macro_on_tracks { inst x y orient side } {
   set pitch 0.048
   set width [macro_width $inst]
+  set offset [expr { [[$inst getMaster] getName] eq "fakeregfile_128x64" ? 0.024 : 0.0 }]
   set y [expr { round($y / $pitch) * $pitch }]
-  set edge [expr { $orient eq "MY" ? $x + $width - 0.024 : $x }]
+  set edge [expr { ($orient eq "MY" ? $x + $width - 0.024 : $x) - $offset }]
   set steps [expr { $edge / $pitch }]
   set steps [expr { $side > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6) }]
-  set x [expr { $steps * $pitch + ($orient eq "MY" ? 0.024 - $width : 0.0) }]
+  set x [expr { $steps * $pitch + $offset + ($orient eq "MY" ? 0.024 - $width : 0.0) }]
   set location [list [format %.3f $x] [format %.3f $y]]
   place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -92,9 +96,11 @@ foreach inst $retry {
 # S2M macros fill the west end with their pins facing east, and the M2S macros
 # the east end with their pins facing west, so that both groups face the
 # middle under the notch corner. Each queue pair faces a shared channel, and
-# the backs of the request and write queues touch.
+# the backs of the request and write queues stand a micron apart, which keeps
+# their obstructions apart and leaves no row between them.
 set strip   24.0
 set channel 16.0
+set back_gap 1.0
 set row_y   [expr { $core_y0 + $strip }]
 
 set x $core_x0
@@ -117,27 +123,7 @@ foreach pair [list $q_rwd $q_req] {
   set x [place_macro_on_tracks $second [expr { $x - [macro_width $second] }] $row_y R0 -1]
   set x [expr { $x - $channel - [macro_width $first] }]
   set x [place_macro_on_tracks $first $x $row_y MY -1]
-}
-
-# ------------------------------------------------------------------------------
-# Register file pin access
-# ------------------------------------------------------------------------------
-# The register file's own M4 obstruction stops 0.1 um short of its pin edge,
-# where its M4 supply bars begin, and the router then reaches the pins from
-# inside and breaks spacing to the bars. An M4 obstruction over the rest of the
-# outline, for signal nets only, leaves the pins reachable from outside alone.
-foreach inst [concat $q_rsp $q_req $q_rwd] {
-  set box [$inst getBBox]
-  set x0 [expr { double([$box xMin]) / $dbu }]
-  set y0 [expr { double([$box yMin]) / $dbu }]
-  set x1 [expr { double([$box xMax]) / $dbu }]
-  set y1 [expr { double([$box yMax]) / $dbu }]
-  if { [$inst getOrient] eq "MY" } {
-    set x1 [expr { $x1 - 0.024 }]
-  } else {
-    set x0 [expr { $x0 + 0.024 }]
-  }
-  create_obstruction -layer M4 -except_pg -region [list $x0 $y0 $x1 $y1]
+  set x [expr { $x - $back_gap }]
 }
 
 # ------------------------------------------------------------------------------

@@ -2,6 +2,31 @@
 # post_cts.tcl : mode constraints again, then timing repair
 # ==============================================================================
 
+# ------------------------------------------------------------------------------
+# Trees left unbuilt
+# ------------------------------------------------------------------------------
+# The tree builder may leave a small clock (rclk) on its root gate with no
+# buffer at all, which sign-off does not take as a tree. Such a root gets one
+# clock buffer, and the flops hang on it.
+foreach root {u_clk_root u_eclk_mux u_rclk_mux} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [string first $root $name] < 0 || [string first u_test_mux $name] < 0 } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set loads [expr { [llength [$net getITerms]] - 1 }]
+    if { $loads > 8 } {
+      insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -buffer_name ${root}_tree -net_name ${root}_tree
+      puts "Clock tree: $root drove $loads pins directly, buffer added"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now, so the
 # mode's SDC is read again before repair.
 set ::clock_tree_built 1
