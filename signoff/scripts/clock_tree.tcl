@@ -79,8 +79,23 @@ proc passes_clock {cell} {
   return [regexp {^(ICG|BUF|INV|HB)} [get_property $cell ref_name]]
 }
 
+# Macro clock pins with checks alone (fakeregfile wclk) are no register clocks
+# to the timer, so the Liberty clock attribute counts too.
+proc is_clock_pin {pin} {
+  if {[get_property $pin is_register_clock]} {
+    return 1
+  }
+  set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+  if {$lib_cell eq ""} {
+    return 0
+  }
+  set lib_pin [get_lib_pins -quiet [get_full_name $lib_cell]/[get_property $pin lib_pin_name]]
+  return [expr {$lib_pin ne "" && [get_property $lib_pin is_clock]}]
+}
+
 proc tree_sinks {root} {
   set sinks {}
+  set ::data_loads {}
   set front [output_nets $root]
   set seen [dict create]
   while {[llength $front] > 0} {
@@ -98,8 +113,10 @@ proc tree_sinks {root} {
       set cell [get_cells -of_objects $pin]
       if {[passes_clock $cell]} {
         lappend front {*}[output_nets $cell]
-      } elseif {[get_property $pin is_register_clock]} {
+      } elseif {[is_clock_pin $pin]} {
         lappend sinks $pin
+      } else {
+        lappend ::data_loads $pin
       }
     }
   }
@@ -218,6 +235,9 @@ proc run_session {mode corner} {
     if {[llength $sinks] == 0} {
       fail_run "the $tree tree has no register or macro clock pin"
     }
+    foreach pin $::data_loads {
+      puts $table [format "data\t%s\t%s" $tree [get_full_name $pin]]
+    }
     foreach pin $sinks {
       set name [get_full_name $pin]
       set clocks [get_property $pin clocks]
@@ -261,6 +281,8 @@ proc read_table {file} {
     lassign [split $line "\t"] kind name value
     if {$kind eq "host"} {
       dict set host $name $value
+    } elseif {$kind eq "data"} {
+      dict lappend ::data_pins $name $value
     } else {
       dict set arrivals $kind $name $value
     }
@@ -306,6 +328,11 @@ proc run_all {} {
   }
   unset ::env(TREE_MODE) ::env(TREE_CORNER)
 
+  if {[info exists ::data_pins]} {
+    dict for {tree pins} $::data_pins {
+      puts "INFO the $tree tree also reaches [llength [lsort -unique $pins]] data pins, such as [lindex $pins 0]"
+    }
+  }
   if {[setting TREE_SPEF_SLOW none] eq "none" || [setting TREE_SPEF_FAST none] eq "none"} {
     puts "INFO no SPEF for a corner: its wires are estimated from placement"
   }

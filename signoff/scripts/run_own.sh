@@ -71,7 +71,8 @@ run() {
     failed=$((failed + 1))
     local cause
     cause=$(grep -m3 -E '^(FIGURE .* FAIL|ERROR)' "$log" |
-            sed -E 's/^FIGURE ([^ ]+) ([^ ]+) ([^ ]+) FAIL.*/\1 \2 against \3/; s/^ERROR //' | paste -sd ';' -)
+            sed -E 's/^FIGURE ([^ ]+) ([^ ]+) ([^ ]+) FAIL.*/\1 \2 against \3/; s/^ERROR //' |
+            awk 'NR > 1 { printf "; " } { printf "%s", $0 }')
     failures+=("$key  ${cause:-exit status $status, see $log}")
   fi
 }
