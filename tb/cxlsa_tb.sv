@@ -167,6 +167,7 @@ module cxlsa_tb;
   emulator     emu;
 
   string  test_name;
+  bit     trace;
   int     seed;
   bit     checks_on;
   int     tag_next;
@@ -254,6 +255,14 @@ module cxlsa_tb;
   logic [527:0] drv_rx_flit;
   logic         drv_tx_ready;
 
+  // The bit index is drawn once, because a random index in a compound
+  // assignment can be drawn twice.
+  function automatic void flip_bit(inout logic [527:0] f);
+    int b;
+    b = $urandom_range(0, 527);
+    f[b] = ~f[b];
+  endfunction
+
   function automatic bit arm_hit(input int want, input int cat);
     return want == CAT_ANY || want == cat;
   endfunction
@@ -263,6 +272,10 @@ module cxlsa_tb;
     bit        hit;
     mon.observe(f, lcyc - 1);
     h = get_fh(f);
+    if (trace)
+      $display("%0.1f ns link %0d: block sends %s cat %0d ack %0b/%0d crd %0d/%0d viral %0b eseq %0d slots %0d %0d %0d %0d",
+               $realtime, lcyc - 1, kind_name(f), mon.last_cat, h.ack_valid, h.ack_seq, h.crd0, h.crd1, h.viral,
+               h.eseq, f[34:32], f[162:160], f[290:288], f[418:416]);
 
     if (lat_measure && (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) && h.ack_valid && mon.last_cat != CAT_D &&
         mon.last_cat != CAT_REPLAY)
@@ -292,27 +305,29 @@ module cxlsa_tb;
     end else if (tx_err_pm > 0 && $urandom_range(0, 999) < tx_err_pm)
       hit = 1;
     if (hit) begin
-      f[$urandom_range(0, 527)] ^= 1'b1;
+      flip_bit(f);
       tx_corrupted++;
+      if (trace)
+        $display("%0.1f ns link %0d: PCS corrupts the block's flit", $realtime, lcyc - 1);
     end
     host.rx_flit(f);
+    if (trace && hit)
+      $display("%0.1f ns: host after the corrupted flit: rx_wait %0b req_owed %0b timer %0d eseq %0d",
+               $realtime, host.rx_wait, host.req_owed, host.req_timer, host.eseq);
     while (host.rxq.size() > 0)
       sb.host_got(host.rxq.pop_front());
   endfunction
 
   function automatic int host_cat(input logic [527:0] f, input logic [7:0] seq_before);
-    if (is_ctl(f)) begin
-      if (ctl_kind(f) == KIND_LLCRD)
-        return host.next_seq == seq_before ? CAT_REPLAY : CAT_LLCRD;
-      if (ctl_kind(f) == KIND_RETRY_REQ)
-        return CAT_RETRY_REQ;
-      if (ctl_kind(f) == KIND_RETRY_ACK)
-        return CAT_RETRY_ACK;
-      return CAT_OTHER;
-    end
-    if (host.next_seq == seq_before)
+    if (host.last_replay)
       return CAT_REPLAY;
-    return host.rdata[seq_before] ? CAT_D : CAT_H;
+    if (host.next_seq != seq_before)
+      return host.rdata[seq_before] ? CAT_D : is_ctl(f) ? CAT_LLCRD : CAT_H;
+    if (ctl_kind(f) == KIND_RETRY_REQ)
+      return CAT_RETRY_REQ;
+    if (ctl_kind(f) == KIND_RETRY_ACK)
+      return CAT_RETRY_ACK;
+    return CAT_OTHER;
   endfunction
 
   function automatic void link_step();
@@ -389,16 +404,20 @@ module cxlsa_tb;
           lat_cyc.push_back(lcyc);
         end
         if (arm_rx_count > 0 && arm_hit(arm_rx_cat, cat)) begin
-          f[$urandom_range(0, 527)] ^= 1'b1;
+          flip_bit(f);
           arm_rx_count--;
           rx_corrupted++;
           if (lat_retry && (cat == CAT_H || cat == CAT_D))
             lat_bad_cyc = lcyc;
         end else if (rx_err_pm > 0 && $urandom_range(0, 999) < rx_err_pm) begin
-          f[$urandom_range(0, 527)] ^= 1'b1;
+          flip_bit(f);
           rx_corrupted++;
         end else if (host_viral_at < 0 && cat != CAT_D && cat != CAT_REPLAY && get_fh(f).viral)
           host_viral_at = $realtime;
+        if (trace)
+          $display("%0.1f ns link %0d: host sends %s%s cat %0d seq %0d tags %04h %04h %04h %04h classes %0d %0d %0d %0d",
+                   $realtime, lcyc, crc_good(f) ? "" : "corrupted ", kind_name(f), cat, seq_before, f[55:40], f[183:168], f[311:296], f[439:424],
+                   f[34:32], f[162:160], f[290:288], f[418:416]);
         drv_rx_valid = 1;
         drv_rx_flit  = f;
       end else if (m2s_measure && m2s_counting)
@@ -465,10 +484,17 @@ module cxlsa_tb;
           bench_fail("an emulator port handshake output is high while rst_emu_n is asserted");
         if (checks_on && emu_m2s_viral !== 1'b0)
           bench_fail("emu_m2s_viral is high while rst_emu_n is asserted");
-      end else
+      end else begin
+        if (trace && emu_m2s_hdr_valid === 1'b1 && emu.o_m2s_hdr_ready)
+          $display("%0.1f ns eclk %0d: emulator takes M2S class %0d tag %04h", $realtime, ecyc,
+                   emu_m2s_hdr_data[2:0], emu_m2s_hdr_data[23:8]);
+        if (trace && emu_s2m_hdr_ready === 1'b1 && emu.o_s2m_hdr_valid)
+          $display("%0.1f ns eclk %0d: block takes S2M class %0d tag %04h", $realtime, ecyc,
+                   emu.o_s2m_hdr_data[2:0], emu.o_s2m_hdr_data[23:8]);
         emu.step(emu_m2s_hdr_valid === 1'b1, emu_m2s_hdr_data, emu_m2s_hdr_poison === 1'b1,
                  emu_m2s_dat_valid === 1'b1, emu_m2s_dat_data, emu_m2s_dat_poison === 1'b1,
                  emu_s2m_hdr_ready === 1'b1, emu_s2m_dat_ready === 1'b1);
+      end
       #0.2;
       emu_m2s_hdr_ready  = emu.o_m2s_hdr_ready;
       emu_m2s_dat_ready  = emu.o_m2s_dat_ready;
@@ -595,11 +621,12 @@ module cxlsa_tb;
   task automatic wait_acked(input string what);
     int n;
     n = 0;
-    while (host.outstanding != 0) begin
+    while (host.unacked_protocol() != 0) begin
       @(posedge lclk32);
       n++;
       if (n > 4000)
-        bench_fail($sformatf("%s: %0d host flits still unacknowledged", what, host.outstanding));
+        bench_fail($sformatf("%s: %0d host header and data flits still unacknowledged", what,
+                             host.unacked_protocol()));
     end
   endtask
 
@@ -650,6 +677,9 @@ module cxlsa_tb;
     lnk_reset_at = $realtime;
     lnk_resets++;
     sb.link_reset();
+    if (trace)
+      $display("%0.3f ns: rst_lnk_n asserted, emulator owes %0d, %0d of them stale", $realtime, emu.owed(),
+               emu.stale_owed());
     #0.001;
     if (checks_on && lnk_ll_up !== 1'b0)
       bench_fail("lnk_ll_up did not fall at once with rst_lnk_n");
@@ -679,6 +709,7 @@ module cxlsa_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
 
     for (int i = 0; i < 16; i++) begin
@@ -704,6 +735,10 @@ module cxlsa_tb;
 
     if (test_name == "random2")
       pcs_rate16 = 1;
+
+    // the workload fills Q_RSP before the host grants any S2M credit
+    if (test_name == "workload")
+      host.grant_hold = 1;
 
     fork
       begin

@@ -169,8 +169,10 @@
 
     corrupt_rx(CAT_H, 1, "header flit toward the block");
     wait_link(200);
+    cfg_expect(REG_CRC_ERRORS, 32'h0000_FFFF, 32'(rx_corrupted), "CRC_ERRORS after one error");
     corrupt_rx(CAT_D, 1, "data flit toward the block");
     wait_link(200);
+    cfg_expect(REG_CRC_ERRORS, 32'h0000_FFFF, 32'(rx_corrupted), "CRC_ERRORS after two errors");
     corrupt_tx(CAT_H, 1, "header flit toward the host");
     wait_link(200);
     corrupt_tx(CAT_D, 1, "data flit toward the host");
@@ -183,6 +185,7 @@
     corrupt_rx(CAT_H, 1, "header flit before a host replay");
     corrupt_rx(CAT_REPLAY, 2, "flits inside the host's replay");
     wait_link(300);
+    cfg_expect(REG_CRC_ERRORS, 32'h0000_FFFF, 32'(rx_corrupted), "CRC_ERRORS after errors inside a replay");
 
     rx_err_pm = 6;
     tx_err_pm = 6;
@@ -350,6 +353,13 @@
     end
     $display("emu_stall: all credits back %0d cycles after the last protocol flit", lcyc - t0);
 
+    n = 0;
+    while (emu.owed() != 32) begin
+      wait_link(10);
+      n++;
+      if (n > 100)
+        bench_fail($sformatf("emu_stall: the emulator holds %0d requests, 32 expected", emu.owed()));
+    end
     cfg_expect(REG_EMU_STATUS, 32'h0000_FFFF, 32'd32, "EMU_STATUS responses owed");
 
     // indefinite stall with four-header flits
@@ -427,7 +437,7 @@
     // a DRS line half given at the reset
     emu.hold_dat = 1;
     wait_eclk(30);
-    emu.s2m_dat_budget = 2;
+    emu.s2m_dat_budget = (4 - emu.s2m_beat) % 4 + 2;
     emu.hold_dat       = 0;
     wait_eclk(20);
     reset_at_random_phase(40);
@@ -505,7 +515,7 @@
     wait_link(500);
 
     // an M2S line half taken
-    emu.m2s_dat_budget = 2;
+    emu.m2s_dat_budget = (4 - emu.m2s_beat) % 4 + 2;
     wait_eclk(30);
     emu_reset_pulse(60, 1);
     emu.m2s_dat_budget = -1;
@@ -514,7 +524,7 @@
     // a DRS line half given
     emu.hold_dat = 1;
     wait_eclk(30);
-    emu.s2m_dat_budget = 2;
+    emu.s2m_dat_budget = (4 - emu.s2m_beat) % 4 + 2;
     emu.hold_dat       = 0;
     wait_eclk(20);
     emu_reset_pulse(40, 0);

@@ -161,7 +161,7 @@ package tb_emu_pkg;
         pend_due.push_back(cyc + longint'($urandom_range(delay_min, delay_max)));
         if (msg_class(m.hdr) == CLS_RWD) begin
           line_wait.push_back(m);
-          line_epoch.push_back(sb.link_epoch);
+          line_epoch.push_back(m.epoch);
           taken_rwd++;
         end else
           taken_req++;

@@ -49,6 +49,7 @@ package tb_partner_pkg;
     int           replay_left;
     int           replay_group_left;
     int           idles_left;
+    bit           last_replay;
 
     // ------------------------------------------------------------------------
     // Receive state
@@ -387,6 +388,18 @@ package tb_partner_pkg;
 
     // rleft holds the data flits that still follow an entry in its group, so
     // a replay that starts inside a group keeps the group together.
+    function int unacked_protocol();
+      int n;
+      n = 0;
+      for (int i = 0; i < outstanding; i++) begin
+        logic [7:0] s;
+        s = oldest + 8'(i);
+        if (rdata[s] || !is_ctl(rbuf[s]))
+          n++;
+      end
+      return n;
+    endfunction
+
     function void send_retryable(input logic [527:0] f, input int left, input bit is_data);
       rbuf[next_seq]  = f;
       rleft[next_seq] = left;
@@ -496,7 +509,8 @@ package tb_partner_pkg;
     endfunction
 
     function bit next_flit(output logic [527:0] f);
-      f = '0;
+      f           = '0;
+      last_replay = 0;
 
       // data flits of the current group go back to back
       if (data_q.size() > 0) begin
@@ -509,6 +523,7 @@ package tb_partner_pkg;
       end
       if (replay_group_left > 0) begin
         f = rbuf[replay_ptr];
+        last_replay = 1;
         replay_ptr++;
         replay_left--;
         replay_group_left--;
@@ -525,6 +540,7 @@ package tb_partner_pkg;
       if (replay_first && replay_left > 0) begin
         replay_first = 0;
         f = rbuf[replay_ptr];
+        last_replay = 1;
         replay_group_left = rleft[replay_ptr];
         replay_ptr++;
         replay_left--;
@@ -563,6 +579,7 @@ package tb_partner_pkg;
       end
       if (replaying) begin
         f = rbuf[replay_ptr];
+        last_replay = 1;
         replay_group_left = rleft[replay_ptr];
         replay_ptr++;
         replay_left--;

@@ -15,7 +15,9 @@ package tb_score_pkg;
     // Expected messages per class, oldest first. A message marked lossable
     // was inside the block when a reset emptied it, so it may be missing,
     // but never out of order or duplicated.
-    msg_t exp_q [3][$];
+    msg_t exp_req [$];
+    msg_t exp_rwd [$];
+    msg_t exp_s2m [$];
     int   link_epoch;
     bit   lossy;
     msg_t by_tag [int];
@@ -24,6 +26,48 @@ package tb_score_pkg;
     int   delivered [3];
     int   lost      [3];
     int   dropped_stale;
+
+    // Separate queues, because an array of queues kept only its last entry
+    // in the simulator.
+    function int qsize(input int q);
+      case (q)
+        Q_REQ:   return exp_req.size();
+        Q_RWD:   return exp_rwd.size();
+        default: return exp_s2m.size();
+      endcase
+    endfunction
+
+    function msg_t qget(input int q, input int i);
+      case (q)
+        Q_REQ:   return exp_req[i];
+        Q_RWD:   return exp_rwd[i];
+        default: return exp_s2m[i];
+      endcase
+    endfunction
+
+    function void qpush(input int q, input msg_t m);
+      case (q)
+        Q_REQ:   exp_req.push_back(m);
+        Q_RWD:   exp_rwd.push_back(m);
+        default: exp_s2m.push_back(m);
+      endcase
+    endfunction
+
+    function msg_t qpop(input int q);
+      case (q)
+        Q_REQ:   return exp_req.pop_front();
+        Q_RWD:   return exp_rwd.pop_front();
+        default: return exp_s2m.pop_front();
+      endcase
+    endfunction
+
+    function void qmark(input int q);
+      case (q)
+        Q_REQ:   foreach (exp_req[i]) exp_req[i].lossable = 1;
+        Q_RWD:   foreach (exp_rwd[i]) exp_rwd[i].lossable = 1;
+        default: foreach (exp_s2m[i]) exp_s2m[i].lossable = 1;
+      endcase
+    endfunction
 
     function new();
       link_epoch    = 0;
@@ -43,25 +87,25 @@ package tb_score_pkg;
       int q;
       q = msg_class(m.hdr) == CLS_REQ ? Q_REQ : Q_RWD;
       m.lossable = lossy;
-      exp_q[q].push_back(m);
+      qpush(q, m);
       by_tag[msg_tag(m.hdr)] = m;
       sent[q]++;
     endfunction
 
     function bit take(input int q, input logic [95:0] hdr, input logic [511:0] line,
                       input bit check_line, output msg_t m);
-      while (exp_q[q].size() > 0) begin
-        if (exp_q[q][0].hdr == hdr) begin
-          m = exp_q[q].pop_front();
+      while (qsize(q) > 0) begin
+        if (qget(q, 0).hdr == hdr) begin
+          m = qpop(q);
           if (check_line && m.line != line)
             bench_fail($sformatf("%s tag %04h: line data differs", q == Q_S2M ? "S2M" : "M2S",
                                  msg_tag(hdr)));
           delivered[q]++;
           return 1;
         end
-        if (!exp_q[q][0].lossable)
+        if (!qget(q, 0).lossable)
           return 0;
-        void'(exp_q[q].pop_front());
+        void'(qpop(q));
         lost[q]++;
       end
       return 0;
@@ -78,12 +122,13 @@ package tb_score_pkg;
         bench_fail($sformatf("M2S header of class %0d at the emulator port", cls));
       q = cls == CLS_REQ ? Q_REQ : Q_RWD;
       if (!take(q, hdr, '0, 0, m)) begin
-        if (exp_q[q].size() == 0)
+        if (qsize(q) == 0)
           bench_fail($sformatf("M2S %s tag %04h at the emulator was not expected (duplicate or invented)",
                                q == Q_REQ ? "Req" : "RwD", msg_tag(hdr)));
-        else
+        else begin
           bench_fail($sformatf("M2S %s order: got tag %04h, expected tag %04h",
-                               q == Q_REQ ? "Req" : "RwD", msg_tag(hdr), msg_tag(exp_q[q][0].hdr)));
+                               q == Q_REQ ? "Req" : "RwD", msg_tag(hdr), msg_tag(qget(q, 0).hdr)));
+        end
       end
       return m;
     endfunction
@@ -100,20 +145,20 @@ package tb_score_pkg;
       if (msg_class(m.hdr) == CLS_DRS)
         m.hdr[3] = m.hdr[3] | (|m.beat_poison);
       m.lossable = lossy;
-      exp_q[Q_S2M].push_back(m);
+      qpush(Q_S2M, m);
       sent[Q_S2M]++;
     endfunction
 
     function void host_got(input msg_t m);
       msg_t e;
       if (!take(Q_S2M, m.hdr, m.line, msg_class(m.hdr) == CLS_DRS, e)) begin
-        if (exp_q[Q_S2M].size() == 0)
+        if (qsize(Q_S2M) == 0)
           bench_fail($sformatf("S2M class %0d tag %04h at the host was not expected (late, duplicate or invented)",
                                msg_class(m.hdr), msg_tag(m.hdr)));
         else
           bench_fail($sformatf("S2M order: got class %0d tag %04h, expected class %0d tag %04h",
                                msg_class(m.hdr), msg_tag(m.hdr),
-                               msg_class(exp_q[Q_S2M][0].hdr), msg_tag(exp_q[Q_S2M][0].hdr)));
+                               msg_class(qget(Q_S2M, 0).hdr), msg_tag(qget(Q_S2M, 0).hdr)));
       end
     endfunction
 
@@ -121,8 +166,7 @@ package tb_score_pkg;
     // Resets
     // ------------------------------------------------------------------------
     function void mark_lossable(input int q);
-      foreach (exp_q[q][i])
-        exp_q[q][i].lossable = 1;
+      qmark(q);
     endfunction
 
     // Everything the host sent may be lost, and nothing given before the
@@ -131,8 +175,8 @@ package tb_score_pkg;
       link_epoch++;
       mark_lossable(Q_REQ);
       mark_lossable(Q_RWD);
-      lost[Q_S2M] += exp_q[Q_S2M].size();
-      exp_q[Q_S2M].delete();
+      lost[Q_S2M] += exp_s2m.size();
+      exp_s2m.delete();
     endfunction
 
     function void emu_reset();
@@ -144,8 +188,8 @@ package tb_score_pkg;
     function int owed(input int q);
       int n;
       n = 0;
-      foreach (exp_q[q][i])
-        if (!exp_q[q][i].lossable)
+      for (int i = 0; i < qsize(q); i++)
+        if (!qget(q, i).lossable)
           n++;
       return n;
     endfunction
