@@ -175,6 +175,25 @@ def cell_models(cells_dir, work):
     return models
 
 
+def physical_cells(instances, sources, work):
+    """Empty modules for pinless cells, such as fill, that no model defines."""
+    defined = set()
+    for source in sources:
+        with open(source) as stream:
+            defined.update(re.findall(r"^\s*module\s+(\w+)", stream.read(), re.M))
+    pinless = {}
+    for master, name, pins in instances:
+        if master not in defined:
+            pinless[master] = pinless.get(master, True) and not pins
+    unknown = sorted(master for master, empty in pinless.items() if not empty)
+    if unknown:
+        fail(f"no simulation model for {' '.join(unknown[:8])}")
+    path = os.path.join(work, "physical_cells.v")
+    with open(path, "w") as stream:
+        stream.write("".join(f"module {master};\nendmodule\n" for master in sorted(pinless)))
+    return path
+
+
 def write_wrapper(path, top, ports, chains):
     ties = {"test_mode": "1'b1", "scan_en": "1'b1"}
     lines = [f"module scan_top (input logic sclk, input logic [{chains - 1}:0] scan_in,",
@@ -257,6 +276,7 @@ def main():
     wrapper = os.path.join(args.work, "scan_top.sv")
     write_wrapper(wrapper, args.top, ports, CHAINS)
     models = cell_models(args.cells, args.work)
+    models.append(physical_cells(instances, models + args.macros, args.work))
     files = os.path.join(args.work, "files.f")
     with open(files, "w") as stream:
         stream.write("\n".join(models + args.macros + [args.netlist, wrapper, args.testbench]) + "\n")
