@@ -55,9 +55,9 @@ check_libs := $(foreach vt,LVT RVT SLVT,\
               $(macro_libs)
 
 # $(call check_placed,odb,sdc,record stem): the run record decides
-check_placed = PLACED_ODB='$(1)' CHECK_SDC='$(2)' CHECK_LIBS='$(check_libs)' \
-               $(PNR_EXE) -no_splash -threads 4 --run-record $(3).json --no-guess \
-               -exit tools/check_placed.tcl > $(3).log 2>&1 || { tail -8 $(3).log; false; }
+check_placed = PLACED_ODB="$(1)" CHECK_SDC="$(2)" CHECK_LIBS='$(check_libs)' \
+               $(PNR_EXE) -no_splash -threads 4 --run-record "$(3).json" --no-guess \
+               -exit tools/check_placed.tcl > "$(3).log" 2>&1 || { tail -8 "$(3).log"; false; }
 
 # $(call pnr_script,script,log)
 pnr_script = $(PNR_EXE) -no_splash -threads 4 -exit $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
@@ -72,7 +72,7 @@ eq_reference = $(SYNTH_EXE) ref --top $(TOP) -G XFIFO_DEPTH=$(XFIFO_DEPTH) \
                -o $(1) $(RTL_FILES) > $(2) 2>&1 || { tail -30 $(2); false; }
 
 comma  := ,
-eq_libs = $(subst ' ','$(comma) ',$(strip $(foreach l,$(synth_libs),'$(l)')))
+eq_libs = $(subst ' ','$(comma) ',$(strip $(foreach l,$(check_libs),'$(l)')))
 
 # $(call eq_run,folder,log): run inside the real folder, inputs one below
 eq_run = cd $(1) && $(EQCHECK_EXE) --config job.yaml > $(2) 2>&1; status=$$?; \
