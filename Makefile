@@ -74,6 +74,7 @@ $(BUILD)/synth/depth%/$(TOP).v: $(STAMPS)/synth.sha
 FLOW_WORK := $(abspath $(BUILD)/pnr)
 RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/base
 LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
+REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/base
 
 # The flow starts from the synthesized netlist. Its own synthesis step is
 # never run, so make gets both results as old files.
@@ -88,8 +89,10 @@ flow_settings := $(synth_settings)
 
 $(STAMPS)/flow.sha: $(BUILD)/synth/$(TOP).v
 
-# A new netlist, script or setting starts the layout again from the floorplan
+# A new netlist, script or setting starts the layout again from the floorplan.
+# The flow would not see it through the two old files, so its results go.
 $(STAMPS)/flow.start: $(STAMPS)/flow.sha
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	@mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -194,13 +197,18 @@ ci-bench:
 ci-tests:
 	python3 -m pytest -q tests/; status=$$?; test $$status -eq 0 -o $$status -eq 5
 
+# Tap cells have no function, so the netlist for the equivalence check
+# leaves them out
+TAP_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
+
 # Through placement, then the router's own checks of each mode's constraints
 ci-place: $(STAMPS)/flow.start
 	$(FLOW_MAKE) 3_5_place_dp
 	@mkdir -p $(CI_DIR)
 	printf '%s\n' 'read_db $(RESULTS)/3_5_place_dp.odb' \
 	  'write_def $(abspath $(CI_DIR))/placed.def' \
-	  'write_verilog $(abspath $(CI_DIR))/placed.v' > $(CI_DIR)/write_placed.tcl
+	  'write_verilog -remove_cells {$(TAP_CELLS)} $(abspath $(CI_DIR))/placed.v' \
+	  > $(CI_DIR)/write_placed.tcl
 	$(call pnr_script,$(CI_DIR)/write_placed.tcl,$(CI_DIR)/write_placed.log)
 	status=0; for mode in func32 func16 shift; do \
 	  $(call check_placed,$(RESULTS)/3_5_place_dp.odb,flow/sdc/$$mode.sdc,$(CI_DIR)/check_$$mode) \
