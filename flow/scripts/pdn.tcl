@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 21.60 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.200 -spacing 1.200 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 21.60 -offset 2.000
 
 # Default via arrays above M6 break the deck's cut spacing, so the cut pitch is
@@ -35,9 +35,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # ------------------------------------------------------------------------------
 # The SRAMs' supply pins are M4 bars across the whole macro, reached by M5
-# straps at a finer pitch than the core's.
+# straps at a finer pitch than the core's. These straps also go straight up to
+# M8, because the core's M5 straps stop at the macro and its M6 straps alone
+# left 25 mV of drop at a 3 mW macro.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} \
   -cells {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64}
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.080 0.080}

@@ -63,12 +63,20 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # First stages of synchronizers
 # ------------------------------------------------------------------------------
-# A flop whose D comes straight from another tree's flop, or from a port, is the
-# first stage of a synchronizer. A chain must not end on one.
+# A flop whose D comes straight from another tree's flop, or from one of the
+# asynchronous ports, is the first stage of a synchronizer. A chain must not
+# end on one.
+set ::asynchronous_ports {pcs_rate16 rst_lnk_n rst_emu_n rst_cfg_n}
+
 proc is_first_stage { inst tree tree_of } {
   set net [[$inst findITerm D] getNet]
-  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+  if { $net eq "NULL" } {
     return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] in $::asynchronous_ports } {
+      return 1
+    }
   }
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -273,8 +281,15 @@ while { [llength $leaves] > 12 } {
       incr sum_y $y
     }
     [$buffer findITerm Y] connect $net
-    set x [expr { $sum_x / [llength $group] }]
-    set y [expr { $sum_y / [llength $group] }]
+
+    # The buffer goes to the leaf nearest the group's centre, which lies in a
+    # row, where the centre itself may fall over a macro or the notch.
+    set centre_x [expr { $sum_x / [llength $group] }]
+    set centre_y [expr { $sum_y / [llength $group] }]
+    set nearest [lindex [lsort -integer -index 0 [lmap leaf $group {
+      list [expr { abs([lindex $leaf 1] - $centre_x) + abs([lindex $leaf 2] - $centre_y) }] {*}[lrange $leaf 1 2]
+    }]] 0]
+    lassign $nearest distance x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend drivers [list [$buffer findITerm A] $x $y]
@@ -288,3 +303,7 @@ foreach leaf $leaves {
   [lindex $leaf 0] connect $enable_net
 }
 global_connect
+
+# The new buffers are legalized at once, so that the placed design that CI
+# checks holds no overlaps.
+detailed_placement
