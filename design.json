@@ -91,7 +91,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

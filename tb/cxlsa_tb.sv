@@ -176,6 +176,8 @@ module cxlsa_tb;
 
   // PCS model
   bit     tx_ready_q;
+  bit     tx_held;
+  logic [527:0] tx_held_flit;
   int     tx_ready_pct;
   bit     retrain_q;
   bit     ll_up_q;
@@ -351,6 +353,12 @@ module cxlsa_tb;
     if (checks_on && ll_up_q && lnk_ll_up === 1'b1 && !lnk_retrain && !retrain_q && lnk_tx_valid !== 1'b1)
       bench_fail("lnk_tx_valid is low while lnk_ll_up is high");
 
+    // an offer not taken stays unchanged
+    if (checks_on && tx_held && lnk_ll_up === 1'b1 && (lnk_tx_valid !== 1'b1 || lnk_tx_flit !== tx_held_flit))
+      bench_fail("lnk_tx_valid or lnk_tx_flit changed while the offered flit was not taken");
+    tx_held      = lnk_tx_valid === 1'b1 && !tx_ready_q && lnk_ll_up === 1'b1;
+    tx_held_flit = lnk_tx_flit;
+
     // flit taken from the block in the cycle now ending
     if (tx_ready_q && lnk_tx_valid === 1'b1 && lnk_ll_up === 1'b1)
       take_block_flit(lnk_tx_flit);
@@ -451,7 +459,13 @@ module cxlsa_tb;
   // ==========================================================================
   // Emulator side: one step just before each rising edge of eclk
   // ==========================================================================
-  int  lnk_flush_cycles;
+  int           lnk_flush_cycles;
+  int           quiet_cycles;
+  bit           m2s_hdr_held;
+  logic [95:0]  m2s_hdr_held_data;
+  bit           m2s_dat_held;
+  logic [127:0] m2s_dat_held_data;
+  logic         m2s_dat_held_poison;
   bit  m2s_viral_must;
   bit  m2s_viral_mustnot;
   bit  m2s_viral_watch;
@@ -477,6 +491,24 @@ module cxlsa_tb;
         bench_fail("emu_m2s_viral is low while viral from the host stands");
       if (checks_on && m2s_viral_mustnot && emu_m2s_viral !== 1'b0)
         bench_fail("emu_m2s_viral is high with no viral flit from the host since the last reset");
+
+      // the block withdraws an offer only on a reset
+      if (rst_emu_n !== 1'b1 || rst_lnk_n !== 1'b1)
+        quiet_cycles = 0;
+      else
+        quiet_cycles++;
+      if (checks_on && quiet_cycles > 30) begin
+        if (m2s_hdr_held && (emu_m2s_hdr_valid !== 1'b1 || emu_m2s_hdr_data !== m2s_hdr_held_data))
+          bench_fail("the block withdrew or changed an M2S header offer that was not taken");
+        if (m2s_dat_held && (emu_m2s_dat_valid !== 1'b1 || emu_m2s_dat_data !== m2s_dat_held_data ||
+                             emu_m2s_dat_poison !== m2s_dat_held_poison))
+          bench_fail("the block withdrew or changed an M2S data offer that was not taken");
+      end
+      m2s_hdr_held        = emu_m2s_hdr_valid === 1'b1 && !emu.o_m2s_hdr_ready;
+      m2s_hdr_held_data   = emu_m2s_hdr_data;
+      m2s_dat_held        = emu_m2s_dat_valid === 1'b1 && !emu.o_m2s_dat_ready;
+      m2s_dat_held_data   = emu_m2s_dat_data;
+      m2s_dat_held_poison = emu_m2s_dat_poison;
 
       if (rst_emu_n !== 1'b1) begin
         if (checks_on && (emu_m2s_hdr_valid !== 1'b0 || emu_m2s_dat_valid !== 1'b0 ||
@@ -522,10 +554,19 @@ module cxlsa_tb;
   localparam logic [11:0] REG_EMU_STATUS  = 12'h020;
   localparam logic [11:0] REG_SCRATCH     = 12'h024;
 
-  initial forever begin
-    @(negedge rclk);
-    if (checks_on && rst_cfg_n !== 1'b1 && cfg_ack !== 1'b0)
-      bench_fail("cfg_ack is high while rst_cfg_n is asserted");
+  initial begin
+    bit ack_q;
+    ack_q = 0;
+    forever begin
+      @(negedge rclk);
+      if (checks_on && rst_cfg_n !== 1'b1 && cfg_ack !== 1'b0)
+        bench_fail("cfg_ack is high while rst_cfg_n is asserted");
+      if (checks_on && rst_cfg_n === 1'b1 && ack_q && cfg_req && cfg_ack !== 1'b1)
+        bench_fail("cfg_ack fell while cfg_req was still high");
+      if (checks_on && rst_cfg_n === 1'b1 && !cfg_req && !ack_q && cfg_ack === 1'b1)
+        bench_fail("cfg_ack rose with no request");
+      ack_q = cfg_ack === 1'b1;
+    end
   end
 
   task automatic cfg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
