@@ -94,34 +94,35 @@ module emu_s2m (
 
   // The k-th DRS header pairs with the k-th line. balance counts DRS headers
   // taken less lines started, so its sign tells which half of a message came
-  // first. The half that comes first decides whether the message is kept,
+  // first. Its width covers every response that can be owed, because dropped
+  // headers need no queue space and can run far ahead of their lines. The half that comes first decides whether the message is kept,
   // and drop_hdr and drop_line carry that decision to the other half. A
   // flush drops every message with one half taken.
-  logic signed [8:0] balance;
-  logic        [7:0] drop_hdr;
-  logic        [7:0] drop_line;
-  logic              line_drop;
-  logic              drs_taken;
-  logic              line_first;
-  logic              pair_now;
-  logic              hdr_late;
-  logic              line_late;
-  logic              drop_hdr_any;
-  logic              drop_line_any;
-  logic              hdr_drop;
-  logic              first_drop;
-  logic              hdr_use_count;
-  logic              line_use_count;
-  logic              hdr_add_count;
-  logic              line_add_count;
+  logic signed [16:0] balance;
+  logic        [15:0] drop_hdr;
+  logic        [15:0] drop_line;
+  logic               line_drop;
+  logic               drs_taken;
+  logic               line_first;
+  logic               pair_now;
+  logic               hdr_late;
+  logic               line_late;
+  logic               drop_hdr_any;
+  logic               drop_line_any;
+  logic               hdr_drop;
+  logic               first_drop;
+  logic               hdr_use_count;
+  logic               line_use_count;
+  logic               hdr_add_count;
+  logic               line_add_count;
 
   assign drs_taken     = hdr_taken & is_drs;
   assign line_first    = beat_taken & (beat == 2'd0);
-  assign pair_now      = drs_taken & line_first & (balance == 9'sd0);
-  assign hdr_late      = balance < 9'sd0;
-  assign line_late     = balance > 9'sd0;
-  assign drop_hdr_any  = drop_hdr != 8'd0;
-  assign drop_line_any = drop_line != 8'd0;
+  assign pair_now      = drs_taken & line_first & (balance == 17'sd0);
+  assign hdr_late      = balance < 17'sd0;
+  assign line_late     = balance > 17'sd0;
+  assign drop_hdr_any  = drop_hdr != 16'd0;
+  assign drop_line_any = drop_line != 16'd0;
 
   always_comb begin
     if (!(is_ndr || is_drs)) begin
@@ -148,16 +149,16 @@ module emu_s2m (
 
   always_ff @(posedge eclk) begin
     if (rst) begin
-      balance   <= 9'sd0;
-      drop_hdr  <= 8'd0;
-      drop_line <= 8'd0;
+      balance   <= 17'sd0;
+      drop_hdr  <= 16'd0;
+      drop_line <= 16'd0;
     end else if (flush) begin
-      drop_hdr  <= hdr_late ? 8'(-balance) : 8'd0;
-      drop_line <= line_late ? 8'(balance) : 8'd0;
+      drop_hdr  <= hdr_late ? 16'(-balance) : 16'd0;
+      drop_line <= line_late ? 16'(balance) : 16'd0;
     end else begin
-      balance   <= balance + 9'(drs_taken) - 9'(line_first);
-      drop_hdr  <= drop_hdr - 8'(hdr_use_count) + 8'(hdr_add_count);
-      drop_line <= drop_line - 8'(line_use_count) + 8'(line_add_count);
+      balance   <= balance + 17'(drs_taken) - 17'(line_first);
+      drop_hdr  <= drop_hdr - 16'(hdr_use_count) + 16'(hdr_add_count);
+      drop_line <= drop_line - 16'(line_use_count) + 16'(line_add_count);
     end
   end
 
@@ -253,9 +254,9 @@ module emu_s2m (
   // --------------------------------------------------------------------------
 
   drop_line_pending : assert property (@(posedge eclk) disable iff (rst || flush)
-    drop_line == 8'd0 || $signed({1'b0, drop_line}) <= balance);
+    drop_line == 16'd0 || $signed({1'b0, drop_line}) <= balance);
 
   drop_hdr_pending : assert property (@(posedge eclk) disable iff (rst || flush)
-    drop_hdr == 8'd0 || $signed({1'b0, drop_hdr}) <= -balance);
+    drop_hdr == 16'd0 || $signed({1'b0, drop_hdr}) <= -balance);
 
 endmodule
