@@ -78,11 +78,12 @@ export HOLD_SLACK_MARGIN   = 15
 # Clock tree
 # ------------------------------------------------------------------------------
 export PRE_CTS_TCL         = $(PROJECT_FLOW_DIR)/scripts/cts.tcl
-# Strong buffers and wide leaf clusters hold insertion under 350 ps; a tight
-# skew bound keeps the builder from spending skew on timing.
-export CTS_ARGS            = -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50 \
-                             -apply_ndr none -root_buf BUFx24_ASAP7_75t_L \
-                             -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+# SLVT buffers and 40-pin leaf clusters hold insertion near 350 ps over the
+# 270 um from the notch corner to the far corners of the L; the skew bound
+# leaves 30 ps of the 80 ps budget to routing.
+export CTS_ARGS            = -max_skew 50 -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+                             -apply_ndr none -root_buf BUFx24_ASAP7_75t_SL \
+                             -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_FLOW_DIR)/scripts/post_cts.tcl
 
