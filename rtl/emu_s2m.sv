@@ -55,9 +55,8 @@ module emu_s2m (
   // Owed responses
   // --------------------------------------------------------------------------
 
-  // Every request taken before a link reset is answered into the void:
-  // its response is dropped whole, and no new request goes out until the
-  // last of them has arrived.
+  // The response to a request taken before a link reset is dropped whole,
+  // and no new request is offered until the last of them has arrived.
   logic [15:0] stale;
   logic        is_ndr;
   logic        is_drs;
@@ -94,10 +93,11 @@ module emu_s2m (
 
   // The k-th DRS header pairs with the k-th line. balance counts DRS headers
   // taken less lines started, so its sign tells which half of a message came
-  // first. Its width covers every response that can be owed, because dropped
-  // headers need no queue space and can run far ahead of their lines. The half that comes first decides whether the message is kept,
-  // and drop_hdr and drop_line carry that decision to the other half. A
-  // flush drops every message with one half taken.
+  // first. The first half decides whether the message is kept, and drop_hdr
+  // and drop_line carry that decision to the other half. A flush drops every
+  // message with one half taken. The counters span the whole owed range,
+  // because dropped headers need no queue space and can run far ahead of
+  // their lines.
   logic signed [16:0] balance;
   logic        [15:0] drop_hdr;
   logic        [15:0] drop_line;
