@@ -55,6 +55,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/scripts/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+export POST_TAPCELL_TCL    = $(PROJECT_FLOW_DIR)/scripts/clock_root.tcl
 
 export PDN_TCL             = $(PROJECT_FLOW_DIR)/scripts/pdn.tcl
 

@@ -126,31 +126,4 @@ foreach pair [list $q_rwd $q_req] {
   set x [expr { $x - $back_gap }]
 }
 
-# ------------------------------------------------------------------------------
-# Link clock root at the notch corner
-# ------------------------------------------------------------------------------
-# The root mux cells are fixed just inside the inner corner, beside the clock
-# pins, so that the link tree starts there in both rates.
-set root_cells {}
-foreach inst [$block getInsts] {
-  if { [string first u_clk_root [$inst getName]] >= 0 && ![[$inst getMaster] isBlock] } {
-    lappend root_cells $inst
-  }
-}
-set site_w 0.054
-set row_h  0.27
-set x [expr { $notch_x - 12 * $site_w }]
-set y [expr { $die_h / 2 - $margin - 8 * $row_h }]
-foreach inst $root_cells {
-  set cell_w [expr { double([[$inst getMaster] getWidth]) / $dbu }]
-  set x [expr { $x - $cell_w - 2 * $site_w }]
-  if { $x < $notch_x - 20.0 } {
-    set x [expr { $notch_x - 12 * $site_w - $cell_w - 2 * $site_w }]
-    set y [expr { $y - 2 * $row_h }]
-  }
-  set row [expr { round(($y - $core_y0) / $row_h) }]
-  set orient [expr { $row % 2 ? "MX" : "R0" }]
-  place_inst -name [$inst getName] -location [list [format %.3f $x] [format %.3f [expr { $core_y0 + $row * $row_h }]]] \
-    -orientation $orient -status FIRM
-}
-puts "Macros: 14 placed, [llength $root_cells] link root cells fixed at the notch corner"
+puts "Macros: 14 placed"
