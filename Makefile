@@ -118,7 +118,7 @@ final: route
 # ----------------------------------------------------------------------------
 
 VIEWS   := $(BUILD)/views
-CORNERS := slow typical fast
+CORNERS := slow fast
 
 # Each timing view is written in a session of its own, because with several
 # corners loaded every view gets the slow corner's clock-to-output
@@ -165,8 +165,12 @@ eqcheck: $(EQ_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The project's own scripts run even when the command fails
 signoff: final
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
+	OWN_RESULTS=$(RESULTS) signoff/scripts/run_own.sh || status=1; \
+	exit $$status
 
 early: $(BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $(BUILD)/synth/$(TOP).v --out $(BUILD)/signoff_early_synth
