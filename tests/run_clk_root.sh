@@ -9,7 +9,7 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OUT:-$root/build/clk_root}
 rtl=${CLK_ROOT_RTL:-$root/rtl/clk_root.sv}
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 mkdir -p "$out"
 
