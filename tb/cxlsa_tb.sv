@@ -229,6 +229,7 @@ module cxlsa_tb;
     m.hdr         = make_hdr(cls, p, tag_next);
     m.line        = cls == CLS_RWD ? random_line() : '0;
     m.beat_poison = cls == CLS_RWD ? {4{p}} : 4'b0;
+    m.pin_poison  = 0;
     m.id          = tag_next;
     m.epoch       = 0;
     m.lossable    = 0;
@@ -601,8 +602,9 @@ module cxlsa_tb;
     cfg_access(1, addr, value, unused);
   endtask
 
+  // A read drives random write data, which the block must ignore
   task automatic cfg_read(input logic [11:0] addr, output logic [31:0] value);
-    cfg_access(0, addr, '0, value);
+    cfg_access(0, addr, $urandom, value);
   endtask
 
   task automatic cfg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] want,

@@ -398,6 +398,9 @@
     wait_acked("during the stall");
     if (sb.owed(Q_S2M) != 0)
       bench_fail("responses lost during the stall");
+    if (emu.owed() != 0)
+      bench_fail("the emulator still owes responses during the stall");
+    cfg_expect(REG_EMU_STATUS, 32'h0000_FFFF, 32'h0, "EMU_STATUS with headers offered and not taken");
 
     emu.stall = 0;
     finish_run(30000);
@@ -572,6 +575,7 @@
     cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after reset");
     cfg_write_reg(REG_SCRATCH, 32'hA5A5_5A5A);
     cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'hA5A5_5A5A, "SCRATCH");
+    cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'hA5A5_5A5A, "SCRATCH read twice");
     cfg_write_reg(REG_SCRATCH, 32'h1234_5678);
     cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1234_5678, "SCRATCH");
     cfg_write_reg(12'h100, 32'hFFFF_FFFF);

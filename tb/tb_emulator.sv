@@ -118,11 +118,17 @@ package tb_emu_pkg;
       return sb.by_tag[t].epoch == sb.link_epoch;
     endfunction
 
+    // Poison comes on the pin, in header bit 3 or both, and the block must
+    // take either.
     function msg_t answer(input msg_t req);
       msg_t r;
       bit   p;
-      p = $urandom_range(0, 99) < poison_pct;
-      r = req;
+      int   how;
+      p   = $urandom_range(0, 99) < poison_pct;
+      how = $urandom_range(0, 2);
+      r   = req;
+      r.pin_poison = p && how != 0;
+      p            = p && how != 1;
       if (msg_class(req.hdr) == CLS_REQ) begin
         r.hdr  = make_hdr(CLS_DRS, p, msg_tag(req.hdr));
         r.line = random_line();
@@ -254,6 +260,7 @@ package tb_emu_pkg;
         j.hdr         = make_hdr(jc, 0, 16'hFFFE);
         j.line        = '0;
         j.beat_poison = '0;
+        j.pin_poison  = 0;
         j.id          = -2;
         j.epoch       = sb.link_epoch;
         j.lossable    = 0;
@@ -273,7 +280,7 @@ package tb_emu_pkg;
         if (hdr_seq.size() > 0 && !hold_hdr && !(s2m_gap_pct > 0 && $urandom_range(0, 99) < s2m_gap_pct)) begin
           o_s2m_hdr_valid  = 1;
           o_s2m_hdr_data   = hdr_seq[0].hdr;
-          o_s2m_hdr_poison = hdr_seq[0].hdr[3];
+          o_s2m_hdr_poison = hdr_seq[0].pin_poison;
         end
       end
 

@@ -29,6 +29,7 @@ package tb_flit_pkg;
     logic [95:0]  hdr;
     logic [511:0] line;
     logic [3:0]   beat_poison;
+    bit           pin_poison;
     int           id;
     int           epoch;
     bit           lossable;

@@ -142,6 +142,7 @@ package tb_score_pkg;
         dropped_stale++;
         return;
       end
+      m.hdr[3] = m.hdr[3] | m.pin_poison;
       if (msg_class(m.hdr) == CLS_DRS)
         m.hdr[3] = m.hdr[3] | (|m.beat_poison);
       m.lossable = lossy;
