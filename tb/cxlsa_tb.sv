@@ -171,8 +171,8 @@ module cxlsa_tb;
   int     seed;
   bit     checks_on;
   int     tag_next;
-  longint lcyc;
-  longint ecyc;
+  longint link_cycle;
+  longint eclk_cycle;
 
   // PCS model
   bit     tx_ready_q;
@@ -199,14 +199,14 @@ module cxlsa_tb;
   int     m2s_count;
 
   // acknowledgment latency
-  bit     lat_measure;
-  bit     lat_retry;
-  longint lat_bad_cyc;
+  bit     latency_measure;
+  bit     latency_retry;
+  longint latency_bad_cyc;
   real    host_viral_at;
-  int     lat_seq [$];
-  longint lat_cyc [$];
-  int     lat_max;
-  int     lat_samples;
+  int     latency_seq [$];
+  longint latency_cyc [$];
+  int     latency_max;
+  int     latency_samples;
 
   // reset bookkeeping
   real    lnk_reset_at;
@@ -254,9 +254,9 @@ module cxlsa_tb;
   // ==========================================================================
   // Link side: one step just before each rising edge of the selected clock
   // ==========================================================================
-  logic         drv_rx_valid;
-  logic [527:0] drv_rx_flit;
-  logic         drv_tx_ready;
+  logic         next_rx_valid;
+  logic [527:0] next_rx_flit;
+  logic         next_tx_ready;
 
   // The bit index is drawn once, because a random index in a compound
   // assignment can be drawn twice.
@@ -273,32 +273,32 @@ module cxlsa_tb;
   function automatic void take_block_flit(input logic [527:0] f);
     flit_hdr_t h;
     bit        hit;
-    mon.observe(f, lcyc - 1);
+    mon.observe(f, link_cycle - 1);
     h = get_fh(f);
     if (trace)
       $display("%0.1f ns link %0d: block sends %s cat %0d ack %0b/%0d crd %0d/%0d viral %0b eseq %0d slots %0d %0d %0d %0d",
-               $realtime, lcyc - 1, kind_name(f), mon.last_cat, h.ack_valid, h.ack_seq, h.crd0, h.crd1, h.viral,
+               $realtime, link_cycle - 1, kind_name(f), mon.last_cat, h.ack_valid, h.ack_seq, h.crd0, h.crd1, h.viral,
                h.eseq, f[34:32], f[162:160], f[290:288], f[418:416]);
 
-    if (lat_measure && (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) && h.ack_valid && mon.last_cat != CAT_D &&
+    if (latency_measure && (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) && h.ack_valid && mon.last_cat != CAT_D &&
         mon.last_cat != CAT_REPLAY)
-      while (lat_seq.size() > 0 && int'(8'(h.ack_seq - 8'(lat_seq[0]))) < 128) begin
+      while (latency_seq.size() > 0 && int'(8'(h.ack_seq - 8'(latency_seq[0]))) < 128) begin
         int l;
-        l = int'((lcyc - 1) - lat_cyc[0]);
-        if (l > lat_max)
-          lat_max = l;
-        lat_samples++;
-        void'(lat_seq.pop_front());
-        void'(lat_cyc.pop_front());
+        l = int'((link_cycle - 1) - latency_cyc[0]);
+        if (l > latency_max)
+          latency_max = l;
+        latency_samples++;
+        void'(latency_seq.pop_front());
+        void'(latency_cyc.pop_front());
       end
 
-    if (lat_bad_cyc >= 0 && mon.last_cat == CAT_RETRY_REQ) begin
+    if (latency_bad_cyc >= 0 && mon.last_cat == CAT_RETRY_REQ) begin
       int l;
-      l = int'((lcyc - 1) - lat_bad_cyc);
-      if (l > lat_max)
-        lat_max = l;
-      lat_samples++;
-      lat_bad_cyc = -1;
+      l = int'((link_cycle - 1) - latency_bad_cyc);
+      if (l > latency_max)
+        latency_max = l;
+      latency_samples++;
+      latency_bad_cyc = -1;
     end
 
     hit = 0;
@@ -311,7 +311,7 @@ module cxlsa_tb;
       flip_bit(f);
       tx_corrupted++;
       if (trace)
-        $display("%0.1f ns link %0d: PCS corrupts the block's flit", $realtime, lcyc - 1);
+        $display("%0.1f ns link %0d: PCS corrupts the block's flit", $realtime, link_cycle - 1);
     end
     host.rx_flit(f);
     if (trace && hit)
@@ -325,7 +325,7 @@ module cxlsa_tb;
     if (host.last_replay)
       return CAT_REPLAY;
     if (host.next_seq != seq_before)
-      return host.rdata[seq_before] ? CAT_D : is_ctl(f) ? CAT_LLCRD : CAT_H;
+      return host.retry_data[seq_before] ? CAT_D : is_ctl(f) ? CAT_LLCRD : CAT_H;
     if (ctl_kind(f) == KIND_RETRY_REQ)
       return CAT_RETRY_REQ;
     if (ctl_kind(f) == KIND_RETRY_ACK)
@@ -340,7 +340,7 @@ module cxlsa_tb;
     bit           moving;
     int           cat;
 
-    lcyc++;
+    link_cycle++;
 
     // link domain in reset: nothing offered toward the PCS
     if (checks_on && rst_lnk_n !== 1'b1) begin
@@ -370,8 +370,8 @@ module cxlsa_tb;
         bench_fail("lnk_ll_up fell without a link reset");
       host.link_reset();
       mon.reset();
-      lat_seq.delete();
-      lat_cyc.delete();
+      latency_seq.delete();
+      latency_cyc.delete();
     end
     ll_up_q = lnk_ll_up === 1'b1;
 
@@ -384,8 +384,8 @@ module cxlsa_tb;
 
     // PCS decision for the next cycle
     moving = ll_up_q && !lnk_retrain && lnk_rate16_sel === pcs_rate16;
-    drv_tx_ready = moving && $urandom_range(0, 99) < tx_ready_pct;
-    drv_rx_valid = 0;
+    next_tx_ready = moving && $urandom_range(0, 99) < tx_ready_pct;
+    next_rx_valid = 0;
     if (moving) begin
       seq_before = host.next_seq;
       got = host.next_flit(f);
@@ -401,23 +401,23 @@ module cxlsa_tb;
           if (cat == CAT_H || cat == CAT_D) begin
             if (!m2s_counting) begin
               m2s_counting = 1;
-              m2s_first    = lcyc;
+              m2s_first    = link_cycle;
             end
-            m2s_last = lcyc;
+            m2s_last = link_cycle;
             m2s_count++;
           end else if (m2s_counting)
             m2s_measure = 0;
         end
-        if (lat_measure && (cat == CAT_H || cat == CAT_D)) begin
-          lat_seq.push_back(int'(seq_before));
-          lat_cyc.push_back(lcyc);
+        if (latency_measure && (cat == CAT_H || cat == CAT_D)) begin
+          latency_seq.push_back(int'(seq_before));
+          latency_cyc.push_back(link_cycle);
         end
         if (arm_rx_count > 0 && arm_hit(arm_rx_cat, cat)) begin
           flip_bit(f);
           arm_rx_count--;
           rx_corrupted++;
-          if (lat_retry && (cat == CAT_H || cat == CAT_D))
-            lat_bad_cyc = lcyc;
+          if (latency_retry && (cat == CAT_H || cat == CAT_D))
+            latency_bad_cyc = link_cycle;
         end else if (rx_err_pm > 0 && $urandom_range(0, 999) < rx_err_pm) begin
           flip_bit(f);
           rx_corrupted++;
@@ -425,10 +425,10 @@ module cxlsa_tb;
           host_viral_at = $realtime;
         if (trace)
           $display("%0.1f ns link %0d: host sends %s%s cat %0d seq %0d tags %04h %04h %04h %04h classes %0d %0d %0d %0d",
-                   $realtime, lcyc, crc_good(f) ? "" : "corrupted ", kind_name(f), cat, seq_before, f[55:40], f[183:168], f[311:296], f[439:424],
+                   $realtime, link_cycle, crc_good(f) ? "" : "corrupted ", kind_name(f), cat, seq_before, f[55:40], f[183:168], f[311:296], f[439:424],
                    f[34:32], f[162:160], f[290:288], f[418:416]);
-        drv_rx_valid = 1;
-        drv_rx_flit  = f;
+        next_rx_valid = 1;
+        next_rx_flit  = f;
       end else if (m2s_measure && m2s_counting)
         m2s_measure = 0;
     end
@@ -436,9 +436,9 @@ module cxlsa_tb;
 
   initial begin
     longint k;
-    drv_rx_valid = 0;
-    drv_rx_flit  = '0;
-    drv_tx_ready = 0;
+    next_rx_valid = 0;
+    next_rx_flit  = '0;
+    next_tx_ready = 0;
     wait (sb != null);
     #(period_ns / 2 - SKEW);
     k = 0;
@@ -446,10 +446,10 @@ module cxlsa_tb;
       if (lnk_rate16_sel !== 1'b1 || k % 2 == 0) begin
         link_step();
         #(2 * SKEW);
-        tx_ready_q   = drv_tx_ready;
-        lnk_tx_ready = drv_tx_ready;
-        lnk_rx_valid = drv_rx_valid;
-        lnk_rx_flit  = drv_rx_flit;
+        tx_ready_q   = next_tx_ready;
+        lnk_tx_ready = next_tx_ready;
+        lnk_rx_valid = next_rx_valid;
+        lnk_rx_flit  = next_rx_flit;
         #(period_ns - 2 * SKEW);
       end else
         #(period_ns);
@@ -475,7 +475,7 @@ module cxlsa_tb;
     wait (emu != null);
     #(1.7 - 0.1);
     forever begin
-      ecyc++;
+      eclk_cycle++;
       if (rst_lnk_n !== 1'b1)
         lnk_flush_cycles++;
       else
@@ -519,10 +519,10 @@ module cxlsa_tb;
           bench_fail("emu_m2s_viral is high while rst_emu_n is asserted");
       end else begin
         if (trace && emu_m2s_hdr_valid === 1'b1 && emu.o_m2s_hdr_ready)
-          $display("%0.1f ns eclk %0d: emulator takes M2S class %0d tag %04h", $realtime, ecyc,
+          $display("%0.1f ns eclk %0d: emulator takes M2S class %0d tag %04h", $realtime, eclk_cycle,
                    emu_m2s_hdr_data[2:0], emu_m2s_hdr_data[23:8]);
         if (trace && emu_s2m_hdr_ready === 1'b1 && emu.o_s2m_hdr_valid)
-          $display("%0.1f ns eclk %0d: block takes S2M class %0d tag %04h", $realtime, ecyc,
+          $display("%0.1f ns eclk %0d: block takes S2M class %0d tag %04h", $realtime, eclk_cycle,
                    emu.o_s2m_hdr_data[2:0], emu.o_s2m_hdr_data[23:8]);
         emu.step(emu_m2s_hdr_valid === 1'b1, emu_m2s_hdr_data, emu_m2s_hdr_poison === 1'b1,
                  emu_m2s_dat_valid === 1'b1, emu_m2s_dat_data, emu_m2s_dat_poison === 1'b1,
@@ -621,8 +621,8 @@ module cxlsa_tb;
   // ==========================================================================
   task automatic wait_link(input int n);
     longint limit_cycle;
-    limit_cycle = lcyc + n;
-    while (lcyc < limit_cycle)
+    limit_cycle = link_cycle + n;
+    while (link_cycle < limit_cycle)
       @(posedge lclk32);
   endtask
 
@@ -771,8 +771,8 @@ module cxlsa_tb;
     traffic_depth     = 12;
     traffic_rwd_pct   = 40;
     tag_next          = 1;
-    lat_max           = 0;
-    lat_bad_cyc       = -1;
+    latency_max           = 0;
+    latency_bad_cyc       = -1;
     host_viral_at     = -1;
     checks_on         = 0;
 
@@ -819,7 +819,7 @@ module cxlsa_tb;
 
     $display("scoreboard: %s", sb.summary());
     $display("link: %0d cycles, block flits new %0d replayed %0d, retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
-             lcyc, mon.new_flits, mon.replayed, mon.retry_reqs, mon.retry_acks, rx_corrupted, tx_corrupted);
+             link_cycle, mon.new_flits, mon.replayed, mon.retry_reqs, mon.retry_acks, rx_corrupted, tx_corrupted);
     if (!failed)
       $display("BENCH PASS");
     $finish;

@@ -284,36 +284,36 @@
         retrain(1, 20);
       wait_link(200);
       wait_acked("before measuring");
-      lat_measure = 1;
+      latency_measure = 1;
       for (int i = 0; i < 24; i++) begin
         queue_msgs(i % 2 == 0 ? 1 : 0, i % 2 == 0 ? 0 : 1, 0);
         wait_link(40);
       end
       wait_acked("latency samples");
-      lat_measure = 0;
-      $display("ack_latency: %0d samples, largest %0d cycles at %s", lat_samples, lat_max,
+      latency_measure = 0;
+      $display("ack_latency: %0d samples, largest %0d cycles at %s", latency_samples, latency_max,
                pcs_rate16 ? "16 GT/s" : "32 GT/s");
     end
 
     // a bad flit is answered by a RETRY_REQ within the same bound
-    lat_retry = 1;
+    latency_retry = 1;
     for (int i = 0; i < 8; i++) begin
       arm_rx_cat   = CAT_H;
       arm_rx_count = 1;
       queue_msgs(1, 0, 0);
       wait_link(300);
-      if (lat_bad_cyc >= 0)
+      if (latency_bad_cyc >= 0)
         bench_fail("no RETRY_REQ for a flit with a bad CRC");
       if (i == 3)
         retrain(1, 20);
     end
-    lat_retry = 0;
-    $display("ack_latency: %0d samples with RETRY_REQ, largest %0d cycles", lat_samples, lat_max);
-    $display("FIGURE ack_latency_cycles %0d", lat_max);
-    if (lat_samples < 40)
-      bench_fail($sformatf("ack_latency: only %0d samples", lat_samples));
-    if (lat_max > 9)
-      bench_fail($sformatf("acknowledgment latency %0d link cycles, at most 9 allowed", lat_max));
+    latency_retry = 0;
+    $display("ack_latency: %0d samples with RETRY_REQ, largest %0d cycles", latency_samples, latency_max);
+    $display("FIGURE ack_latency_cycles %0d", latency_max);
+    if (latency_samples < 40)
+      bench_fail($sformatf("ack_latency: only %0d samples", latency_samples));
+    if (latency_max > 9)
+      bench_fail($sformatf("acknowledgment latency %0d link cycles, at most 9 allowed", latency_max));
     finish_run(20000);
   endtask
 
@@ -354,7 +354,7 @@
     queue_msgs(16, 16, 0);
     while (host.txq0.size() + host.txq1.size() + host.data_q.size() > 0)
       wait_link(1);
-    t0 = lcyc;
+    t0 = link_cycle;
     n  = 0;
     while (host.crd_tx0 != 16 || host.crd_tx1 != 16) begin
       wait_link(1);
@@ -363,7 +363,7 @@
         bench_fail($sformatf("credits not back 64 cycles after the host spent them (Req %0d RwD %0d)",
                              host.crd_tx0, host.crd_tx1));
     end
-    $display("emu_stall: all credits back %0d cycles after the last protocol flit", lcyc - t0);
+    $display("emu_stall: all credits back %0d cycles after the last protocol flit", link_cycle - t0);
 
     n = 0;
     while (emu.owed() != 32) begin

@@ -35,9 +35,9 @@ package tb_partner_pkg;
     // Transmit state
     // ------------------------------------------------------------------------
     bit           up;
-    logic [527:0] rbuf [256];
-    int           rleft [256];
-    bit           rdata [256];
+    logic [527:0] retry_flits [256];
+    int           retry_left [256];
+    bit           retry_data [256];
     logic [7:0]   next_seq;
     logic [7:0]   oldest;
     int           outstanding;
@@ -386,7 +386,7 @@ package tb_partner_pkg;
       return seal(p);
     endfunction
 
-    // rleft holds the data flits that still follow an entry in its group, so
+    // retry_left holds the data flits that still follow an entry in its group, so
     // a replay that starts inside a group keeps the group together.
     function int unacked_protocol();
       int n;
@@ -394,16 +394,16 @@ package tb_partner_pkg;
       for (int i = 0; i < outstanding; i++) begin
         logic [7:0] s;
         s = oldest + 8'(i);
-        if (rdata[s] || !is_ctl(rbuf[s]))
+        if (retry_data[s] || !is_ctl(retry_flits[s]))
           n++;
       end
       return n;
     endfunction
 
     function void send_retryable(input logic [527:0] f, input int left, input bit is_data);
-      rbuf[next_seq]  = f;
-      rleft[next_seq] = left;
-      rdata[next_seq] = is_data;
+      retry_flits[next_seq]  = f;
+      retry_left[next_seq] = left;
+      retry_data[next_seq] = is_data;
       next_seq++;
       outstanding++;
       protocol_flits_sent++;
@@ -522,7 +522,7 @@ package tb_partner_pkg;
         return 1;
       end
       if (replay_group_left > 0) begin
-        f = rbuf[replay_ptr];
+        f = retry_flits[replay_ptr];
         last_replay = 1;
         replay_ptr++;
         replay_left--;
@@ -539,9 +539,9 @@ package tb_partner_pkg;
 
       if (replay_first && replay_left > 0) begin
         replay_first = 0;
-        f = rbuf[replay_ptr];
+        f = retry_flits[replay_ptr];
         last_replay = 1;
-        replay_group_left = rleft[replay_ptr];
+        replay_group_left = retry_left[replay_ptr];
         replay_ptr++;
         replay_left--;
         if (replay_left == 0)
@@ -561,8 +561,8 @@ package tb_partner_pkg;
         replaying   = replay_left > 0;
         replay_first = replaying;
         // a replay from inside a data group finishes that group first
-        if (replaying && rdata[replay_ptr]) begin
-          replay_group_left = rleft[replay_ptr] + 1;
+        if (replaying && retry_data[replay_ptr]) begin
+          replay_group_left = retry_left[replay_ptr] + 1;
           replay_first      = 0;
         end
         retry_acks_sent++;
@@ -578,9 +578,9 @@ package tb_partner_pkg;
         return 1;
       end
       if (replaying) begin
-        f = rbuf[replay_ptr];
+        f = retry_flits[replay_ptr];
         last_replay = 1;
-        replay_group_left = rleft[replay_ptr];
+        replay_group_left = retry_left[replay_ptr];
         replay_ptr++;
         replay_left--;
         if (replay_left == 0)
