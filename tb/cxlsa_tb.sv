@@ -167,57 +167,57 @@ module cxlsa_tb;
   emulator     emu;
 
   string  test_name;
-  bit     trace;
-  int     seed;
-  bit     checks_on;
-  int     tag_next;
-  longint link_cycle;
-  longint eclk_cycle;
+  bit     trace = 0;
+  int     seed = 0;
+  bit     checks_on = 0;
+  int     tag_next = 0;
+  longint link_cycle = 0;
+  longint eclk_cycle = 0;
 
   // PCS model
-  bit     tx_ready_q;
-  bit     tx_held;
-  logic [527:0] tx_held_flit;
-  int     tx_ready_pct;
-  bit     retrain_q;
-  bit     ll_up_q;
-  int     arm_rx_cat;
-  int     arm_rx_count;
-  int     arm_tx_cat;
-  int     arm_tx_count;
-  int     rx_err_pm;
-  int     tx_err_pm;
-  int     rx_corrupted;
-  int     tx_corrupted;
-  int     rx_gap_left;
+  bit     tx_ready_q = 0;
+  bit     tx_held = 0;
+  logic [527:0] tx_held_flit = '0;
+  int     tx_ready_pct = 0;
+  bit     retrain_q = 0;
+  bit     ll_up_q = 0;
+  int     arm_rx_cat = 0;
+  int     arm_rx_count = 0;
+  int     arm_tx_cat = 0;
+  int     arm_tx_count = 0;
+  int     rx_err_pm = 0;
+  int     tx_err_pm = 0;
+  int     rx_corrupted = 0;
+  int     tx_corrupted = 0;
+  int     rx_gap_left = 0;
 
   // host M2S burst rate
-  bit     m2s_measure;
-  bit     m2s_counting;
-  longint m2s_first;
-  longint m2s_last;
-  int     m2s_count;
+  bit     m2s_measure = 0;
+  bit     m2s_counting = 0;
+  longint m2s_first = 0;
+  longint m2s_last = 0;
+  int     m2s_count = 0;
 
   // acknowledgment latency
-  bit     latency_measure;
-  bit     latency_retry;
-  longint latency_bad_cyc;
-  real    host_viral_at;
+  bit     latency_measure = 0;
+  bit     latency_retry = 0;
+  longint latency_bad_cyc = -1;
+  real    host_viral_at = -1.0;
   int     latency_seq [$];
   longint latency_cyc [$];
-  int     latency_max;
-  int     latency_samples;
+  int     latency_max = 0;
+  int     latency_samples = 0;
 
   // reset bookkeeping
-  real    lnk_reset_at;
-  int     lnk_resets;
-  int     emu_resets;
+  real    lnk_reset_at = 0.0;
+  int     lnk_resets = 0;
+  int     emu_resets = 0;
 
   // background traffic
-  bit     traffic_on;
-  int     traffic_depth;
-  int     traffic_rwd_pct;
-  int     traffic_poison_pct;
+  bit     traffic_on = 0;
+  int     traffic_depth = 0;
+  int     traffic_rwd_pct = 0;
+  int     traffic_poison_pct = 0;
 
   // ==========================================================================
   // Messages from the host
@@ -254,9 +254,9 @@ module cxlsa_tb;
   // ==========================================================================
   // Link side: one step just before each rising edge of the selected clock
   // ==========================================================================
-  logic         next_rx_valid;
-  logic [527:0] next_rx_flit;
-  logic         next_tx_ready;
+  logic         next_rx_valid = '0;
+  logic [527:0] next_rx_flit = '0;
+  logic         next_tx_ready = '0;
 
   // The bit index is drawn once, because a random index in a compound
   // assignment can be drawn twice.
@@ -460,16 +460,16 @@ module cxlsa_tb;
   // ==========================================================================
   // Emulator side: one step just before each rising edge of eclk
   // ==========================================================================
-  int           lnk_flush_cycles;
-  int           quiet_cycles;
-  bit           m2s_hdr_held;
-  logic [95:0]  m2s_hdr_held_data;
-  bit           m2s_dat_held;
-  logic [127:0] m2s_dat_held_data;
-  logic         m2s_dat_held_poison;
-  bit  m2s_viral_must;
-  bit  m2s_viral_mustnot;
-  bit  m2s_viral_watch;
+  int           lnk_flush_cycles = 0;
+  int           quiet_cycles = 0;
+  bit           m2s_hdr_held = 0;
+  logic [95:0]  m2s_hdr_held_data = '0;
+  bit           m2s_dat_held = 0;
+  logic [127:0] m2s_dat_held_data = '0;
+  logic         m2s_dat_held_poison = '0;
+  bit  m2s_viral_must = 0;
+  bit  m2s_viral_mustnot = 0;
+  bit  m2s_viral_watch = 0;
 
   initial begin
     wait (emu != null);
@@ -545,7 +545,7 @@ module cxlsa_tb;
   // ==========================================================================
   // Register port
   // ==========================================================================
-  real last_ack_time;
+  real last_ack_time = 0.0;
 
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_LINK_CTRL   = 12'h004;

@@ -38,28 +38,28 @@ package tb_emu_pkg;
     longint pend_due [$];
     msg_t   hdr_seq [$];
     msg_t   line_seq [$];
-    int     s2m_beat;
+    int     s2m_beat = 0;
     msg_t   line_wait [$];
     int     line_epoch [$];
-    int     m2s_beat;
-    longint cyc;
-    bit     enabled;
+    int     m2s_beat = 0;
+    longint cyc = 0;
+    bit     enabled = 0;
 
     // driven outputs
-    bit           o_m2s_hdr_ready;
-    bit           o_m2s_dat_ready;
-    bit           o_s2m_hdr_valid;
-    logic [95:0]  o_s2m_hdr_data;
-    bit           o_s2m_hdr_poison;
-    bit           o_s2m_dat_valid;
-    logic [127:0] o_s2m_dat_data;
-    bit           o_s2m_dat_poison;
+    bit           o_m2s_hdr_ready = 0;
+    bit           o_m2s_dat_ready = 0;
+    bit           o_s2m_hdr_valid = 0;
+    logic [95:0]  o_s2m_hdr_data = '0;
+    bit           o_s2m_hdr_poison = 0;
+    bit           o_s2m_dat_valid = 0;
+    logic [127:0] o_s2m_dat_data = '0;
+    bit           o_s2m_dat_poison = 0;
 
     // counters and throughput
-    int     taken_req, taken_rwd, lines_taken, given;
-    bit     measure;
-    longint m2s_first, m2s_last, s2m_first, s2m_last;
-    int     m2s_beats, s2m_beats;
+    int     taken_req = 0, taken_rwd = 0, lines_taken = 0, given = 0;
+    bit     measure = 0;
+    longint m2s_first = 0, m2s_last = 0, s2m_first = 0, s2m_last = 0;
+    int     m2s_beats = 0, s2m_beats = 0;
 
     function new(scoreboard sb);
       this.sb = sb;

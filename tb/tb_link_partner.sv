@@ -11,7 +11,7 @@ package tb_partner_pkg;
   class link_partner;
 
     string name;
-    bit    device;
+    bit    device = 0;
 
     // ------------------------------------------------------------------------
     // Knobs
@@ -34,50 +34,50 @@ package tb_partner_pkg;
     // ------------------------------------------------------------------------
     // Transmit state
     // ------------------------------------------------------------------------
-    bit           up;
+    bit           up = 0;
     logic [527:0] retry_flits [256];
     int           retry_left [256];
     bit           retry_data [256];
-    logic [7:0]   next_seq;
-    logic [7:0]   oldest;
-    int           outstanding;
+    logic [7:0]   next_seq = '0;
+    logic [7:0]   oldest = '0;
+    int           outstanding = 0;
     logic [527:0] data_q [$];
-    bit           ack_owed;
-    logic [7:0]   ack_eseq;
-    bit           replaying;
-    logic [7:0]   replay_ptr;
-    int           replay_left;
-    int           replay_group_left;
-    int           idles_left;
-    bit           last_replay;
+    bit           ack_owed = 0;
+    logic [7:0]   ack_eseq = '0;
+    bit           replaying = 0;
+    logic [7:0]   replay_ptr = '0;
+    int           replay_left = 0;
+    int           replay_group_left = 0;
+    int           idles_left = 0;
+    bit           last_replay = 0;
 
     // ------------------------------------------------------------------------
     // Receive state
     // ------------------------------------------------------------------------
-    logic [7:0]   eseq;
-    bit           rx_any;
-    bit           ack_pending;
-    bit           rx_wait;
-    bit           resumed;
-    logic [1:0]   req_num;
-    logic [1:0]   ack_num;
-    bit           replay_first;
-    int           unacked_rx;
-    int           stray_retry_reqs;
-    bit           req_owed;
-    int           req_timer;
-    int           req_attempts;
+    logic [7:0]   eseq = '0;
+    bit           rx_any = 0;
+    bit           ack_pending = 0;
+    bit           rx_wait = 0;
+    bit           resumed = 0;
+    logic [1:0]   req_num = '0;
+    logic [1:0]   ack_num = '0;
+    bit           replay_first = 0;
+    int           unacked_rx = 0;
+    int           stray_retry_reqs = 0;
+    bit           req_owed = 0;
+    int           req_timer = 0;
+    int           req_attempts = 0;
     msg_t         group [$];
-    int           data_owed;
-    int           data_index;
-    bit           peer_viral;
+    int           data_owed = 0;
+    int           data_index = 0;
+    bit           peer_viral = 0;
 
     // ------------------------------------------------------------------------
     // Credits
     // ------------------------------------------------------------------------
-    int           crd_tx0, crd_tx1;
-    int           grant_pend0, grant_pend1;
-    int           granted0, granted1;
+    int           crd_tx0 = 0, crd_tx1 = 0;
+    int           grant_pend0 = 0, grant_pend1 = 0;
+    int           granted0 = 0, granted1 = 0;
 
     // ------------------------------------------------------------------------
     // Message queues and counters
@@ -86,13 +86,13 @@ package tb_partner_pkg;
     msg_t         txq1 [$];
     msg_t         rxq  [$];
     msg_t         sentq [$];
-    int           crc_errors;
-    int           retry_reqs_sent;
-    int           retry_acks_sent;
-    int           retry_reqs_seen;
-    int           flits_sent;
-    int           protocol_flits_sent;
-    int           resets;
+    int           crc_errors = 0;
+    int           retry_reqs_sent = 0;
+    int           retry_acks_sent = 0;
+    int           retry_reqs_seen = 0;
+    int           flits_sent = 0;
+    int           protocol_flits_sent = 0;
+    int           resets = 0;
 
     function new(string name, bit device);
       this.name   = name;

@@ -27,38 +27,38 @@ package tb_monitor_pkg;
     logic [527:0] store [256];
     int           left [256];
     bit           dflag [256];
-    logic [7:0]   next;
-    int           mode;
-    logic [7:0]   rp;
-    logic [7:0]   rend;
-    int           data_owed;
+    logic [7:0]   next = '0;
+    int           mode = 0;
+    logic [7:0]   rp = '0;
+    logic [7:0]   rend = '0;
+    int           data_owed = 0;
 
-    int           retry_reqs;
-    int           retry_acks;
-    int           new_flits;
-    int           replayed;
-    longint       last_req_cycle;
-    int           req_gap_min;
-    int           req_gap_max;
-    logic [7:0]   last_req_eseq;
+    int           retry_reqs = 0;
+    int           retry_acks = 0;
+    int           new_flits = 0;
+    int           replayed = 0;
+    longint       last_req_cycle = 0;
+    int           req_gap_min = 0;
+    int           req_gap_max = 0;
+    logic [7:0]   last_req_eseq = '0;
 
     // protocol flit rate window
-    bit           measure;
-    longint       rate_first;
-    longint       rate_last;
-    int           rate_count;
+    bit           measure = 0;
+    longint       rate_first = 0;
+    longint       rate_last = 0;
+    int           rate_count = 0;
 
     // viral and acknowledgment fields of the newest H or LLCRD
-    bit           viral_last;
-    bit           any_viral;
-    bit           nonviral_after_viral;
-    bit           ack_valid_last;
-    logic [7:0]   ack_seq_last;
-    bit           viral_must;
-    bit           viral_mustnot;
+    bit           viral_last = 0;
+    bit           any_viral = 0;
+    bit           nonviral_after_viral = 0;
+    bit           ack_valid_last = 0;
+    logic [7:0]   ack_seq_last = '0;
+    bit           viral_must = 0;
+    bit           viral_mustnot = 0;
 
     // category of the last flit, for the PCS model's corruption
-    int           last_cat;
+    int           last_cat = 0;
 
     function new();
       reset();
