@@ -283,12 +283,13 @@ def main(argv):
         masters = {name: component["master"] for name, component in design["components"].items()}
 
         def reached(net, depth=0):
-            """SI pins and ports on a net, looking through buffers and inverters."""
+            """SI pins and ports on a net, looking through the buffers and inverters
+            that repair puts on it."""
             found = []
             for instance, pin in pins_of.get(net, []):
                 if pin == "SI" or instance == "PIN":
                     found.append((instance, pin))
-                elif pin == "A" and depth < 8 and masters.get(instance, "").startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and depth < 64 and masters.get(instance, "").startswith(("BUF", "HB", "INV", "CKINV")):
                     found += reached(net_of.get((instance, "Y")), depth + 1)
             return found
 
