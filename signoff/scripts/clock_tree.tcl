@@ -76,7 +76,7 @@ proc output_nets {cell} {
 # Clock gates, buffers and inverters pass the clock on. Their own clock pins
 # are register clocks to the timer, so they are tested first.
 proc passes_clock {cell} {
-  return [regexp {^(ICG|BUF|INV|HB)} [get_property $cell ref_name]]
+  return [regexp {^(ICG|BUF|INV|CKINV|HB)} [get_property $cell ref_name]]
 }
 
 # Macro clock pins with checks alone (fakeregfile wclk) are no register clocks
@@ -154,7 +154,7 @@ proc port_registers {port direction} {
         set cell [get_cells -of_objects $pin]
         if {[is_register $cell]} {
           lappend registers $cell
-        } elseif {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
           foreach other [get_pins -quiet -of_objects $cell] {
             set other_direction [get_property $other direction]
             if {$other_direction ne $pin_direction && $other_direction in {input output}} {
@@ -304,27 +304,53 @@ proc figure {name value limit} {
   }
 }
 
+proc finish_session {running out table_var} {
+  upvar $table_var tables
+  lassign $running channel mode corner
+  set log [file join $out ${mode}_$corner.log]
+  if {[catch {close $channel}]} {
+    foreach {other - -} [lrange $running 3 end] {
+      catch {exec kill {*}[pid $other]}
+      catch {close $other}
+    }
+    set stream [open $log r]
+    set reason [lindex [regexp -all -inline -line {^.*(?:ERROR|Error).*$} [read $stream]] 0]
+    close $stream
+    fail_run "mode $mode at the $corner corner did not load: $reason (see $log)"
+  }
+  set tables($mode,$corner) [read_table [file join $out ${mode}_$corner.tsv]]
+  return [lrange $running 3 end]
+}
+
 proc run_all {} {
   global modes corners insertion_limit_ps skew_limit_ps mode_limit_ps
   set out [setting TREE_OUT]
   file mkdir $out
-  set threads [setting TREE_THREADS 2]
+  set threads [setting TREE_THREADS 1]
+  set jobs    [setting TREE_JOBS 3]
 
+  # Sessions run a few at a time, each writing its own log, so that no pipe
+  # fills up and stalls a session.
+  set sessions {}
   foreach mode $modes {
     foreach corner $corners {
-      set ::env(TREE_MODE) $mode
-      set ::env(TREE_CORNER) $corner
-      set log [file join $out ${mode}_$corner.log]
-      file delete -force [file join $out ${mode}_$corner.tsv]
-      if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $threads \
-                     -exit [info script] >& $log}]} {
-        set stream [open $log r]
-        set reason [lindex [regexp -all -inline -line {^.*(?:ERROR|Error).*$} [read $stream]] 0]
-        close $stream
-        fail_run "mode $mode at the $corner corner did not load: $reason (see $log)"
-      }
-      set tables($mode,$corner) [read_table [file join $out ${mode}_$corner.tsv]]
+      lappend sessions $mode $corner
     }
+  }
+  set running {}
+  foreach {mode corner} $sessions {
+    set ::env(TREE_MODE) $mode
+    set ::env(TREE_CORNER) $corner
+    set log [file join $out ${mode}_$corner.log]
+    file delete -force [file join $out ${mode}_$corner.tsv]
+    set command [list [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script]]
+    lappend running [open "|$command >& $log" w] $mode $corner
+    if {[llength $running] >= 3 * $jobs} {
+      set running [finish_session $running $out tables]
+    }
+  }
+  while {[llength $running] > 0} {
+    set running [finish_session $running $out tables]
   }
   unset ::env(TREE_MODE) ::env(TREE_CORNER)
 
