@@ -72,8 +72,10 @@ export TNS_END_PERCENT     = 100
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# The constraints already hold 10 ps of hold uncertainty. A 15 ps margin on
+# top padded 14,000 scan shift paths that had 0 to 15 ps of slack.
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 15
+export HOLD_SLACK_MARGIN   = 5
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -2,6 +2,8 @@
 # cts.tcl : clock tree settings before the tree is built
 # ==============================================================================
 
+set block [ord::get_db_block]
+
 # The platform's clock wire value (51 ohm/um) is far above M5's, where the
 # trunks run, and overstates insertion delay.
 set_wire_rc -clock -layer M5
@@ -9,11 +11,8 @@ set_wire_rc -clock -layer M5
 # ------------------------------------------------------------------------------
 # Root cells
 # ------------------------------------------------------------------------------
-# The link root mux stands fixed at the notch corner from the floorplan on. The
-# SRAM clock pins stay on the register trees, so they are balanced with the
-# flops.
 set root_count 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if { [string first u_clk_root [$inst getName]] >= 0 } {
     if { [$inst getPlacementStatus] ne "FIRM" } {
       utl::error FLW 941 "Link root cell [$inst getName] has left the notch corner"
@@ -22,3 +21,35 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: $root_count link root cells at the notch corner"
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# The tree builder gives SRAM clock pins a shallow tree of their own, which
+# clocked them 150 ps ahead of the flops. Each SRAM clock pin is taken off its
+# net while the tree is built, with the register clock pins that share the
+# net, and the hook after the tree hangs it on the nearest leaf net of those
+# registers, so that it is balanced with them.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin {clk wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set siblings {}
+    foreach other [[$iterm getNet] getITerms] {
+      if { ![[[$other getInst] getMaster] isBlock] && [[$other getMTerm] getName] eq "CLK" } {
+        lappend siblings $other
+      }
+    }
+    if { [llength $siblings] > 0 } {
+      $iterm disconnect
+      lappend ::sram_clock_pins [list $iterm $siblings]
+    }
+  }
+}
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"

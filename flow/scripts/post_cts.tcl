@@ -25,6 +25,35 @@ foreach root {u_clk_root u_eclk_mux u_rclk_mux} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# Each pin held off before the tree joins the leaf net, among those of the
+# registers that shared its net, whose driver stands nearest the pin.
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm siblings
+  set pin_box [$iterm getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set best ""
+  set best_distance ""
+  foreach sibling $siblings {
+    set net [$sibling getNet]
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] } {
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $iterm connect $best
+}
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to register leaves"
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now, so the
