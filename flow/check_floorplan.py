@@ -2,19 +2,15 @@
 # ==============================================================================
 # check_floorplan.py : placed DEF against floorplan and scan targets
 # ==============================================================================
-"""Usage: check_floorplan.py PLACED_DEF [CONFIG_MK]
-
-Reads the placed DEF, the platform LEFs under $FLOW_HOME and the flow's
-config.mk, prints one line a check and exits 1 on any miss.
-"""
+"""Usage: check_floorplan.py PLACED_DEF [CONFIG_MK]"""
 import glob
 import os
 import re
 import sys
 
 START_UTILIZATION = 52.0
-# Taps, repair buffers and the scan_en tree add to the netlist's area before
-# the DEF is read; the tree and repairs add up to 16 points more.
+# Taps, repair buffers and the scan_en tree come on top of the netlist's
+# area; with the clock tree and hold repair they add up to 16 points.
 UTILIZATION_GROWTH = 16.0
 EDGE_TOLERANCE_UM = 0.5
 CORNER_SPAN_UM = 6.0

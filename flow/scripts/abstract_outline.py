@@ -2,15 +2,16 @@
 # ==============================================================================
 # abstract_outline.py : L-shaped outline for the block's LEF abstract
 # ==============================================================================
-"""Usage: abstract_outline.py ABSTRACT_LEF OUTPUT_LEF
-
-The layout's die is the bounding box of the L, so the abstract written from it
-covers the PCS notch (top right, half the width by half the height). This
-clips every obstruction rectangle to the L and adds the L as an OVERLAP
-polygon, which the top level reads as the block's true outline.
-"""
+"""Usage: abstract_outline.py ABSTRACT_LEF OUTPUT_LEF"""
 import re
 import sys
+
+
+# The layout's die is the bounding box of the L, so the abstract written from
+# it covers the PCS notch (top right, half the width by half the height). The
+# top level reads the OVERLAP polygon as the block's true outline; the kit's
+# technology LEF leaves that layer out, so a reader without it warns and
+# keeps the clipped obstructions alone.
 
 
 def reaches_notch(box, notch_x, notch_y):
