@@ -122,6 +122,15 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 # Crossings
 # ----------------------------------------------------------------------------
 
+# Chain tails reach the scan outputs from every domain, so they are taken
+# first, ahead of the schemes of the registers that end a chain
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func32", "func16"]
+reason = "the chains end on registers of every domain; in functional modes the scan outputs carry nothing and are timed only to keep the chain tails constrained"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["pcs_rate16"]
@@ -147,6 +156,41 @@ modes  = ["func32", "func16"]
 reason = "each reset asserts at once and is released through a synchronizer on its own domain's clock"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_lnk_rst_sync.sync", "u_emu_rst_sync.sync"]
+reason = "the link and emulator resets reach the other domains' flush and register logic through two-flop chains"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_*/wgray", "u_*/rgray", "u_*/igray"]
+from   = ["u_*.wgray", "u_*.rgray", "u_*.igray"]
 reason = "Gray-coded FIFO and header queue pointers, three stages on the reading clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clk_root.en32_q", "u_clk_root.en16_q"]
+reason = "each rate enable holds the other off through a chain on the other clock's falling edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_q_flush.lnk_req", "u_q_flush.lnk_hold", "u_q_flush.emu_want", "u_q_flush.emu_seen", "u_q_flush.emu_ack"]
+reason = "flush handshake levels between the link and emulator domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_regs.lnk_xreq", "u_cfg_regs.lnk_xack", "u_cfg_regs.emu_xreq", "u_cfg_regs.emu_xack"]
+reason = "register port request and acknowledge levels toward the link and emulator domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ll_ctrl.viral_rx"]
+reason = "viral from the host reaches emu_m2s_viral through a two-flop chain on eclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xfifo_m2s.g_entry[*].word", "u_xfifo_s2m.g_entry[*].word"]
+reason = "FIFO words are read only after the Gray write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.hold_write", "u_cfg_regs.hold_sel", "u_cfg_regs.hold_wdata", "u_cfg_regs.lnk_rdata", "u_cfg_regs.emu_rdata"]
+reason = "register port words are held while the request and acknowledge levels cross"
