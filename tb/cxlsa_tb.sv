@@ -587,6 +587,8 @@ module cxlsa_tb;
     end while (cfg_ack !== 1'b1);
     last_ack_time = $realtime;
     rdata = cfg_rdata;
+    repeat ($urandom_range(0, 2))
+      @(negedge rclk);
     cfg_req = 0;
     n = 0;
     do begin
