@@ -201,11 +201,11 @@ def main():
         try:
             read_lef(path, macros, sites)
         except OSError as error:
-            fail(f"cannot read LEF {path}: {error}")
+            fail(f"cannot read LEF {path}: {error.strerror}")
     try:
         design = read_def(args.def_file)
     except OSError as error:
-        fail(f"cannot read DEF {args.def_file}: {error}")
+        fail(f"cannot read DEF {args.def_file}: {error.strerror}")
 
     units = design["units"]
     die = [(x / units, y / units) for x, y in design["die"]]

@@ -326,6 +326,18 @@ proc run_all {} {
   global modes corners insertion_limit_ps skew_limit_ps mode_limit_ps
   set out [setting TREE_OUT]
   file mkdir $out
+  # Inputs of every session
+  set inputs [concat [setting TREE_DEF] [setting TREE_LEFS] [setting TREE_LIBS_SLOW] [setting TREE_LIBS_FAST]]
+  foreach mode $modes {
+    lappend inputs [file join [setting TREE_SDC_DIR] $mode.sdc]
+  }
+  foreach corner {SLOW FAST} {
+    if {[setting TREE_SPEF_$corner none] ne "none"} {
+      lappend inputs [setting TREE_SPEF_$corner]
+    }
+  }
+  need_files $inputs
+
   set threads [setting TREE_THREADS 1]
   set jobs    [setting TREE_JOBS 3]
 
