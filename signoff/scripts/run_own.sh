@@ -37,7 +37,7 @@ export TREE_LIBS_SLOW=${TREE_LIBS_SLOW:-$(echo $(corner_libs SS))}
 export TREE_LIBS_FAST=${TREE_LIBS_FAST:-$(echo $(corner_libs FF))}
 export TREE_SDC_DIR=${TREE_SDC_DIR:-flow/sdc}
 export TREE_OUT=${TREE_OUT:-$out/clock_tree}
-export TREE_THREADS=${TREE_THREADS:-2}
+export TREE_THREADS=${TREE_THREADS:-1}
 for corner in SLOW FAST; do
   variable=TREE_SPEF_$corner
   if [ -z "${!variable:-}" ] && [ -f "$results/6_final.spef" ]; then

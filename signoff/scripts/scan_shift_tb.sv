@@ -20,7 +20,8 @@ module scan_shift_tb;
     .scan_out (scan_out)
   );
 
-  // sclk at 10 ns, inputs moved after the falling edge
+  // Inputs change after the falling edge of sclk, and outputs are read just
+  // before the rising one
   always #5 sclk = ~sclk;
 
   initial begin
