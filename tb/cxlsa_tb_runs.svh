@@ -187,17 +187,22 @@
     wait_link(300);
     cfg_expect(REG_CRC_ERRORS, 32'h0000_FFFF, 32'(rx_corrupted), "CRC_ERRORS after errors inside a replay");
 
-    // an error toward the block while the block prepares its own replay
-    for (int i = 0; i < 16; i++) begin
+    // An error toward the block while the block prepares its own replay. The
+    // block sends no data groups meanwhile, so the sweep of delays meets
+    // every cycle of its replay start.
+    emu.hold_answers = 1;
+    wait_link(300);
+    for (int i = 0; i < 30; i++) begin
       int reqs;
       reqs = host.retry_reqs_sent;
       corrupt_tx(CAT_ANY, 1, "flit toward the host");
       while (host.retry_reqs_sent == reqs)
         wait_link(1);
-      wait_link(i);
+      wait_link(4 + i % 10);
       corrupt_rx(CAT_ANY, 1, "flit toward the block during the block's replay");
       wait_link(200);
     end
+    emu.hold_answers = 0;
 
     rx_err_pm = 6;
     tx_err_pm = 6;
