@@ -40,9 +40,12 @@ foreach inst [$block getInsts] {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       continue
     }
+    # Clock gates are left out: their CLK pins sit on trunk nets of the tree.
     set siblings {}
     foreach other [[$iterm getNet] getITerms] {
-      if { ![[[$other getInst] getMaster] isBlock] && [[$other getMTerm] getName] eq "CLK" } {
+      set master [[$other getInst] getMaster]
+      if { ![$master isBlock] && ![string match ICG* [$master getName]]
+           && [[$other getMTerm] getName] eq "CLK" } {
         lappend siblings $other
       }
     }
