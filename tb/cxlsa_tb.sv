@@ -189,7 +189,6 @@ module cxlsa_tb;
   int     tx_err_pm = 0;
   int     rx_corrupted = 0;
   int     tx_corrupted = 0;
-  int     rx_gap_left = 0;
 
   // host M2S burst rate
   bit     m2s_measure = 0;
@@ -209,7 +208,6 @@ module cxlsa_tb;
   int     latency_samples = 0;
 
   // reset bookkeeping
-  real    lnk_reset_at = 0.0;
   int     lnk_resets = 0;
   int     emu_resets = 0;
 
@@ -719,7 +717,6 @@ module cxlsa_tb;
   // Assert the link reset at the current time, so callers choose the phase
   task automatic link_reset(input real hold_ns);
     rst_lnk_n    = 0;
-    lnk_reset_at = $realtime;
     lnk_resets++;
     sb.link_reset();
     if (trace)
@@ -822,6 +819,10 @@ module cxlsa_tb;
     $display("scoreboard: %s", sb.summary());
     $display("link: %0d cycles, block flits new %0d replayed %0d, retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
              link_cycle, mon.new_flits, mon.replayed, mon.retry_reqs, mon.retry_acks, rx_corrupted, tx_corrupted);
+    $display("host: %0d bad flits, %0d RETRY_REQ and %0d RETRY_ACK sent, %0d requests outside the window ignored",
+             host.crc_errors, host.retry_reqs_sent, host.retry_acks_sent, host.stray_retry_reqs);
+    $display("emulator: %0d Req and %0d RwD taken, %0d lines, %0d answers given, %0d link and %0d emulator resets",
+             emu.taken_req, emu.taken_rwd, emu.lines_taken, emu.given, lnk_resets, emu_resets);
     if (!failed)
       $display("BENCH PASS");
     $finish;

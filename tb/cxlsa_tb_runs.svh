@@ -473,7 +473,6 @@
 
     // registers of the link domain during its reset
     rst_lnk_n    = 0;
-    lnk_reset_at = $realtime;
     lnk_resets++;
     sb.link_reset();
     #20;

@@ -66,7 +66,6 @@ package tb_partner_pkg;
     int           stray_retry_reqs = 0;
     bit           req_owed = 0;
     int           req_timer = 0;
-    int           req_attempts = 0;
     msg_t         group [$];
     int           data_owed = 0;
     int           data_index = 0;
@@ -90,8 +89,6 @@ package tb_partner_pkg;
     int           retry_reqs_sent = 0;
     int           retry_acks_sent = 0;
     int           retry_reqs_seen = 0;
-    int           flits_sent = 0;
-    int           protocol_flits_sent = 0;
     int           resets = 0;
 
     function new(string name, bit device);
@@ -125,7 +122,6 @@ package tb_partner_pkg;
       unacked_rx        = 0;
       req_owed          = 0;
       req_timer         = 0;
-      req_attempts      = 0;
       group.delete();
       data_owed         = 0;
       data_index        = 0;
@@ -145,7 +141,6 @@ package tb_partner_pkg;
       if (!rx_wait) begin
         rx_wait      = 1;
         req_owed     = 1;
-        req_attempts = 0;
       end else
         req_owed = 1;
     endfunction
@@ -163,15 +158,6 @@ package tb_partner_pkg;
     // ------------------------------------------------------------------------
     function bit data_class(input int cls, input bit toward_device);
       return toward_device ? cls == CLS_RWD : cls == CLS_DRS;
-    endfunction
-
-    function int count_data_slots(input logic [527:0] f, input bit toward_device);
-      int n;
-      n = 0;
-      for (int k = 0; k < 4; k++)
-        if (data_class(int'(f[128*k+32 +: 3]), toward_device))
-          n++;
-      return n;
     endfunction
 
     function void take_ack(input flit_hdr_t h);
@@ -211,7 +197,6 @@ package tb_partner_pkg;
         if (!rx_wait) begin
           rx_wait      = 1;
           req_owed     = 1;
-          req_attempts = 0;
         end
         return;
       end
@@ -406,7 +391,6 @@ package tb_partner_pkg;
       retry_data[next_seq] = is_data;
       next_seq++;
       outstanding++;
-      protocol_flits_sent++;
     endfunction
 
     function bit grants_wanted();
@@ -518,7 +502,6 @@ package tb_partner_pkg;
           return 0;
         f = data_q.pop_front();
         send_retryable(f, data_q.size(), 1);
-        flits_sent++;
         return 1;
       end
       if (replay_group_left > 0) begin
@@ -529,13 +512,11 @@ package tb_partner_pkg;
         replay_group_left--;
         if (replay_left == 0)
           replaying = 0;
-        flits_sent++;
         return 1;
       end
 
       if (gap_pct > 0 && $urandom_range(0, 99) < gap_pct)
         return 0;
-      flits_sent++;
 
       if (replay_first && replay_left > 0) begin
         replay_first = 0;
@@ -571,7 +552,6 @@ package tb_partner_pkg;
       if (req_owed) begin
         req_owed  = 0;
         req_timer = retry_timeout;
-        req_attempts++;
         retry_reqs_sent++;
         req_num++;
         f = ctl_flit(KIND_RETRY_REQ, viral, 0, 0, 0, 0, eseq, req_num);
@@ -598,7 +578,6 @@ package tb_partner_pkg;
         p = '0;
         f = stamp_header(p, 1, KIND_LLCRD);
         send_retryable(f, 0, 0);
-        protocol_flits_sent--;
         return 1;
       end
       f = ctl_flit(KIND_IDLE, viral, 0, 0, 0, 0, 0, 0);

@@ -48,12 +48,7 @@ package tb_monitor_pkg;
     longint       rate_last = 0;
     int           rate_count = 0;
 
-    // viral and acknowledgment fields of the newest H or LLCRD
-    bit           viral_last = 0;
-    bit           any_viral = 0;
-    bit           nonviral_after_viral = 0;
-    bit           ack_valid_last = 0;
-    logic [7:0]   ack_seq_last = '0;
+    // viral state expected of new flits
     bit           viral_must = 0;
     bit           viral_mustnot = 0;
 
@@ -71,9 +66,6 @@ package tb_monitor_pkg;
       last_req_cycle       = -1;
       req_gap_min          = 1 << 30;
       req_gap_max          = 0;
-      any_viral            = 0;
-      nonviral_after_viral = 0;
-      ack_valid_last       = 0;
       viral_must           = 0;
       viral_mustnot        = 0;
     endfunction
@@ -135,17 +127,8 @@ package tb_monitor_pkg;
     function void note_fields(input logic [527:0] f, input bit replay);
       flit_hdr_t h;
       h = get_fh(f);
-      if (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) begin
-        ack_valid_last = h.ack_valid;
-        ack_seq_last   = h.ack_seq;
-      end
       if (replay)
         return;
-      if (h.viral)
-        any_viral = 1;
-      else if (any_viral)
-        nonviral_after_viral = 1;
-      viral_last = h.viral;
       if (viral_must && !h.viral)
         bench_fail($sformatf("%s flit from the block without viral while the block must be viral", kind_name(f)));
       if (viral_mustnot && h.viral)
