@@ -54,6 +54,90 @@ foreach entry $::sram_clock_pins {
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to register leaves"
 
 # ------------------------------------------------------------------------------
+# Scan order by clock leaf
+# ------------------------------------------------------------------------------
+# Neighbours in a chain that hang on different leaves of the tree see the
+# tree's skew and its derates on the shift path, and most then need hold
+# buffers. Each chain is regrouped so that the flops of one leaf follow each
+# other, in the order in which the chain first reached that leaf. The last
+# flop stays last, so that no chain ends on a synchronizer's first stage.
+set block [ord::get_db_block]
+
+proc scan_successor { net } {
+  for { set hop 0 } { $hop < 16 && $net ne "NULL" } { incr hop } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "SI" } {
+        return [$iterm getInst]
+      }
+      if { $pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set loose_nets {}
+for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
+  set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  set inst [scan_successor $in_net]
+  while { $inst ne "" && [llength $chain] <= 100000 } {
+    lappend chain $inst
+    set inst [scan_successor [[$inst findITerm QN] getNet]]
+  }
+  if { [llength $chain] < 2 } {
+    continue
+  }
+
+  set last [lindex $chain end]
+  set leaves {}
+  foreach inst [lrange $chain 0 end-1] {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  }
+  set order [concat {*}[dict values $leaves] [list $last]]
+
+  set previous $in_net
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if { [$si getNet] ne $previous } {
+      lappend loose_nets [$si getNet]
+      $si disconnect
+      $si connect $previous
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+}
+
+# Buffers that repair put on the old shift nets and that now drive nothing
+while { [llength $loose_nets] > 0 } {
+  set next_round {}
+  foreach net [lsort -unique $loose_nets] {
+    if { [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads == 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]] } {
+      lappend next_round [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  set loose_nets $next_round
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now, so the
