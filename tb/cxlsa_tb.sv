@@ -168,6 +168,7 @@ module cxlsa_tb;
 
   string  test_name;
   bit     trace = 0;
+  longint most_unacked = 0;
   int     seed = 0;
   bit     checks_on = 0;
   int     tag_next = 0;
@@ -273,6 +274,11 @@ module cxlsa_tb;
     bit        hit;
     mon.observe(f, link_cycle - 1);
     h = get_fh(f);
+    if (mon.new_retryable - host.acked_abs > 255)
+      bench_fail($sformatf("the block has %0d flits unacknowledged, at most 255 allowed",
+                           mon.new_retryable - host.acked_abs));
+    if (mon.new_retryable - host.acked_abs > most_unacked)
+      most_unacked = mon.new_retryable - host.acked_abs;
     if (trace)
       $display("%0.1f ns link %0d: block sends %s cat %0d ack %0b/%0d crd %0d/%0d viral %0b eseq %0d slots %0d %0d %0d %0d",
                $realtime, link_cycle - 1, kind_name(f), mon.last_cat, h.ack_valid, h.ack_seq, h.crd0, h.crd1, h.viral,

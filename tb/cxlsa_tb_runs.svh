@@ -269,9 +269,12 @@
                            mon.retry_reqs - reqs_before));
     check_retry_gap(40, "retry limit");
     cfg_expect(REG_LINK_STATUS, 32'h0000_0024, 32'h0000_0024, "LINK_STATUS retrain_req and retry_wait");
-    wait_link(50);
+    reqs_before = mon.retry_reqs;
+    wait_link(150);
     if (lnk_retrain_req !== 1'b1)
       bench_fail("lnk_retrain_req fell before lnk_retrain rose");
+    if (mon.retry_reqs != reqs_before)
+      bench_fail("RETRY_REQ sent while lnk_retrain_req waits for Recovery");
     retrain(0, 30);
     wait_link(300);
     cfg_write_reg(REG_LINK_CTRL, 32'h0000_0480);
@@ -408,6 +411,24 @@
     cfg_expect(REG_EMU_STATUS, 32'h0000_FFFF, 32'h0, "EMU_STATUS with headers offered and not taken");
 
     emu.stall = 0;
+    wait_drained(30000, "after the stall");
+
+    // with no acknowledgment from the host the block stops at 255 flits
+    emu.hold_answers   = 1;
+    host.grant_target0 = 100;
+    host.grant_target1 = 240;
+    queue_msgs(220, 60, 0);
+    while (emu.owed() < 280)
+      wait_link(10);
+    wait_link(100);
+    host.hold_acks   = 1;
+    most_unacked     = 0;
+    emu.hold_answers = 0;
+    wait_link(5000);
+    $display("emu_stall: %0d flits unacknowledged at most while the host sends no acknowledgment", most_unacked);
+    if (most_unacked < 250)
+      bench_fail($sformatf("the block stopped at %0d unacknowledged flits, 255 expected", most_unacked));
+    host.hold_acks = 0;
     finish_run(30000);
   endtask
 

@@ -21,6 +21,7 @@ package tb_partner_pkg;
     int    gap_pct        = 0;
     int    junk_pct       = 0;
     bit    hold_new       = 0;
+    bit    hold_acks      = 0;
     bit    viral          = 0;
     int    grant_target0  = 64;
     int    grant_target1  = 64;
@@ -63,6 +64,8 @@ package tb_partner_pkg;
     logic [1:0]   ack_num = '0;
     bit           replay_first = 0;
     int           unacked_rx = 0;
+    longint       accepted = 0;
+    longint       acked_abs = 0;
     int           stray_retry_reqs = 0;
     bit           req_owed = 0;
     int           req_timer = 0;
@@ -120,6 +123,8 @@ package tb_partner_pkg;
       req_num           = 0;
       replay_first      = 0;
       unacked_rx        = 0;
+      accepted          = 0;
+      acked_abs         = 0;
       req_owed          = 0;
       req_timer         = 0;
       group.delete();
@@ -221,6 +226,7 @@ package tb_partner_pkg;
           data_index++;
         data_owed--;
         eseq++;
+        accepted++;
         unacked_rx++;
         rx_any      = 1;
         ack_pending = 1;
@@ -255,6 +261,7 @@ package tb_partner_pkg;
         if (ctl_kind(f) == KIND_LLCRD) begin
           resumed = 0;
           eseq++;
+          accepted++;
           unacked_rx++;
           rx_any = 1;
           take_ack(h);
@@ -268,6 +275,7 @@ package tb_partner_pkg;
       if (h.viral)
         peer_viral = 1;
       eseq++;
+      accepted++;
       unacked_rx++;
       rx_any      = 1;
       ack_pending = 1;
@@ -367,6 +375,7 @@ package tb_partner_pkg;
       granted1    += c1;
       ack_pending  = 0;
       unacked_rx   = 0;
+      acked_abs    = accepted;
       p[31:0] = h;
       return seal(p);
     endfunction
@@ -554,6 +563,7 @@ package tb_partner_pkg;
         req_timer = retry_timeout;
         retry_reqs_sent++;
         req_num++;
+        acked_abs = accepted;
         f = ctl_flit(KIND_RETRY_REQ, viral, 0, 0, 0, 0, eseq, req_num);
         return 1;
       end
@@ -571,9 +581,9 @@ package tb_partner_pkg;
         f = ctl_flit(KIND_INIT, viral, 0, 0, 0, 0, 0, 0);
         return 1;
       end
-      if (!hold_new && outstanding < 254 && build_header(f))
+      if (!hold_new && !hold_acks && outstanding < 254 && build_header(f))
         return 1;
-      if (outstanding < 255 && (ack_pending || unacked_rx >= 32 || grants_wanted())) begin
+      if (!hold_acks && outstanding < 255 && (ack_pending || unacked_rx >= 32 || grants_wanted())) begin
         logic [511:0] p;
         p = '0;
         f = stamp_header(p, 1, KIND_LLCRD);

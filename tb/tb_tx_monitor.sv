@@ -36,6 +36,7 @@ package tb_monitor_pkg;
     int           retry_reqs = 0;
     int           retry_acks = 0;
     int           new_flits = 0;
+    longint       new_retryable = 0;
     int           replayed = 0;
     longint       last_req_cycle = 0;
     int           req_gap_min = 0;
@@ -61,6 +62,7 @@ package tb_monitor_pkg;
 
     function void reset();
       next                 = 0;
+      new_retryable        = 0;
       mode                 = MODE_NEW;
       data_owed            = 0;
       last_req_cycle       = -1;
@@ -116,6 +118,7 @@ package tb_monitor_pkg;
       left[next]  = data_owed;
       dflag[next] = is_data;
       next++;
+      new_retryable++;
       if (is_data || !is_ctl(f)) begin
         new_flits++;
         count_rate(cycle);
