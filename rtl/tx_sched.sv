@@ -237,12 +237,17 @@ module tx_sched
   logic [7:0]    replay_echo;
   logic [1:0]    replay_echo_num;
   logic          replay_empty;
+  logic          replay_first;
   logic [2:0]    group_left;
   logic          at_boundary;
   logic          start_replay;
 
-  // Inside a replay a boundary is a replayed flit that starts a group
-  assign at_boundary  = (group_left == 3'd0) & ((replay_state != REPLAY_RUN) | (rb_valid & rb_start));
+  // Inside a replay a boundary is a replayed flit that starts a group, except
+  // the first one. That flit must follow the RETRY_ACK directly, because a
+  // replay can start inside a data group and the peer then takes the next
+  // flit as data.
+  assign at_boundary  = (group_left == 3'd0)
+                      & ((replay_state != REPLAY_RUN) | (rb_valid & rb_start & ~replay_first));
   assign start_replay = replay_pending & at_boundary;
 
   assign rb_restart     = start_replay;
@@ -398,6 +403,7 @@ module tx_sched
       replay_echo     <= 8'd0;
       replay_echo_num <= 2'd0;
       replay_empty    <= 1'b0;
+      replay_first    <= 1'b0;
     end else begin
       if (retry_in_window) begin
         replay_pending  <= 1'b1;
@@ -417,6 +423,12 @@ module tx_sched
       end else if (rb_take & rb_last) begin
         replay_state <= REPLAY_NONE;
       end
+
+      if (adv & (pick == PICK_RETRY_ACK)) begin
+        replay_first <= ~replay_empty;
+      end else if (rb_take) begin
+        replay_first <= 1'b0;
+      end
     end
   end
 
@@ -428,5 +440,6 @@ module tx_sched
   assert property (@(posedge clk) disable iff (rst) ~(adv & new_flit & (outstanding == MAX_OUTSTANDING)));
   assert property (@(posedge clk) disable iff (rst) ~(adv & new_flit & (replay_state != REPLAY_NONE)));
   assert property (@(posedge clk) disable iff (rst) ~((replay_state == REPLAY_RUN) & ~rb_valid));
+  assert property (@(posedge clk) disable iff (rst) ~(replay_first & (pick != PICK_REPLAY)));
 
 endmodule
