@@ -229,6 +229,7 @@ module cxlsa_tb;
     m.line        = cls == CLS_RWD ? random_line() : '0;
     m.beat_poison = cls == CLS_RWD ? {4{p}} : 4'b0;
     m.pin_poison  = 0;
+    m.sent_ns     = 0.0;
     m.id          = tag_next;
     m.epoch       = 0;
     m.lossable    = 0;
@@ -396,7 +397,8 @@ module cxlsa_tb;
       while (host.sentq.size() > 0) begin
         msg_t m;
         m = host.sentq.pop_front();
-        m.epoch = sb.link_epoch;
+        m.epoch   = sb.link_epoch;
+        m.sent_ns = $realtime;
         sb.host_sent(m);
       end
       if (got) begin
@@ -795,12 +797,21 @@ module cxlsa_tb;
       end
     join_none
 
-    // power-up reset with every clock running
+    // Power-up reset with every clock running. One run releases the link
+    // first, and the link layer must then wait for the emulator domain.
     #40;
     rst_cfg_n = 1;
-    rst_emu_n = 1;
-    #40;
-    rst_lnk_n = 1;
+    if (test_name == "reset_emu") begin
+      rst_lnk_n = 1;
+      #200;
+      if (lnk_ll_up !== 1'b0)
+        bench_fail("lnk_ll_up rose while rst_emu_n was still asserted at power-up");
+      rst_emu_n = 1;
+    end else begin
+      rst_emu_n = 1;
+      #40;
+      rst_lnk_n = 1;
+    end
     emu.enabled = 1;
     emu.clear();
     wait_up("power-up");

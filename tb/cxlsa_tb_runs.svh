@@ -522,6 +522,7 @@
   // reset_emu: rst_emu_n alone in mid-traffic
   // ==========================================================================
   task automatic emu_reset_pulse(input real hold_ns, input bit read_status);
+    real t0;
     #($urandom_range(0, 3999) / 1000.0);
     rst_emu_n = 0;
     emu_resets++;
@@ -543,6 +544,12 @@
       #(hold_ns);
     rst_emu_n = 1;
     emu.clear();
+    t0 = $realtime;
+    while (emu_s2m_hdr_ready !== 1'b1) begin
+      #1;
+      if ($realtime - t0 > 100.0)
+        bench_fail("emu_s2m_hdr_ready did not rise within 100 ns of the end of the emulator reset");
+    end
     wait_eclk(30);
     sb.lossy = 0;
   endtask
@@ -626,6 +633,9 @@
     cfg_addr  = REG_SCRATCH;
     #($urandom_range(0, 9999) / 1000.0);
     rst_cfg_n = 0;
+    #0.001;
+    if (cfg_ack !== 1'b0)
+      bench_fail("cfg_ack did not fall at once with rst_cfg_n");
     #100;
     @(negedge rclk);
     cfg_req = 0;

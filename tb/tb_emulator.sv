@@ -58,6 +58,7 @@ package tb_emu_pkg;
     // counters and throughput
     int     taken_req = 0, taken_rwd = 0, lines_taken = 0, given = 0;
     bit     measure = 0;
+    int     last_class = 0;
     longint m2s_first = 0, m2s_last = 0, s2m_first = 0, s2m_last = 0;
     int     m2s_beats = 0, s2m_beats = 0;
 
@@ -161,6 +162,14 @@ package tb_emu_pkg;
                              msg_tag(m2s_hdr_data), stale_owed()));
       if (m2s_hdr_valid && o_m2s_hdr_ready) begin
         msg_t m;
+        int   other;
+        // while both classes wait, the block alternates between them
+        other = msg_class(m2s_hdr_data) == CLS_REQ ? Q_RWD : Q_REQ;
+        if (measure && msg_class(m2s_hdr_data) == last_class && sb.qsize(other) > 0 &&
+            $realtime - sb.qget(other, 0).sent_ns > 100.0)
+          bench_fail($sformatf("two %s headers in a row while the other class waits",
+                               last_class == CLS_REQ ? "Req" : "RwD"));
+        last_class = msg_class(m2s_hdr_data);
         m = sb.emu_header(m2s_hdr_data, m2s_hdr_poison);
         m.epoch = sb.by_tag[msg_tag(m2s_hdr_data)].epoch;
         pend.push_back(m);

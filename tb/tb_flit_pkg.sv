@@ -33,6 +33,7 @@ package tb_flit_pkg;
     int           id;
     int           epoch;
     bit           lossable;
+    real          sent_ns;
   } msg_t;
 
   function automatic int msg_class(input logic [95:0] hdr);
