@@ -101,9 +101,11 @@ module emu_m2s (
 
   // A line starts only once its RwD header is taken. After a flush, every
   // line still owed to a taken header is finished from zero beats with
-  // poison, ahead of the lines of later headers.
-  logic [7:0] lines_owed;
-  logic [7:0] orphans;
+  // poison, ahead of the lines of later headers. The credit window bounds
+  // lines_owed, but orphans add up over link resets that come faster than
+  // the emulator takes the zero lines, so they span the 16-bit owed range.
+  logic [7:0]  lines_owed;
+  logic [15:0] orphans;
   logic       line_busy;
   logic       line_orphan;
   logic [1:0] beat;
@@ -118,7 +120,7 @@ module emu_m2s (
 
   assign rwd_taken    = hdr_taken & hdr_is_rwd;
   assign beat_taken   = dat_valid & dat_ready;
-  assign start_orphan = orphans != 8'd0;
+  assign start_orphan = orphans != 16'd0;
   assign line_start   = ~line_busy & (start_orphan | ((lines_owed != 8'd0) & line_valid));
   assign beat_load    = (~beat_full | beat_taken) & (line_busy | line_start) & ~rst & ~flush;
   assign line_done    = beat_load & (beat == 2'd3);
@@ -137,11 +139,11 @@ module emu_m2s (
 
   always_ff @(posedge eclk) begin
     if (rst) begin
-      orphans <= 8'd0;
+      orphans <= 16'd0;
     end else if (flush) begin
-      orphans <= orphans + lines_owed;
+      orphans <= orphans + 16'(lines_owed);
     end else if (line_start && beat_load && start_orphan) begin
-      orphans <= orphans - 8'd1;
+      orphans <= orphans - 16'd1;
     end
   end
 
