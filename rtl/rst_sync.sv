@@ -22,7 +22,22 @@ module rst_sync (
     end
   end
 
-  // Scan drives the reset pin directly
-  assign rst_n_out = test_mode ? rst_n : sync;
+  // Scan bypass
+  // Kit cells keep the raw reset behind test_mode, so that with test_mode at 0
+  // it reaches only the two flops above and never the domain itself.
+  logic func_mode;
+
+  INVx1_ASAP7_75t_L u_test_inv (
+    .A (test_mode),
+    .Y (func_mode)
+  );
+
+  AO22x2_ASAP7_75t_L u_test_mux (
+    .A1 (sync),
+    .A2 (func_mode),
+    .B1 (rst_n),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
