@@ -36,8 +36,12 @@ export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform assigns DONT_USE_CELLS after this file is read, so override it.
-# DFFHQx4 has no scan twin; SDF* and ICG* stay out of repair as on the platform.
-override DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Its *xp* pattern is spelt out by family to free the HB delay cells, which
+# meet the SRAMs' 50 ps input hold with far fewer cells than BUFx2. DFFHQx4
+# has no scan twin; SDF* and ICG* stay out of repair as on the platform.
+override DONT_USE_CELLS    = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+                             NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+                             SDF* ICG* DFFHQx4_ASAP7*
 export DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------

@@ -27,24 +27,77 @@ foreach root {u_clk_root u_eclk_mux u_rclk_mux} {
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each pin held off before the tree joins the leaf net, among those of the
-# registers that shared its net, whose driver stands nearest the pin.
+# Each pin held off before the tree joins the leaf net of the registers that
+# drive the macro's inputs on that clock, found back through inverters and
+# buffers, so that launch and capture share a leaf and the 50 ps hold of the
+# macro views is met with the least padding. Where no such register is found,
+# the leaf among the registers that shared its net whose driver stands
+# nearest the pin is taken.
+proc register_behind { net } {
+  for { set hop 0 } { $hop < 4 && $net ne "NULL" } { incr hop } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set clock [$driver findITerm CLK]
+    if { $clock ne "NULL" && ![string match ICG* [[$driver getMaster] getName]] } {
+      return [$clock getNet]
+    }
+    if { ![regexp {^(INV|BUF|HB)} [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set input_pins(clk)  {*}
+set input_pins(wclk) {w*}
+set input_pins(rclk) {r*}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm siblings
-  set pin_box [$iterm getBBox]
-  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set inst [$iterm getInst]
+  set pattern $input_pins([[$iterm getMTerm] getName])
+  set votes [dict create]
+  foreach input [$inst getITerms] {
+    set name [[$input getMTerm] getName]
+    if { ![$input isInputSignal] || $input eq $iterm || ![string match $pattern $name]
+         || [$input getNet] eq "NULL" } {
+      continue
+    }
+    set leaf [register_behind [$input getNet]]
+    if { $leaf ne "" } {
+      dict incr votes $leaf
+    }
+  }
+
   set best ""
-  set best_distance ""
-  foreach sibling $siblings {
-    set net [$sibling getNet]
-    foreach driver [$net getITerms] {
-      if { [$driver isOutputSignal] } {
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $best eq "" || $distance < $best_distance } {
-          set best $net
-          set best_distance $distance
+  set best_count 0
+  dict for {leaf count} $votes {
+    if { $count > $best_count } {
+      set best $leaf
+      set best_count $count
+    }
+  }
+  if { $best eq "" } {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set best_distance ""
+    foreach sibling $siblings {
+      foreach driver [[$sibling getNet] getITerms] {
+        if { [$driver isOutputSignal] } {
+          lassign [[$driver getInst] getLocation] x y
+          set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+          if { $best eq "" || $distance < $best_distance } {
+            set best [$sibling getNet]
+            set best_distance $distance
+          }
         }
       }
     }
