@@ -5,7 +5,7 @@
 module cxlsa
   import cxlsa_pkg::*;
 #(
-  parameter int XFIFO_DEPTH = 8
+  parameter int XFIFO_DEPTH = 4
 ) (
   // Clocks
   input  logic                 lclk32,
