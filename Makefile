@@ -3,7 +3,7 @@
 # ============================================================================
 
 TOP          := cxlsa
-XFIFO_DEPTH  ?= 8
+XFIFO_DEPTH  ?= 4
 MACROS       := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -54,7 +54,7 @@ $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha
 	@grep -m1 ' cells$$' $(@D)/cells.txt
 
 # Trial depths of the crossing FIFOs, for the sizing record
-DEPTHS := 4 8 12
+DEPTHS := 4 6 8 12
 
 depths: $(foreach d,$(DEPTHS),$(BUILD)/synth/depth$(d)/$(TOP).v)
 	@for d in $(DEPTHS); do \
