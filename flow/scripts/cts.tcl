@@ -11,16 +11,29 @@ set_wire_rc -clock -layer M5
 # ------------------------------------------------------------------------------
 # Root cells
 # ------------------------------------------------------------------------------
+# The link root's gates and the clock gates stand on every register's clock
+# path, so they take the SLVT cell of the same size and pins; on the link
+# tree that is 60 ps of its insertion delay in LVT.
+set db [ord::get_db]
 set root_count 0
+set swapped 0
 foreach inst [$block getInsts] {
-  if { [string first u_clk_root [$inst getName]] >= 0 } {
-    if { [$inst getPlacementStatus] ne "FIRM" } {
-      utl::error FLW 941 "Link root cell [$inst getName] has left the notch corner"
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set root [expr { [string first u_clk_root $name] >= 0 }]
+  if { $root && [$inst getPlacementStatus] ne "FIRM" } {
+    utl::error FLW 941 "Link root cell $name has left the notch corner"
+  }
+  incr root_count $root
+  set gate [expr { $root && [regexp {^(AND|OR|AO|INV)} $master] }]
+  if { ($gate || [string match ICG* $master]) && [regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] } {
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if { $twin ne "NULL" && [$inst swapMaster $twin] } {
+      incr swapped
     }
-    incr root_count
   }
 }
-puts "Clock tree: $root_count link root cells at the notch corner"
+puts "Clock tree: $root_count link root cells at the notch corner, $swapped clock cells in SLVT"
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
