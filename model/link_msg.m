@@ -3,8 +3,9 @@
 -- ============================================================================
 
 const
-  SEQ_COUNT    : 4;      -- 2-bit implicit sequence number
-  WINDOW       : 3;      -- unacknowledged flits, one less than SEQ_COUNT
+  SEQ_COUNT    : 8;      -- 3-bit implicit sequence number
+  WINDOW       : 4;      -- unacknowledged flits
+  ACK_FORCE    : 2;      -- unacknowledged received flits that force an LLCRD
   CHANNEL_SIZE : 2;
   CREDITS      : 2;      -- credit window of each direction
   HOST_MSGS    : 2;
@@ -18,10 +19,11 @@ const
 
   -- Rule changes forced by counterexamples.  Setting one to false gives
   -- the rule as first written and reproduces its counterexample.
-  FIX_RETRY_NUMBER : true;   -- RETRY_ACK must echo the latest request's number
-  FIX_GROUP_REPLAY : true;   -- replay starting at a data flit is a group
-  FIX_REPLAY_ACK   : true;   -- replayed flits carry the current ack_seq
-  FIX_IDLE_ACK     : true;   -- idle flits carry the current ack_seq
+  FIX_RETRY_NUMBER  : true;  -- RETRY_ACK echoes the latest request's number
+  FIX_GROUP_REPLAY  : true;  -- nothing between RETRY_ACK and the replay
+  FIX_REPLAY_ACK    : true;  -- replayed flits carry the current ack_seq
+  FIX_ACK_FORCE     : true;  -- ACK_FORCE received LLCRDs force an LLCRD
+  FIX_LLCRD_RESERVE : true;  -- a data group leaves one entry for an LLCRD
 
 type
   Side      : 0..1;
@@ -79,7 +81,7 @@ type
     delivered   : 0..4;
     ackPending  : boolean;
     everRetry   : boolean;   -- a retryable flit was received since reset
-    ackDirty    : boolean;   -- retryable flits taken since the last ack sent
+    unacked     : 0..ACK_FORCE;  -- taken since the last ack sent, saturating
     creditsOwed : Credit;
   end;
 
@@ -134,10 +136,6 @@ begin
      & node[s].buffer[node[s].replayPtr].flit.kind = F_DATA then
     return false;
   endif;
-  if FIX_GROUP_REPLAY & node[s].gap
-     & node[s].buffer[node[s].replayPtr].flit.kind = F_DATA then
-    return false;
-  endif;
   return true;
 end;
 
@@ -177,7 +175,7 @@ end;
 
 procedure FillAck(s : Side; var f : Flit);
 begin
-  node[s].ackDirty := false;
+  node[s].unacked := 0;
   f.ackValid := node[s].everRetry;
   if node[s].everRetry then
     f.ackSeq := (node[s].eseq + SEQ_COUNT - 1) % SEQ_COUNT;
@@ -235,10 +233,6 @@ begin
   endif;
   FreeTo(s, (f.eseq + SEQ_COUNT - 1) % SEQ_COUNT);
 
-  -- Every idle carries the ack, so one lost idle is repeated by the next.
-  -- A request means a flit was lost, so mark the ack for sending again.
-  if FIX_IDLE_ACK & node[s].everRetry then node[s].ackDirty := true; endif;
-
   node[s].ackOwed := true;
   node[s].ackEseq := f.eseq;
   if FIX_RETRY_NUMBER then node[s].ackNum := f.num; endif;
@@ -267,7 +261,7 @@ begin
     node[s].eseq := Inc(node[s].eseq);
     node[s].ackPending := true;
     node[s].everRetry := true;
-    node[s].ackDirty := true;
+    if node[s].unacked < ACK_FORCE then node[s].unacked := node[s].unacked + 1; endif;
     return;
   endif;
 
@@ -279,7 +273,7 @@ begin
     TakeCredit(s, f.credit);
     node[s].eseq := Inc(node[s].eseq);
     node[s].everRetry := true;
-    node[s].ackDirty := true;
+    if node[s].unacked < ACK_FORCE then node[s].unacked := node[s].unacked + 1; endif;
     if f.kind = F_HEADER then
       assert f.msg = node[s].delivered "message out of order, lost or duplicated";
       node[s].delivered := node[s].delivered + 1;
@@ -295,7 +289,6 @@ begin
   case F_RETRY_ACK:
     error "RETRY_ACK in normal state";
   case F_IDLE:
-    if f.ackValid then FreeTo(s, f.ackSeq); endif;
   endswitch;
 end;
 
@@ -308,7 +301,8 @@ ruleset s : Side do
   rule "send header flit"
     CanSendNew(s) & !node[s].ackOwed & node[s].dataOwed = 0
     & node[s].sent < MsgCount(s) & node[s].credits > 0
-    & Outstanding(s) + (HasData(s, node[s].sent) ? 2 : 1) <= WINDOW
+    & Outstanding(s) + (HasData(s, node[s].sent) ? 2 : 1)
+      <= (FIX_LLCRD_RESERVE ? WINDOW - 1 : WINDOW)
   ==>
   var f : Flit;
   begin
@@ -342,7 +336,8 @@ ruleset s : Side do
 
   rule "send LLCRD"
     CanSendNew(s) & !node[s].ackOwed & node[s].dataOwed = 0
-    & (node[s].ackPending | node[s].creditsOwed > 0)
+    & (node[s].ackPending | node[s].creditsOwed > 0
+       | FIX_ACK_FORCE & node[s].unacked >= ACK_FORCE)
     & Outstanding(s) < WINDOW
   ==>
   var f : Flit;
@@ -354,22 +349,6 @@ ruleset s : Side do
     node[s].creditsOwed := 0;
     node[s].ackPending := false;
     SendRetryable(s, f);
-  end;
-
-  -- Idles matter here only when they carry an ack that no LLCRD carries
-  -- (received LLCRDs alone, or a full window).
-  rule "send idle with ack"
-    FIX_IDLE_ACK & CanSendNew(s) & !node[s].ackOwed & node[s].dataOwed = 0
-    & node[s].ackDirty
-    & (!node[s].ackPending & node[s].creditsOwed = 0 | Outstanding(s) = WINDOW)
-  ==>
-  var f : Flit;
-  begin
-    undefine f;
-    f.kind := F_IDLE;
-    FillAck(s, f);
-    f.credit := 0;
-    Push(s, f);
   end;
 
   rule "send RETRY_REQ"
@@ -409,15 +388,16 @@ ruleset s : Side do
     undefine node[s].ackNum;
     node[s].replayPtr := f.eseq;
     node[s].replaying := f.eseq != node[s].next;
-    node[s].gap := node[s].replaying;
+    node[s].gap := node[s].replaying & !FIX_GROUP_REPLAY;
     if !node[s].replaying then undefine node[s].replayPtr; endif;
     Push(s, f);
   end;
 
-  -- One idle stands for any number, since idles carry nothing.
+  -- One idle stands for any number, since idles carry nothing.  Idles
+  -- ahead of the RETRY_ACK are discarded by a waiting receiver, so only
+  -- those behind it are modelled.
   rule "send idle in replay gap"
     !recovery & node[s].gap & ChannelFree(s)
-    & (!FIX_GROUP_REPLAY | node[s].buffer[node[s].replayPtr].flit.kind != F_DATA)
   ==>
   var f : Flit;
   begin
@@ -602,7 +582,7 @@ begin
     node[s].delivered := 0;
     node[s].ackPending := false;
     node[s].everRetry := false;
-    node[s].ackDirty := false;
+    node[s].unacked := 0;
     node[s].creditsOwed := 0;
     wire[s].count := 0;
   endfor;

@@ -14,7 +14,8 @@ const
   ACK_BOUND     : 9;
   AGE_LIMIT     : 10;
 
-  -- DR-02 as first planned: an LLCRD may take a number in the replay gap.
+  -- false: the order first planned (RETRY_ACK, then idles or an LLCRD while
+  -- the first entry is read, then the replay), which reproduces DR-02
   FIX_REPLAY_GAP : true;
 
 type
@@ -54,6 +55,8 @@ var
   ackPending  : boolean;
   ackAge      : 0..AGE_LIMIT;   -- oldest unacknowledged H or D, cycles since lnk_rx
   ackContended: boolean;
+  reqAge      : 0..AGE_LIMIT;   -- bad flit to its RETRY_REQ
+  reqContended: boolean;
   everRetry   : boolean;
   creditsOwed : boolean;
   ackOwed     : boolean;
@@ -70,6 +73,7 @@ var
   readPtr   : Seq;
   readEnd   : boolean;            -- every entry to replay has been read
   replayHead: Seq;                -- entry that T1 replays next
+  fetching  : boolean;            -- first entry being read, RETRY_ACK not yet sent
   reads     : array [1..READ_LATENCY] of ReadStage;
 
   -- output pipeline
@@ -156,7 +160,7 @@ end;
 
 function ReplayInGroup() : boolean;
 begin
-  return replaying & kinds[replayHead] = K_DATA;
+  return replaying & !fetching & kinds[replayHead] = K_DATA;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -171,6 +175,8 @@ begin
     if !waiting then
       waiting := true;
       reqPending := true;
+      reqAge := 3;
+      reqContended := false;
     endif;
     return;
   endif;
@@ -209,7 +215,6 @@ begin
       ackContended := false;
     endif;
   case K_IDLE:
-    if f.ackValid then FreeTo(f.ackSeq); endif;
   case K_RETRY_REQ:
     FreeTo((f.eseq + SEQ_COUNT - 1) % SEQ_COUNT);
     ackOwed := true;
@@ -234,6 +239,15 @@ begin
   ackPending := false;
 end;
 
+procedure SendRetryAck(var f : Flit);
+begin
+  f.kind := K_RETRY_ACK;
+  f.eseq := ackEseq;
+  f.num := ackNum;
+  undefine ackEseq;
+  undefine ackNum;
+end;
+
 procedure StepT1(s2mReady : boolean; var f : Flit);
 var boundary : boolean;
 begin
@@ -249,23 +263,29 @@ begin
     dataOwed := 0;
 
   elsif ackOwed & boundary then
-    f.kind := K_RETRY_ACK;
-    f.eseq := ackEseq;
-    f.num := ackNum;
-    ackOwed := false;
-    undefine ackEseq;
-    undefine ackNum;
     FlushReads();
-    replaying := f.eseq != next;
+    ackOwed := false;
+    fetching := false;
+    replaying := ackEseq != next;
     if replaying then
-      readPtr := f.eseq;
-      replayHead := f.eseq;
+      readPtr := ackEseq;
+      replayHead := ackEseq;
       readEnd := false;
+      fetching := FIX_REPLAY_GAP;
     else
       undefine readPtr;
       undefine replayHead;
       readEnd := true;
     endif;
+    if fetching then
+      f.kind := K_IDLE;
+    else
+      SendRetryAck(f);
+    endif;
+
+  elsif fetching & reads[READ_LATENCY - 1].valid then
+    fetching := false;
+    SendRetryAck(f);
 
   elsif replaying & reads[READ_LATENCY].valid then
     f.kind := kinds[reads[READ_LATENCY].seq];
@@ -283,6 +303,8 @@ begin
     endif;
 
   elsif reqPending & boundary & !replaying then
+    assert reqContended | reqAge + 2 <= ACK_BOUND
+      "RETRY_REQ later than 9 cycles without contention";
     f.kind := K_RETRY_REQ;
     f.eseq := eseq;
     reqNum := (reqNum + 1) % 4;
@@ -290,7 +312,6 @@ begin
     reqPending := false;
 
   elsif replaying then
-    -- replay gap: no new number, and no flit at all ahead of a data entry
     if !FIX_REPLAY_GAP & (ackPending | creditsOwed) & Outstanding() < WINDOW then
       f.kind := K_LLCRD;
       f.seq := next;
@@ -300,12 +321,11 @@ begin
       next := Inc(next);
       TakeAck();
       creditsOwed := false;
-    elsif kinds[replayHead] != K_DATA then
+    else
       f.kind := K_IDLE;
-      FillAck(f);
     endif;
 
-  elsif s2mReady & sentMsgs < BLOCK_MSGS & Outstanding() + 2 <= WINDOW then
+  elsif s2mReady & sentMsgs < BLOCK_MSGS & Outstanding() + 2 < WINDOW then
     f.kind := K_HEADER;
     f.seq := next;
     FillAck(f);
@@ -330,10 +350,7 @@ begin
 
   else
     f.kind := K_IDLE;
-    FillAck(f);
   endif;
-
-  if f.kind = K_IDLE & f.ackValid then TakeAck(); endif;
 end;
 
 -- Read pipeline toward T1, one read a cycle while entries remain
@@ -464,17 +481,27 @@ ruleset choice : 0..3; bad : boolean; ready : boolean; s2mReady : boolean;
     -- ack age and contention
     if ackPending then
       if ackAge < AGE_LIMIT then ackAge := ackAge + 1; endif;
-      if !ready | dataOwed = 1 | replaying | ackOwed | reqPending then
+      -- A full retry buffer holds the LLCRD back as well.
+      if !ready | dataOwed = 1 | replaying | ackOwed | reqPending
+         | Outstanding() = WINDOW then
         ackContended := true;
       endif;
       assert ackContended | ackAge + 2 <= ACK_BOUND
         "acknowledgment later than 9 cycles without contention";
     endif;
+    if reqPending then
+      if reqAge < AGE_LIMIT then reqAge := reqAge + 1; endif;
+      if !ready | dataOwed = 1 | replaying | ackOwed then
+        reqContended := true;
+      endif;
+    endif;
 
     -- retry timer
+    -- a resend is outside the latency bound
     if timer then
       timeouts := timeouts + 1;
       reqPending := true;
+      reqContended := true;
     endif;
 
     -- transmit side, held while lnk_tx_ready is low
@@ -509,6 +536,8 @@ begin
   ackPending := false;
   ackAge := 0;
   ackContended := false;
+  reqAge := 0;
+  reqContended := false;
   everRetry := false;
   creditsOwed := false;
   ackOwed := false;
@@ -522,6 +551,7 @@ begin
   undefine readPtr;
   readEnd := true;
   undefine replayHead;
+  fetching := false;
   FlushReads();
   hostNext := 0;
   hostEseq := 0;

@@ -18,7 +18,13 @@ MODEL_RUMUR   := --threads $(MODEL_THREADS) --value-type int16_t \
 MODEL_RECOVERY_EDIT := -e 's/^  MAX_ERRORS   : 2;/  MAX_ERRORS   : 0;/' \
                        -e 's/^  MAX_RECOVERY : 0;/  MAX_RECOVERY : 1;/'
 
-MODEL_RUNS := link_msg link_msg_recovery ll_pipe
+# The wrap run shrinks the sequence number until stale acknowledgments
+# alias into the window, which needs an LLCRD threshold of 1 to fit.
+MODEL_WRAP_EDIT := -e 's/^  SEQ_COUNT    : 8; .*/  SEQ_COUNT    : 4;/' \
+                   -e 's/^  WINDOW       : 4; .*/  WINDOW       : 3;/' \
+                   -e 's/^  ACK_FORCE    : 2; .*/  ACK_FORCE    : 1;/'
+
+MODEL_RUNS := link_msg link_msg_recovery link_msg_wrap ll_pipe
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_OUT)/%.m $(MODEL_OUT)/%.c $(MODEL_OUT)/%.bin
@@ -43,6 +49,11 @@ $(MODEL_OUT)/link_msg.m: $(MODEL_SRC)/link_msg.m | model-tools
 $(MODEL_OUT)/link_msg_recovery.m: $(MODEL_SRC)/link_msg.m | model-tools
 	sed $(MODEL_RECOVERY_EDIT) $< > $@
 	grep -q "^  MAX_RECOVERY : 1;" $@
+
+$(MODEL_OUT)/link_msg_wrap.m: $(MODEL_SRC)/link_msg.m | model-tools
+	sed $(MODEL_WRAP_EDIT) $< > $@
+	grep -q "^  SEQ_COUNT    : 4;" $@
+	grep -q "^  ACK_FORCE    : 1;" $@
 
 $(MODEL_OUT)/ll_pipe.m: $(MODEL_SRC)/ll_pipe.m | model-tools
 	cp $< $@
