@@ -423,17 +423,20 @@ module cxlsa
     .WIDTH (PAYLOAD_BITS + 4),
     .DEPTH (XFIFO_DEPTH)
   ) u_xfifo_m2s (
-    .wclk    (lclk),
-    .wflush  (lnk_flush),
-    .wvalid  (xm2s_wvalid),
-    .wready  (xm2s_wready),
-    .wdata   (xm2s_wdata),
-    .rclk    (eclk_t),
-    .rflush  (emu_flush),
-    .rvalid  (xm2s_rvalid),
-    .rready  (xm2s_rready),
-    .rdata   (xm2s_rdata),
-    .scan_en (scan_en)
+    .wclk       (lclk),
+    .wflush     (lnk_flush),
+    .wvalid     (xm2s_wvalid),
+    .wready     (xm2s_wready),
+    .wdata      (xm2s_wdata),
+    .rclk       (eclk_t),
+    .rflush     (emu_flush),
+    .rvalid     (xm2s_rvalid),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rvalid_raw (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .rready     (xm2s_rready),
+    .rdata      (xm2s_rdata),
+    .scan_en    (scan_en)
   );
 
   logic                    qrsp_wvalid;
@@ -462,21 +465,26 @@ module cxlsa
     .rdata  (qrsp_rdata)
   );
 
+  // The read-data buffer takes the valid ahead of the flush gate, because it
+  // clears itself a cycle late
   xfifo #(
     .WIDTH (PAYLOAD_BITS + 4),
     .DEPTH (XFIFO_DEPTH)
   ) u_xfifo_s2m (
-    .wclk    (eclk_t),
-    .wflush  (emu_flush),
-    .wvalid  (xs2m_wvalid),
-    .wready  (xs2m_wready),
-    .wdata   (xs2m_wdata),
-    .rclk    (lclk),
-    .rflush  (lnk_flush),
-    .rvalid  (xs2m_rvalid),
-    .rready  (xs2m_rready),
-    .rdata   (xs2m_rdata),
-    .scan_en (scan_en)
+    .wclk       (eclk_t),
+    .wflush     (emu_flush),
+    .wvalid     (xs2m_wvalid),
+    .wready     (xs2m_wready),
+    .wdata      (xs2m_wdata),
+    .rclk       (lclk),
+    .rflush     (lnk_flush),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rvalid     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .rvalid_raw (xs2m_rvalid),
+    .rready     (xs2m_rready),
+    .rdata      (xs2m_rdata),
+    .scan_en    (scan_en)
   );
 
   // ==========================================================================

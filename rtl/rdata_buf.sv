@@ -24,6 +24,25 @@ module rdata_buf
 );
 
   // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // The crossing's ready takes flush as it comes, but the buffer's own state
+  // follows a registered copy, to keep the flush synchronizers and their wide
+  // fan-out off the line count. in_valid is the crossing's valid ahead of its
+  // flush gate, so a line held in the first flush cycle is written but not
+  // popped, and the late clear removes it. No line is lost to the late clear,
+  // because the crossing offers none in the first cycle after a flush. A read
+  // issued in the first flush cycle is cleared the same way, and its line
+  // reaches the prefetch lines while flush, which always lasts more than one
+  // cycle, still discards it.
+  logic flush_q;
+
+  always_ff @(posedge clk) begin
+    flush_q <= flush;
+  end
+
+  // --------------------------------------------------------------------------
   // Macros
   // --------------------------------------------------------------------------
 
@@ -35,6 +54,7 @@ module rdata_buf
   logic [6:0]              stored;
   logic                    write;
   logic                    read;
+  logic                    read_free;
   logic                    read_q;
   logic                    near_valid;
   logic [PAYLOAD_BITS-1:0] mem_rdata;
@@ -42,9 +62,10 @@ module rdata_buf
   logic [2:0]              in_flight;
 
   assign in_ready  = (stored != 7'(RDATA_LINES)) & ~flush;
-  assign write     = in_valid & in_ready;
+  assign write     = in_valid & (stored != 7'(RDATA_LINES));
   assign in_flight = {2'd0, read_q} + {2'd0, near_valid};
-  assign read      = ~write & (stored != 7'd0) & ((pf_count + in_flight) < 3'(PREFETCH)) & ~flush;
+  assign read_free = (stored != 7'd0) & ((pf_count + in_flight) < 3'(PREFETCH)) & ~flush_q;
+  assign read      = ~write & read_free;
 
   for (genvar h = 0; h < 2; h++) begin : g_mem
     sram_64x256 u_mem (
@@ -64,8 +85,15 @@ module rdata_buf
     end
   end
 
+  // The write wins over a read, so the count steps from precomputed values
+  logic [6:0] stored_up;
+  logic [6:0] stored_down;
+
+  assign stored_up   = stored + 7'd1;
+  assign stored_down = stored - 7'd1;
+
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst | flush_q) begin
       wr_ptr <= 6'd0;
       rd_ptr <= 6'd0;
       stored <= 7'd0;
@@ -73,8 +101,12 @@ module rdata_buf
     end else begin
       wr_ptr <= wr_ptr + {5'd0, write};
       rd_ptr <= rd_ptr + {5'd0, read};
-      stored <= stored + {6'd0, write} - {6'd0, read};
       read_q <= read;
+      if (write) begin
+        stored <= stored_up;
+      end else if (read_free) begin
+        stored <= stored_down;
+      end
     end
   end
 
@@ -106,7 +138,7 @@ module rdata_buf
   end
 
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst | flush_q) begin
       near_valid <= 1'b0;
     end else begin
       near_valid <= read_q;

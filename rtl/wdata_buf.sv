@@ -21,6 +21,23 @@ module wdata_buf
 );
 
   // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // Lines are refused on flush as it comes, but reads and the buffer's own
+  // state follow a registered copy, to keep the flush synchronizer and its
+  // wide fan-out off the line count. A read issued in the first flush cycle
+  // is cleared one edge later, and the crossing refuses its line on flush
+  // itself. The input stage keeps the plain flush, because a line can
+  // arrive in the first cycle after a flush, and it is written only one
+  // cycle later, once the late clear is over.
+  logic flush_q;
+
+  always_ff @(posedge clk) begin
+    flush_q <= flush;
+  end
+
+  // --------------------------------------------------------------------------
   // Input stage beside the macros
   // --------------------------------------------------------------------------
 
@@ -61,7 +78,7 @@ module wdata_buf
   logic [PAYLOAD_BITS-1:0]  mem_rdata;
   logic [WDATA_LINES-1:0]   line_poisoned;
 
-  assign read     = ~in_valid & (stored != 7'd0) & ~read_q & (~out_valid | out_ready) & ~flush;
+  assign read     = ~in_valid & (stored != 7'd0) & ~read_q & (~out_valid | out_ready) & ~flush_q;
   assign mem_ce   = in_valid | read;
   assign mem_addr = in_valid ? wr_ptr : rd_ptr;
 
@@ -83,20 +100,46 @@ module wdata_buf
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  // A read never meets a write, so the count steps from precomputed values
+  logic [6:0] stored_up;
+  logic [6:0] stored_down;
+
+  assign stored_up   = stored + 7'd1;
+  assign stored_down = stored - 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst | flush_q) begin
+      read_q <= 1'b0;
+      wr_ptr <= 6'd0;
+      rd_ptr <= 6'd0;
+      stored <= 7'd0;
+    end else begin
+      read_q <= read;
+      wr_ptr <= wr_ptr + {5'd0, in_valid};
+      rd_ptr <= rd_ptr + {5'd0, read};
+      if (in_valid) begin
+        stored <= stored_up;
+      end else if (read) begin
+        stored <= stored_down;
+      end
+    end
+  end
+
+  // The credit rule reads this count, so it clears with the other link-side
+  // counts on flush itself. Flush then overrides the sum, which can take the
+  // line unqualified.
+  always_ff @(posedge clk) begin
     if (rst | flush) begin
-      in_valid   <= 1'b0;
-      read_q     <= 1'b0;
-      wr_ptr     <= 6'd0;
-      rd_ptr     <= 6'd0;
-      stored     <= 7'd0;
       lines_held <= 7'd0;
     end else begin
-      in_valid   <= accept;
-      read_q     <= read;
-      wr_ptr     <= wr_ptr + {5'd0, in_valid};
-      rd_ptr     <= rd_ptr + {5'd0, read};
-      stored     <= stored + {6'd0, in_valid} - {6'd0, read};
-      lines_held <= lines_held + {6'd0, accept} - {6'd0, read};
+      lines_held <= lines_held + {6'd0, line_valid} - {6'd0, read};
     end
   end
 
@@ -125,7 +168,7 @@ module wdata_buf
   end
 
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
+    if (rst | flush_q) begin
       out_valid <= 1'b0;
     end else if (read_q) begin
       out_valid <= 1'b1;

@@ -15,6 +15,7 @@ module xfifo #(
   input  logic             rclk,
   input  logic             rflush,
   output logic             rvalid,
+  output logic             rvalid_raw,
   input  logic             rready,
   output logic [WIDTH-1:0] rdata,
 
@@ -141,8 +142,12 @@ module xfifo #(
   logic [PW:0]      pop_count;
   logic             pop;
 
-  assign rvalid = rvalid_q & ~rflush;
-  assign pop    = rvalid & rready;
+  // The raw valid skips the flush gate. It differs from rvalid only in the
+  // first cycle of a flush, and serves a reader that clears itself a cycle
+  // late.
+  assign rvalid     = rvalid_q & ~rflush;
+  assign rvalid_raw = rvalid_q;
+  assign pop        = rvalid & rready;
 
   always_ff @(posedge rclk) begin
     if (rflush) begin
