@@ -719,14 +719,23 @@ When the transmitter takes a good RETRY_REQ(e) whose e lies between its oldest
 unacknowledged entry and its next sequence number, it frees the entries before
 e and finishes its current data group. It then sends IDLE flits while the first
 entry is read from the retry buffer, RETRY_ACK(e), and entries e up to the
-next sequence number in order, with the payload and CRC exactly as first sent
-(the receiver discarded those flits). The first replayed flit follows the
+next sequence number in order. A replayed D flit is sent exactly as first
+sent. A replayed H or LLCRD flit keeps every bit as first sent except ack_valid
+and ack_seq, which carry the current values, and its CRC, which is computed
+again. Credits and messages are kept because the receiver discarded those flits
+unprocessed. The acknowledgment is refreshed because an old ack_seq, compared
+modulo 256 against a window of up to 255 outstanding flits, can fall inside the
+window after the sender has advanced past it, and would then free entries the
+peer never received. The first replayed flit follows the
 RETRY_ACK directly, because a replay can start inside a data group and the
 receiver then takes the next flit as data. Between replayed data groups only
 IDLE and RETRY_REQ may be sent. New flits resume after the last replayed one,
 and from the RETRY_ACK until then no new sequence number is issued (DR-02). With nothing
 to replay (e equal to the next number) only the RETRY_ACK is sent. A RETRY_REQ
-whose e lies outside that range is ignored.
+whose e lies outside that range is ignored. A RETRY_ACK that is owed but not
+yet sent when ``lnk_retrain`` rises is cancelled, because the peer requests the
+retry again at the exit from Recovery, and an answer held across Recovery could
+match a later request once the 2-bit retry number has wrapped.
 
 4.6 Acknowledgment latency
 --------------------------
@@ -734,8 +743,8 @@ whose e lies outside that range is ignored.
 Let an H or D flit be valid at ``lnk_rx_flit`` in link cycle 0. The first flit
 whose ack_seq covers it (or, for a flit with a bad CRC, the RETRY_REQ that it
 starts) is valid at ``lnk_tx_flit`` no later than cycle 9. The bound holds when
-the transmitter is neither inside a data group nor replaying and
-``lnk_tx_ready`` is high. The pipeline sends it in cycle 6 at the earliest. The
+the transmitter is neither inside a data group nor replaying, its retry buffer
+has a free entry and ``lnk_tx_ready`` is high. The pipeline sends it in cycle 6 at the earliest. The
 latency is measured as the difference between those two cycle numbers, in both
 rates.
 
