@@ -757,16 +757,19 @@ staging entries and configuration registers).
 --------------------
 
 The link retry protocol and the ``ll_ctrl`` pipeline are model-checked in Murphi
-before their RTL, at the smallest sizes at which requests collide, by
-``make model`` outside CI. The message model can corrupt or drop any flit,
-control flits included, and treats a message that a state does not expect as an
-error. It includes both retry buffers full at once. The pipeline model follows
-``ll_ctrl`` cycle by cycle with its tables, the retry buffer's read latency and
-the idle fill before a replay. Both check that no flit is lost or duplicated,
-that order holds and that nothing deadlocks. No model has been run to
-completion yet. Each counterexample becomes a testbench case, and what
-the models force is written into this specification and the interface
-specification.
+by ``make model``, outside CI, at the smallest sizes at which requests collide.
+The models were written alongside the first RTL, and the rules they forced
+(the retry number, idles before RETRY_ACK, the LLCRD threshold, the reserved
+retry-buffer entry, the refreshed acknowledgment of replayed flits and the
+cancelled RETRY_ACK at Recovery) were put into the interface specification and
+then into the RTL and the testbench. The message model can corrupt any flit,
+control flits included, or lose flits inside Recovery, and treats a message that
+a state does not expect as an error. The pipeline model follows ``ll_ctrl``
+cycle by cycle with its tables, the retry buffer's read latency and the idle
+fill before a replay. Both check that no flit is lost or duplicated, that order
+holds and that nothing deadlocks. The four runs, their sizes and state counts,
+what they leave out and each counterexample are given in the protocol model
+results. Every run ended without error, each under five minutes.
 
 10.2 Testbench
 --------------
