@@ -205,8 +205,32 @@ module cxlsa_tb;
   real    host_viral_at = -1.0;
   int     latency_seq [$];
   longint latency_cyc [$];
+  longint latency_full [$];
+  longint latency_bad_full = 0;
+  longint full_cycles = 0;
+  longint acked_in_flight = 0;
+  longint acked_at_block = 0;
   int     latency_max = 0;
   int     latency_samples = 0;
+
+  // Recovery entered a set number of cycles after the host's RETRY_REQ
+  int     recovery_delay = -1;
+  int     recovery_count = -1;
+  bit     recovery_start = 0;
+  int     recovery_acks = -1;
+  bit     recovery_answered = 0;
+  int     retrain_cycles = 0;
+  bit     retrain_req_q = 0;
+
+  // host RETRY_REQs the block may still answer, as {eseq, retry}
+  logic [9:0] host_reqs [$];
+
+  // RwD lines the host may have in the block, for the credit rule
+  bit     rwd_watch = 0;
+  int     rwd_committed_max = 0;
+
+  // host IDLEs made viral from a flit with a bad CRC on
+  bit     discard_viral_arm = 0;
 
   // reset bookkeeping
   int     lnk_resets = 0;
@@ -273,8 +297,23 @@ module cxlsa_tb;
   function automatic void take_block_flit(input logic [527:0] f);
     flit_hdr_t h;
     bit        hit;
+    mon.peer_next = host.next_seq;
     mon.observe(f, link_cycle - 1);
     h = get_fh(f);
+
+    // a RETRY_ACK answers a request taken since the last entry into Recovery
+    if (mon.last_cat == CAT_RETRY_ACK) begin
+      int found;
+      found = -1;
+      foreach (host_reqs[i])
+        if (found < 0 && host_reqs[i] == {h.retry, h.eseq})
+          found = i;
+      if (found < 0)
+        bench_fail($sformatf("RETRY_ACK eseq %0d retry %0d from the block answers no RETRY_REQ the host sent since the last entry into Recovery",
+                             h.eseq, h.retry));
+      else
+        host_reqs.delete(found);
+    end
     if (mon.new_retryable - host.acked_abs > 255)
       bench_fail($sformatf("the block has %0d flits unacknowledged, at most 255 allowed",
                            mon.new_retryable - host.acked_abs));
@@ -289,17 +328,18 @@ module cxlsa_tb;
         mon.last_cat != CAT_REPLAY)
       while (latency_seq.size() > 0 && int'(8'(h.ack_seq - 8'(latency_seq[0]))) < 128) begin
         int l;
-        l = int'((link_cycle - 1) - latency_cyc[0]);
+        l = int'((link_cycle - 1) - latency_cyc[0] - (full_cycles - latency_full[0]));
         if (l > latency_max)
           latency_max = l;
         latency_samples++;
         void'(latency_seq.pop_front());
         void'(latency_cyc.pop_front());
+        void'(latency_full.pop_front());
       end
 
     if (latency_bad_cyc >= 0 && mon.last_cat == CAT_RETRY_REQ) begin
       int l;
-      l = int'((link_cycle - 1) - latency_bad_cyc);
+      l = int'((link_cycle - 1) - latency_bad_cyc - (full_cycles - latency_bad_full));
       if (l > latency_max)
         latency_max = l;
       latency_samples++;
@@ -377,18 +417,54 @@ module cxlsa_tb;
       mon.reset();
       latency_seq.delete();
       latency_cyc.delete();
+      latency_full.delete();
+      host_reqs.delete();
+      acked_in_flight = 0;
+      acked_at_block  = 0;
     end
     ll_up_q = lnk_ll_up === 1'b1;
 
     if (retrain_q && !lnk_retrain)
       host.retrain_exit();
+    if (!retrain_q && lnk_retrain) begin
+      host.retrain_enter();
+      host_reqs.delete();
+      if (recovery_acks >= 0)
+        recovery_answered = mon.retry_acks != recovery_acks;
+      recovery_acks = -1;
+    end
     retrain_q = lnk_retrain;
+
+    // The retry timer stands still in Recovery, so lnk_retrain_req cannot
+    // rise there. The first cycles after the rise are left for its pipeline.
+    retrain_cycles = lnk_retrain ? retrain_cycles + 1 : 0;
+    if (checks_on && lnk_retrain_req === 1'b1 && !retrain_req_q && retrain_cycles > 4)
+      bench_fail($sformatf("lnk_retrain_req rose %0d cycles into Recovery, where the retry timer stands still",
+                           retrain_cycles));
+    retrain_req_q = lnk_retrain_req === 1'b1;
 
     if (!lnk_retrain)
       host.tick();
 
+    // block's retry buffer full by the acknowledgments at its pins
+    if (mon.new_retryable - acked_at_block >= 255)
+      full_cycles++;
+    acked_at_block = acked_in_flight;
+
+    // RwD lines in the block or owed to the host's credits
+    if (rwd_watch && checks_on && sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1 > rwd_committed_max)
+      rwd_committed_max = sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1;
+
+    // Recovery timed from the host's RETRY_REQ starts with the PCS idle
+    recovery_start = 0;
+    if (recovery_count == 0) begin
+      recovery_start = 1;
+      recovery_count = -1;
+    end else if (recovery_count > 0)
+      recovery_count--;
+
     // PCS decision for the next cycle
-    moving = ll_up_q && !lnk_retrain && lnk_rate16_sel === pcs_rate16;
+    moving = ll_up_q && !lnk_retrain && !recovery_start && lnk_rate16_sel === pcs_rate16;
     next_tx_ready = moving && $urandom_range(0, 99) < tx_ready_pct;
     next_rx_valid = 0;
     if (moving) begin
@@ -417,13 +493,25 @@ module cxlsa_tb;
         if (latency_measure && (cat == CAT_H || cat == CAT_D)) begin
           latency_seq.push_back(int'(seq_before));
           latency_cyc.push_back(link_cycle);
+          latency_full.push_back(full_cycles);
+        end
+        if (cat == CAT_RETRY_REQ && recovery_delay >= 0) begin
+          recovery_count = recovery_delay;
+          recovery_delay = -1;
+          recovery_acks  = mon.retry_acks;
         end
         if (arm_rx_count > 0 && arm_hit(arm_rx_cat, cat)) begin
           flip_bit(f);
           arm_rx_count--;
           rx_corrupted++;
-          if (latency_retry && (cat == CAT_H || cat == CAT_D))
-            latency_bad_cyc = link_cycle;
+          if (latency_retry && (cat == CAT_H || cat == CAT_D)) begin
+            latency_bad_cyc  = link_cycle;
+            latency_bad_full = full_cycles;
+          end
+          if (discard_viral_arm) begin
+            host.viral_idle   = 1;
+            discard_viral_arm = 0;
+          end
         end else if (rx_err_pm > 0 && $urandom_range(0, 999) < rx_err_pm) begin
           flip_bit(f);
           rx_corrupted++;
@@ -433,6 +521,10 @@ module cxlsa_tb;
           $display("%0.1f ns link %0d: host sends %s%s cat %0d seq %0d tags %04h %04h %04h %04h classes %0d %0d %0d %0d",
                    $realtime, link_cycle, crc_good(f) ? "" : "corrupted ", kind_name(f), cat, seq_before, f[55:40], f[183:168], f[311:296], f[439:424],
                    f[34:32], f[162:160], f[290:288], f[418:416]);
+        if (crc_good(f) && cat == CAT_RETRY_REQ)
+          host_reqs.push_back({get_fh(f).retry, get_fh(f).eseq});
+        if (crc_good(f))
+          acked_in_flight = host.acked_abs;
         next_rx_valid = 1;
         next_rx_flit  = f;
       end else if (m2s_measure && m2s_counting)
@@ -456,6 +548,8 @@ module cxlsa_tb;
         lnk_tx_ready = next_tx_ready;
         lnk_rx_valid = next_rx_valid;
         lnk_rx_flit  = next_rx_flit;
+        if (recovery_start)
+          lnk_retrain = 1;
         #(period_ns - 2 * SKEW);
       end else
         #(period_ns);
@@ -697,8 +791,13 @@ module cxlsa_tb;
   // Rate change during Recovery: the PCS moves nothing while lnk_retrain is
   // high and resumes once the root mux shows the new rate.
   task automatic retrain(input bit switch_rate, input int hold_cycles);
-    int n;
     lnk_retrain = 1;
+    recovery(switch_rate, hold_cycles);
+  endtask
+
+  // Rest of Recovery once lnk_retrain is high
+  task automatic recovery(input bit switch_rate, input int hold_cycles);
+    int n;
     wait_link(4);
     if (lnk_retrain_req === 1'b1) begin
       wait_link(2);
@@ -834,8 +933,9 @@ module cxlsa_tb;
     endcase
 
     $display("scoreboard: %s", sb.summary());
-    $display("link: %0d cycles, block flits new %0d replayed %0d, retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
-             link_cycle, mon.new_flits, mon.replayed, mon.retry_reqs, mon.retry_acks, rx_corrupted, tx_corrupted);
+    $display("link: %0d cycles, block flits new %0d replayed %0d (%0d with a new acknowledgment), retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
+             link_cycle, mon.new_flits, mon.replayed, mon.ack_refreshed, mon.retry_reqs, mon.retry_acks, rx_corrupted,
+             tx_corrupted);
     $display("host: %0d bad flits, %0d RETRY_REQ and %0d RETRY_ACK sent, %0d requests outside the window ignored",
              host.crc_errors, host.retry_reqs_sent, host.retry_acks_sent, host.stray_retry_reqs);
     $display("emulator: %0d Req and %0d RwD taken, %0d lines, %0d answers given, %0d link and %0d emulator resets",

@@ -277,6 +277,29 @@
       bench_fail("RETRY_REQ sent while lnk_retrain_req waits for Recovery");
     retrain(0, 30);
     wait_link(300);
+
+    // Recovery five timeouts long while the block waits for an answer that
+    // was lost. A running timer would reach the limit inside Recovery.
+    reqs_before = mon.retry_reqs;
+    corrupt_rx(CAT_H, 1, "header flit toward the block");
+    corrupt_rx(CAT_RETRY_ACK, 1, "RETRY_ACK toward the block");
+    if (mon.retry_reqs == reqs_before)
+      bench_fail("retry_lost: no RETRY_REQ for a flit with a bad CRC");
+    wait_link(5);
+    reqs_before = mon.retry_reqs;
+    retrain(0, 200);
+    n = 0;
+    while (n < 38) begin
+      wait_link(1);
+      n++;
+      if (lnk_retrain_req === 1'b1)
+        bench_fail("retry_lost: lnk_retrain_req high after a Recovery that began one timer run into the wait");
+    end
+    $display("retry_lost: %0d RETRY_REQ in Recovery and the first 38 cycles after it", mon.retry_reqs - reqs_before);
+    if (mon.retry_reqs - reqs_before != 1)
+      bench_fail($sformatf("retry_lost: %0d RETRY_REQ in the first 38 cycles after Recovery, only the exit's expected",
+                           mon.retry_reqs - reqs_before));
+    wait_link(300);
     cfg_write_reg(REG_LINK_CTRL, 32'h0000_0480);
     finish_run(20000);
   endtask
@@ -316,7 +339,8 @@
         retrain(1, 20);
     end
     latency_retry = 0;
-    $display("ack_latency: %0d samples with RETRY_REQ, largest %0d cycles", latency_samples, latency_max);
+    $display("ack_latency: %0d samples with RETRY_REQ, largest %0d cycles, %0d cycles with the retry buffer full left out",
+             latency_samples, latency_max, full_cycles);
     $display("FIGURE ack_latency_cycles %0d", latency_max);
     if (latency_samples < 40)
       bench_fail($sformatf("ack_latency: only %0d samples", latency_samples));
@@ -329,6 +353,7 @@
   // rate_change: ten switches under sustained traffic
   // ==========================================================================
   task automatic run_rate_change();
+    int cancelled;
     emu.delay_max    = 8;
     emu.random_order = 1;
     start_traffic(12, 40);
@@ -339,6 +364,30 @@
       $display("rate_change: switch %0d to %s at %0.1f ns", i + 1, pcs_rate16 ? "16 GT/s" : "32 GT/s", $realtime);
     end
     wait_link(300);
+
+    // Recovery entered 0 to 11 cycles after the host's RETRY_REQ. An
+    // answer owed at the entry must never follow the exit.
+    cancelled = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      int n;
+      recovery_delay = delay;
+      corrupt_tx(CAT_H, 1, "header flit toward the host before Recovery");
+      n = 0;
+      while (lnk_retrain !== 1'b1) begin
+        wait_link(1);
+        n++;
+        if (n > 2000)
+          bench_fail("rate_change: the host sent no RETRY_REQ after a bad flit");
+      end
+      if (!recovery_answered)
+        cancelled++;
+      recovery(delay % 2, $urandom_range(4, 20));
+      wait_link($urandom_range(150, 300));
+    end
+    $display("rate_change: %0d of 12 RETRY_ACKs owed at the entry into Recovery, %0d sent before it",
+             cancelled, 12 - cancelled);
+    if (cancelled == 0)
+      bench_fail("rate_change: no RETRY_ACK was owed at the entry into Recovery");
     finish_run(20000);
     cfg_expect(REG_LINK_STATUS, 32'h0000_0003, 32'h0000_0001, "LINK_STATUS after ten switches");
   endtask
@@ -383,6 +432,7 @@
     cfg_expect(REG_EMU_STATUS, 32'h0000_FFFF, 32'd32, "EMU_STATUS responses owed");
 
     // indefinite stall with four-header flits
+    rwd_watch = 1;
     emu.stall = 1;
     queue_msgs(300, 200, 0);
     emu.hold_answers = 0;
@@ -395,6 +445,15 @@
     if (host.txq0.size() == 0 || host.txq1.size() == 0)
       bench_fail("the stall did not fill the M2S queues");
     $display("emu_stall: %0d Req and %0d RwD accepted while the emulator stalls", req_sent - 16, rwd_sent - 16);
+
+    // The block stops returning RwD credits only when the write-data lines in
+    // use and owed reach 63 or 64. Lines already past the buffer, on their way
+    // to the stalled emulator, come on top.
+    $display("emu_stall: %0d RwD lines held at the end of the stall, host holds %0d RwD credits, at most %0d lines held or owed",
+             sb.sent[Q_RWD] - emu.lines_taken, host.crd_tx1, rwd_committed_max);
+    if (sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1 < 63)
+      bench_fail($sformatf("emu_stall: only %0d RwD lines held or owed when credits stopped, 63 expected",
+                           sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1));
     if (sb.owed(Q_S2M) != 0)
       bench_fail("responses did not reach the host during the stall");
 
@@ -711,6 +770,27 @@
     m2s_viral_mustnot   = 1;
     start_traffic(12, 50);
     wait_link(2000);
+
+    // viral IDLEs discarded while the block waits for a retry
+    traffic_on = 0;
+    wait_drained(20000, "before the discarded viral flits");
+    wait_acked("before the discarded viral flits");
+    wait_link(100);
+    for (int i = 0; i < 4; i++) begin
+      discard_viral_arm = 1;
+      corrupt_rx(CAT_OTHER, 1, "IDLE flit toward the block");
+      wait_link(200);
+      if (host.viral_idle)
+        bench_fail("poison_viral: the host never sent its RETRY_ACK after the viral IDLE flits");
+    end
+    wait_eclk(8);
+    $display("poison_viral: %0d viral IDLE flits sent while the block waited for a retry", host.viral_idles_sent);
+    if (host.viral_idles_sent == 0)
+      bench_fail("poison_viral: no viral IDLE flit was sent while the block waited");
+    cfg_expect(REG_LINK_STATUS, 32'h0000_0008, 32'h0, "LINK_STATUS viral_rx after discarded viral flits");
+    host_viral_at = -1;
+    start_traffic(12, 50);
+    wait_link(300);
 
     // viral from the host
     m2s_viral_mustnot = 0;

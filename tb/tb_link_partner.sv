@@ -23,6 +23,7 @@ package tb_partner_pkg;
     bit    hold_new       = 0;
     bit    hold_acks      = 0;
     bit    viral          = 0;
+    bit    viral_idle     = 0;
     int    grant_target0  = 64;
     int    grant_target1  = 64;
     int    grant_batch    = 8;
@@ -93,6 +94,7 @@ package tb_partner_pkg;
     int           retry_acks_sent = 0;
     int           retry_reqs_seen = 0;
     int           resets = 0;
+    int           viral_idles_sent = 0;
 
     function new(string name, bit device);
       this.name   = name;
@@ -148,6 +150,13 @@ package tb_partner_pkg;
         req_owed     = 1;
       end else
         req_owed = 1;
+    endfunction
+
+    // A RETRY_ACK owed at the entry into Recovery is dropped, because the
+    // block asks again at the exit.
+    function void retrain_enter();
+      ack_owed   = 0;
+      idles_left = 0;
     endfunction
 
     function void tick();
@@ -394,6 +403,24 @@ package tb_partner_pkg;
       return n;
     endfunction
 
+    // A replayed H or LLCRD carries the current acknowledgment and a new CRC,
+    // and keeps its credits, messages and viral bit.
+    function logic [527:0] replay_flit(input logic [7:0] seq);
+      logic [527:0] f;
+      flit_hdr_t    h;
+      f = retry_flits[seq];
+      if (retry_data[seq])
+        return f;
+      h           = get_fh(f);
+      h.ack_valid = rx_any;
+      h.ack_seq   = rx_any ? eseq - 8'd1 : 8'd0;
+      ack_pending = 0;
+      unacked_rx  = 0;
+      acked_abs   = accepted;
+      f[31:0]     = h;
+      return seal(f[511:0]);
+    endfunction
+
     function void send_retryable(input logic [527:0] f, input int left, input bit is_data);
       retry_flits[next_seq]  = f;
       retry_left[next_seq] = left;
@@ -501,6 +528,14 @@ package tb_partner_pkg;
       return 1;
     endfunction
 
+    // IDLE flits made viral on their own until the next RETRY_ACK, which a
+    // receiver waiting for a retry must discard without taking the viral bit.
+    function logic [527:0] idle_flit();
+      if (viral_idle)
+        viral_idles_sent++;
+      return ctl_flit(KIND_IDLE, viral || viral_idle, 0, 0, 0, 0, 0, 0);
+    endfunction
+
     function bit next_flit(output logic [527:0] f);
       f           = '0;
       last_replay = 0;
@@ -514,7 +549,7 @@ package tb_partner_pkg;
         return 1;
       end
       if (replay_group_left > 0) begin
-        f = retry_flits[replay_ptr];
+        f = replay_flit(replay_ptr);
         last_replay = 1;
         replay_ptr++;
         replay_left--;
@@ -529,7 +564,7 @@ package tb_partner_pkg;
 
       if (replay_first && replay_left > 0) begin
         replay_first = 0;
-        f = retry_flits[replay_ptr];
+        f = replay_flit(replay_ptr);
         last_replay = 1;
         replay_group_left = retry_left[replay_ptr];
         replay_ptr++;
@@ -540,11 +575,12 @@ package tb_partner_pkg;
       end
       if (ack_owed && idles_left > 0) begin
         idles_left--;
-        f = ctl_flit(KIND_IDLE, viral, 0, 0, 0, 0, 0, 0);
+        f = idle_flit();
         return 1;
       end
       if (ack_owed) begin
         ack_owed    = 0;
+        viral_idle  = 0;
         f           = ctl_flit(KIND_RETRY_ACK, viral, 0, 0, 0, 0, ack_eseq, ack_num);
         replay_ptr  = ack_eseq;
         replay_left = int'(8'(next_seq - ack_eseq));
@@ -568,7 +604,7 @@ package tb_partner_pkg;
         return 1;
       end
       if (replaying) begin
-        f = retry_flits[replay_ptr];
+        f = replay_flit(replay_ptr);
         last_replay = 1;
         replay_group_left = retry_left[replay_ptr];
         replay_ptr++;
@@ -590,7 +626,7 @@ package tb_partner_pkg;
         send_retryable(f, 0, 0);
         return 1;
       end
-      f = ctl_flit(KIND_IDLE, viral, 0, 0, 0, 0, 0, 0);
+      f = idle_flit();
       return 1;
     endfunction
 

@@ -20,9 +20,12 @@ package tb_monitor_pkg;
   localparam int MODE_REPLAY = 2;
 
   // Sees every flit the PCS takes from the block before any corruption,
-  // numbers the retryable ones itself and holds each replay to the flits
-  // first sent.
+  // numbers the retryable ones itself and holds each replay to the flit
+  // first sent, apart from the refreshed acknowledgment of H and LLCRD.
   class tx_monitor;
+
+    localparam logic [527:0] ACK_FIELDS = 528'h3FE0;
+    localparam logic [527:0] CRC_FIELD  = {16'hFFFF, 512'h0};
 
     logic [527:0] store [256];
     int           left [256];
@@ -56,6 +59,12 @@ package tb_monitor_pkg;
     // category of the last flit, for the PCS model's corruption
     int           last_cat = 0;
 
+    // acknowledgment last sent, and the host's next sequence number
+    bit           ack_sent_valid = 0;
+    logic [7:0]   ack_sent_seq = '0;
+    logic [7:0]   peer_next = '0;
+    int           ack_refreshed = 0;
+
     function new();
       reset();
     endfunction
@@ -70,6 +79,33 @@ package tb_monitor_pkg;
       req_gap_max          = 0;
       viral_must           = 0;
       viral_mustnot        = 0;
+      ack_sent_valid       = 0;
+      ack_sent_seq         = 0;
+    endfunction
+
+    // Every H and LLCRD, replayed ones included, carries the current
+    // acknowledgment: never older than the last one sent and never beyond the
+    // last flit the host has sent.
+    function void check_ack(input logic [527:0] f, input bit replay);
+      flit_hdr_t h;
+      int        step;
+      int        room;
+      h = get_fh(f);
+      if (ack_sent_valid) begin
+        if (!h.ack_valid)
+          bench_fail($sformatf("%s%s flit from the block without ack_valid after acknowledgments were sent",
+                               replay ? "replayed " : "", kind_name(f)));
+        step = int'(8'(h.ack_seq - ack_sent_seq));
+        room = int'(8'(peer_next - 8'd1 - ack_sent_seq));
+        if (step > room)
+          bench_fail($sformatf("%s%s flit from the block acknowledges %0d after %0d was sent, the host's last flit is %0d",
+                               replay ? "replayed " : "", kind_name(f), h.ack_seq, ack_sent_seq,
+                               8'(peer_next - 8'd1)));
+      end
+      if (h.ack_valid) begin
+        ack_sent_valid = 1;
+        ack_sent_seq   = h.ack_seq;
+      end
     endfunction
 
     function int drs_slots(input logic [527:0] f);
@@ -101,9 +137,16 @@ package tb_monitor_pkg;
         mode = MODE_REPLAY;
       if (mode == MODE_REPLAY) begin
         last_cat = CAT_REPLAY;
-        if (f !== store[rp])
-          bench_fail($sformatf("replayed flit %0d differs from the flit first sent with that number (%s against %s)",
-                               rp, is_data ? "D" : kind_name(f), kind_name(store[rp])));
+        if (dflag[rp] && f !== store[rp])
+          bench_fail($sformatf("replayed D flit %0d differs from the flit first sent with that number", rp));
+        if (!dflag[rp]) begin
+          if ((f & ~(ACK_FIELDS | CRC_FIELD)) !== (store[rp] & ~(ACK_FIELDS | CRC_FIELD)))
+            bench_fail($sformatf("replayed flit %0d differs outside ack_valid and ack_seq from the flit first sent (%s against %s)",
+                                 rp, is_data ? "D" : kind_name(f), kind_name(store[rp])));
+          if (f[13:5] !== store[rp][13:5])
+            ack_refreshed++;
+          check_ack(f, 1);
+        end
         data_owed = left[rp];
         rp++;
         replayed++;
@@ -114,6 +157,8 @@ package tb_monitor_pkg;
       if (!is_data && !is_ctl(f))
         data_owed = drs_slots(f);
       last_cat    = is_data ? CAT_D : is_ctl(f) ? CAT_LLCRD : CAT_H;
+      if (!is_data)
+        check_ack(f, 0);
       store[next] = f;
       left[next]  = data_owed;
       dflag[next] = is_data;
