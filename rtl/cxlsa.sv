@@ -580,6 +580,7 @@ module cxlsa
   logic                     rb_start;
   logic                     rb_last;
   body_sel_t                body_sel;
+  logic                     refresh_ack;
   logic [3:0][HDR_BITS-1:0] tx_slot_hdr;
   logic [31:0]              ctl_word;
   logic [LATE_BITS-1:0]     late;
@@ -630,6 +631,7 @@ module cxlsa
     .rb_start          (rb_start),
     .rb_last           (rb_last),
     .body_sel          (body_sel),
+    .refresh_ack       (refresh_ack),
     .slot_hdr          (tx_slot_hdr),
     .ctl_word          (ctl_word),
     .late              (late),
@@ -646,27 +648,28 @@ module cxlsa
   logic [PAYLOAD_BITS-1:0] wr_data;
 
   tx_pack u_tx_pack (
-    .clk       (lclk),
-    .rst       (lnk_rst),
-    .scan_en   (scan_en),
-    .ll_up     (lnk_ll_up),
-    .adv       (adv),
-    .body_sel  (body_sel),
-    .slot_hdr  (tx_slot_hdr),
-    .ctl_word  (ctl_word),
-    .late      (late),
-    .new_flit  (new_flit),
-    .new_seq   (new_seq),
-    .new_start (new_start),
-    .line      (pf_line),
-    .replay    (rb_data),
-    .wr_valid  (wr_valid),
-    .wr_seq    (wr_seq),
-    .wr_start  (wr_start),
-    .wr_data   (wr_data),
-    .tx_valid  (lnk_tx_valid),
-    .tx_flit   (lnk_tx_flit),
-    .tx_ready  (lnk_tx_ready)
+    .clk         (lclk),
+    .rst         (lnk_rst),
+    .scan_en     (scan_en),
+    .ll_up       (lnk_ll_up),
+    .adv         (adv),
+    .body_sel    (body_sel),
+    .refresh_ack (refresh_ack),
+    .slot_hdr    (tx_slot_hdr),
+    .ctl_word    (ctl_word),
+    .late        (late),
+    .new_flit    (new_flit),
+    .new_seq     (new_seq),
+    .new_start   (new_start),
+    .line        (pf_line),
+    .replay      (rb_data),
+    .wr_valid    (wr_valid),
+    .wr_seq      (wr_seq),
+    .wr_start    (wr_start),
+    .wr_data     (wr_data),
+    .tx_valid    (lnk_tx_valid),
+    .tx_flit     (lnk_tx_flit),
+    .tx_ready    (lnk_tx_ready)
   );
 
   retry_buf u_retry_buf (

@@ -13,6 +13,7 @@ module tx_pack
   // Choice
   output logic                     adv,
   input  body_sel_t                body_sel,
+  input  logic                     refresh_ack,
   input  logic [3:0][HDR_BITS-1:0] slot_hdr,
   input  logic [31:0]              ctl_word,
   input  logic [LATE_BITS-1:0]     late,
@@ -40,6 +41,7 @@ module tx_pack
 
   logic [PAYLOAD_BITS-1:0] header_body;
   logic [PAYLOAD_BITS-1:0] ctl_body;
+  logic [PAYLOAD_BITS-1:0] replay_body;
   logic [PAYLOAD_BITS-1:0] body;
 
   for (genvar k = 0; k < 4; k++) begin : g_slot
@@ -48,11 +50,19 @@ module tx_pack
 
   assign ctl_body = {{(PAYLOAD_BITS-32){1'b0}}, ctl_word};
 
+  // The late fields bring the current acknowledgment
+  always_comb begin
+    replay_body = replay;
+    if (refresh_ack) begin
+      replay_body[FH_ACK_SEQ+7:FH_ACK_VALID] = '0;
+    end
+  end
+
   always_comb begin
     case (body_sel)
       BODY_HDR:    body = header_body;
       BODY_LINE:   body = line;
-      BODY_REPLAY: body = replay;
+      BODY_REPLAY: body = replay_body;
       default:     body = ctl_body;
     endcase
   end

@@ -67,6 +67,7 @@ module tx_sched
   output logic [3:0][HDR_BITS-1:0] slot_hdr,
   output logic [31:0]              ctl_word,
   output logic [LATE_BITS-1:0]     late,
+  output logic                     refresh_ack,
   output logic                     new_flit,
   output logic [7:0]               new_seq,
   output logic                     new_start,
@@ -338,15 +339,22 @@ module tx_sched
 
   assign ctl_word = {retry_field, eseq_field, 18'd0, kind, 1'b1};
 
+  // A replayed H or LLCRD carries the current acknowledgment, because an old
+  // ack_seq can fall inside the peer's window again after its numbers wrap.
+  // The packer clears the stored one.
+  assign refresh_ack = (pick == PICK_REPLAY) & rb_start;
+
   // Late fields: viral in every header, acknowledgment and credits in carriers
   always_comb begin
     late = '0;
     if ((pick != PICK_DATA) & (pick != PICK_REPLAY)) begin
       late[0] = viral_tx;
     end
+    if (carrier | refresh_ack) begin
+      late[1]   = ack_valid;
+      late[9:2] = ack_seq;
+    end
     if (carrier) begin
-      late[1]     = ack_valid;
-      late[9:2]   = ack_seq;
       late[13:10] = req_grant;
       late[17:14] = rwd_grant;
     end
@@ -368,7 +376,7 @@ module tx_sched
   assign stage_taken    = take_hdr ? msg_count : 3'd0;
   assign ndr_spent      = take_hdr ? msg_ndr : 3'd0;
   assign drs_spent      = take_hdr ? msg_drs : 3'd0;
-  assign ack_sent       = adv & carrier;
+  assign ack_sent       = adv & (carrier | refresh_ack);
   assign req_sent       = (adv & carrier) ? req_grant : 4'd0;
   assign rwd_sent       = (adv & carrier) ? rwd_grant : 4'd0;
   assign retry_req_sent = adv & (pick == PICK_RETRY_REQ);
