@@ -593,6 +593,7 @@ module cxlsa
     .rst               (lnk_rst),
     .flush             (lnk_flush),
     .adv               (adv),
+    .retrain           (retrain_q),
     .tx_up             (tx_up),
     .ack_need          (ack_need),
     .ack_valid         (ack_valid),

@@ -9,6 +9,7 @@ module tx_sched
   input  logic                     rst,
   input  logic                     flush,
   input  logic                     adv,
+  input  logic                     retrain,
 
   // Receiver state
   input  logic                     tx_up,
@@ -242,6 +243,7 @@ module tx_sched
   logic [2:0]    group_left;
   logic          at_boundary;
   logic          start_replay;
+  logic          cancel_replay;
 
   // Inside a replay a boundary is a replayed flit that starts a group, except
   // the first one. That flit must follow the RETRY_ACK directly, because a
@@ -249,10 +251,13 @@ module tx_sched
   // flit as data.
   assign at_boundary  = (group_left == 3'd0)
                       & ((replay_state != REPLAY_RUN) | (rb_valid & rb_start & ~replay_first));
-  assign start_replay = replay_pending & at_boundary;
+  assign start_replay  = replay_pending & at_boundary & ~retrain;
+  assign cancel_replay = retrain & (replay_state == REPLAY_FETCH);
 
-  assign rb_restart     = start_replay;
-  assign rb_first       = replay_from;
+  // A cancelled replay restarts the reads with nothing to read, so that no
+  // read stays in flight when new flits are written
+  assign rb_restart     = start_replay | cancel_replay;
+  assign rb_first       = cancel_replay ? next_seq : replay_from;
   assign rb_end         = next_seq;
   assign replaying      = (replay_state != REPLAY_NONE);
   assign replay_started = start_replay;
@@ -289,7 +294,7 @@ module tx_sched
     end else if (start_replay) begin
       pick = PICK_IDLE;
     end else if (replay_state == REPLAY_FETCH) begin
-      pick = replay_ready ? PICK_RETRY_ACK : PICK_IDLE;
+      pick = (replay_ready & ~retrain) ? PICK_RETRY_ACK : PICK_IDLE;
     end else if (replay_state == REPLAY_RUN) begin
       pick = rb_valid ? PICK_REPLAY : PICK_IDLE;
     end else if ((msg_count != 3'd0) & (outstanding < MAX_OUTSTANDING)) begin
@@ -414,14 +419,24 @@ module tx_sched
       replay_first    <= 1'b0;
     end else begin
       if (retry_in_window) begin
-        replay_pending  <= 1'b1;
         replay_from     <= peer_retry_eseq;
         replay_from_num <= peer_retry_num;
+      end
+
+      // A RETRY_ACK still owed in Recovery is dropped, because the peer asks
+      // again at the exit, and an old answer could match that request once
+      // the retry number has wrapped
+      if (retrain) begin
+        replay_pending <= 1'b0;
+      end else if (retry_in_window) begin
+        replay_pending <= 1'b1;
       end else if (start_replay) begin
         replay_pending <= 1'b0;
       end
 
-      if (start_replay) begin
+      if (cancel_replay) begin
+        replay_state <= REPLAY_NONE;
+      end else if (start_replay) begin
         replay_state    <= REPLAY_FETCH;
         replay_echo     <= replay_from;
         replay_echo_num <= replay_from_num;
