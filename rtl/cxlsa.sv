@@ -181,6 +181,7 @@ module cxlsa
   logic [2:0]              r1_rwd_count;
   logic [PAYLOAD_BITS-1:0] r1_flit;
   logic                    retrain_q;
+  logic                    recovery;
 
   lnk_rx u_lnk_rx (
     .clk          (lclk),
@@ -258,6 +259,7 @@ module cxlsa
     .r1_hdr            (r1_flit[31:0]),
     .r1_rwd_count      (r1_rwd_count),
     .retrain_q         (retrain_q),
+    .recovery          (recovery),
     .take_hdr          (take_hdr),
     .take_data         (take_data),
     .cfg_retry_timeout (cfg_retry_timeout),
@@ -587,13 +589,16 @@ module cxlsa
   logic                     new_flit;
   logic [7:0]               new_seq;
   logic                     new_start;
+  logic                     retry_ack;
+  logic                     ack_drop;
 
   tx_sched u_tx_sched (
     .clk               (lclk),
     .rst               (lnk_rst),
     .flush             (lnk_flush),
     .adv               (adv),
-    .retrain           (retrain_q),
+    .retrain           (recovery),
+    .ack_drop          (ack_drop),
     .tx_up             (tx_up),
     .ack_need          (ack_need),
     .ack_valid         (ack_valid),
@@ -639,6 +644,7 @@ module cxlsa
     .new_flit          (new_flit),
     .new_seq           (new_seq),
     .new_start         (new_start),
+    .retry_ack         (retry_ack),
     .replaying         (replaying),
     .replay_started    (replay_started)
   );
@@ -653,6 +659,7 @@ module cxlsa
     .rst         (lnk_rst),
     .scan_en     (scan_en),
     .ll_up       (lnk_ll_up),
+    .recovery    (recovery),
     .adv         (adv),
     .body_sel    (body_sel),
     .refresh_ack (refresh_ack),
@@ -662,6 +669,8 @@ module cxlsa
     .new_flit    (new_flit),
     .new_seq     (new_seq),
     .new_start   (new_start),
+    .retry_ack   (retry_ack),
+    .ack_drop    (ack_drop),
     .line        (pf_line),
     .replay      (rb_data),
     .wr_valid    (wr_valid),

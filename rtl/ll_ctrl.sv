@@ -15,6 +15,7 @@ module ll_ctrl
   input  logic [31:0] r1_hdr,
   input  logic [2:0]  r1_rwd_count,
   input  logic        retrain_q,
+  output logic        recovery,
 
   // Framing decisions for the slot unpacker
   output logic        take_hdr,
@@ -130,6 +131,10 @@ module ll_ctrl
 
   assign retrain_rise = retrain_q & ~retrain_d;
   assign retrain_fall = ~retrain_q & retrain_d;
+
+  // Held one cycle past retrain_q, so that it also covers a RETRY_REQ taken
+  // at the pins in the cycle before lnk_retrain rose
+  assign recovery = retrain_q | retrain_d;
 
   // --------------------------------------------------------------------------
   // Expected sequence and framing (R2 loop)

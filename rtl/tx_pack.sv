@@ -9,6 +9,7 @@ module tx_pack
   input  logic                     rst,
   input  logic                     scan_en,
   input  logic                     ll_up,
+  input  logic                     recovery,
 
   // Choice
   output logic                     adv,
@@ -20,6 +21,8 @@ module tx_pack
   input  logic                     new_flit,
   input  logic [7:0]               new_seq,
   input  logic                     new_start,
+  input  logic                     retry_ack,
+  output logic                     ack_drop,
   input  logic [PAYLOAD_BITS-1:0]  line,
   input  logic [PAYLOAD_BITS-1:0]  replay,
 
@@ -154,19 +157,105 @@ module tx_pack
   end
 
   // --------------------------------------------------------------------------
+  // RETRY_ACK dropped at Recovery
+  // --------------------------------------------------------------------------
+
+  // A RETRY_ACK still in T1, T2 or the skid register when Recovery is seen
+  // leaves as an IDLE, and so do the replayed flits behind it, because a
+  // replay without its RETRY_ACK would pass for new flits. The flit already
+  // offered at the pins stays as it is, because an offer not taken never
+  // changes.
+  logic t1_ack;
+  logic t1_replay;
+  logic t1_drop;
+  logic t2_ack;
+  logic t2_replay;
+  logic t2_drop;
+  logic skid_ack;
+  logic skid_drop;
+  logic skid_load;
+  logic recovery_seen;
+  logic drop_now;
+  logic skid_kill;
+  logic t2_kill;
+  logic t1_kill;
+  logic skid_ack_held;
+  logic t2_ack_held;
+  logic t1_ack_held;
+
+  // Oldest first: skid, T2, T1, then the flit chosen now
+  assign drop_now      = recovery & ~recovery_seen;
+  assign skid_ack_held = skid_valid & skid_ack;
+  assign t2_ack_held   = skid_ack_held | t2_ack;
+  assign t1_ack_held   = t2_ack_held | t1_ack;
+  assign skid_kill     = drop_now & skid_ack_held;
+  assign t2_kill       = drop_now & (t2_ack | (t2_replay & skid_ack_held));
+  assign t1_kill       = drop_now & (t1_ack | (t1_replay & t2_ack_held));
+  assign ack_drop      = drop_now & t1_ack_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recovery_seen <= 1'b0;
+      t1_ack        <= 1'b0;
+      t1_replay     <= 1'b0;
+      t1_drop       <= 1'b0;
+      t2_ack        <= 1'b0;
+      t2_replay     <= 1'b0;
+      t2_drop       <= 1'b0;
+      skid_ack      <= 1'b0;
+      skid_drop     <= 1'b0;
+    end else begin
+      recovery_seen <= recovery;
+
+      if (adv) begin
+        t1_ack    <= retry_ack;
+        t1_replay <= (body_sel == BODY_REPLAY);
+        t1_drop   <= ack_drop & (body_sel == BODY_REPLAY);
+        t2_ack    <= t1_ack;
+        t2_replay <= t1_replay;
+        t2_drop   <= t1_drop | t1_kill;
+      end else begin
+        t1_drop <= t1_drop | t1_kill;
+        t2_drop <= t2_drop | t2_kill;
+      end
+
+      if (skid_load) begin
+        skid_ack  <= t2_ack;
+        skid_drop <= t2_drop | t2_kill;
+      end else begin
+        skid_drop <= skid_drop | skid_kill;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // T3 at the pins and skid
   // --------------------------------------------------------------------------
 
   logic                 t3_valid;
   logic                 t3_free;
   logic [FLIT_BITS-1:0] skid_flit;
-  logic                 skid_load;
+  logic [FLIT_BITS-1:0] t3_next;
+  logic                 t3_drop;
   logic                 t3_clk;
   logic                 skid_clk;
 
   assign tx_valid  = t3_valid & ll_up;
   assign t3_free   = ~t3_valid | (tx_valid & tx_ready);
   assign skid_load = ~skid_valid & ~t3_free & t2_valid;
+
+  // IDLE in place of a dropped flit, with the viral bit it carried
+  logic [PAYLOAD_BITS-1:0] idle_body;
+  logic [CRC_BITS-1:0]     idle_crc;
+
+  assign t3_next   = skid_valid ? skid_flit : t2_flit;
+  assign t3_drop   = skid_valid ? skid_drop : t2_drop;
+  assign idle_body = {{(PAYLOAD_BITS-FH_VIRAL-1){1'b0}}, t3_next[FH_VIRAL], KIND_IDLE, 1'b1};
+
+  crc16 u_idle_crc (
+    .data (idle_body),
+    .crc  (idle_crc)
+  );
 
   clk_gate u_t3_gate (
     .clk     (clk),
@@ -183,7 +272,7 @@ module tx_pack
   );
 
   always_ff @(posedge t3_clk) begin
-    tx_flit <= skid_valid ? skid_flit : t2_flit;
+    tx_flit <= t3_drop ? {idle_crc, idle_body} : t3_next;
   end
 
   always_ff @(posedge skid_clk) begin

@@ -10,6 +10,7 @@ module tx_sched
   input  logic                     flush,
   input  logic                     adv,
   input  logic                     retrain,
+  input  logic                     ack_drop,
 
   // Receiver state
   input  logic                     tx_up,
@@ -72,6 +73,7 @@ module tx_sched
   output logic                     new_flit,
   output logic [7:0]               new_seq,
   output logic                     new_start,
+  output logic                     retry_ack,
 
   // Status
   output logic                     replaying,
@@ -252,7 +254,7 @@ module tx_sched
   assign at_boundary  = (group_left == 3'd0)
                       & ((replay_state != REPLAY_RUN) | (rb_valid & rb_start & ~replay_first));
   assign start_replay  = replay_pending & at_boundary & ~retrain;
-  assign cancel_replay = retrain & (replay_state == REPLAY_FETCH);
+  assign cancel_replay = (retrain & (replay_state == REPLAY_FETCH)) | ack_drop;
 
   // A cancelled replay restarts the reads with nothing to read, so that no
   // read stays in flight when new flits are written
@@ -368,6 +370,7 @@ module tx_sched
   assign new_flit  = (pick == PICK_DATA) | carrier;
   assign new_seq   = next_seq;
   assign new_start = carrier;
+  assign retry_ack = (pick == PICK_RETRY_ACK);
 
   // --------------------------------------------------------------------------
   // Effects of the choice
@@ -447,7 +450,9 @@ module tx_sched
         replay_state <= REPLAY_NONE;
       end
 
-      if (adv & (pick == PICK_RETRY_ACK)) begin
+      if (cancel_replay) begin
+        replay_first <= 1'b0;
+      end else if (adv & (pick == PICK_RETRY_ACK)) begin
         replay_first <= ~replay_empty;
       end else if (rb_take) begin
         replay_first <= 1'b0;
