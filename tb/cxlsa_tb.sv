@@ -320,9 +320,9 @@ module cxlsa_tb;
     if (mon.new_retryable - host.acked_abs > most_unacked)
       most_unacked = mon.new_retryable - host.acked_abs;
     if (trace)
-      $display("%0.1f ns link %0d: block sends %s cat %0d ack %0b/%0d crd %0d/%0d viral %0b eseq %0d slots %0d %0d %0d %0d",
+      $display("%0.1f ns link %0d: block sends %s cat %0d ack %0b/%0d crd %0d/%0d viral %0b eseq %0d retry %0d slots %0d %0d %0d %0d",
                $realtime, link_cycle - 1, kind_name(f), mon.last_cat, h.ack_valid, h.ack_seq, h.crd0, h.crd1, h.viral,
-               h.eseq, f[34:32], f[162:160], f[290:288], f[418:416]);
+               h.eseq, h.retry, f[34:32], f[162:160], f[290:288], f[418:416]);
 
     if (latency_measure && (!is_ctl(f) || ctl_kind(f) == KIND_LLCRD) && h.ack_valid && mon.last_cat != CAT_D &&
         mon.last_cat != CAT_REPLAY)
@@ -518,9 +518,9 @@ module cxlsa_tb;
         end else if (host_viral_at < 0 && cat != CAT_D && cat != CAT_REPLAY && get_fh(f).viral)
           host_viral_at = $realtime;
         if (trace)
-          $display("%0.1f ns link %0d: host sends %s%s cat %0d seq %0d tags %04h %04h %04h %04h classes %0d %0d %0d %0d",
-                   $realtime, link_cycle, crc_good(f) ? "" : "corrupted ", kind_name(f), cat, seq_before, f[55:40], f[183:168], f[311:296], f[439:424],
-                   f[34:32], f[162:160], f[290:288], f[418:416]);
+          $display("%0.1f ns link %0d: host sends %s%s cat %0d seq %0d retry %0d tags %04h %04h %04h %04h classes %0d %0d %0d %0d",
+                   $realtime, link_cycle, crc_good(f) ? "" : "corrupted ", kind_name(f), cat, seq_before, f[31:30],
+                   f[55:40], f[183:168], f[311:296], f[439:424], f[34:32], f[162:160], f[290:288], f[418:416]);
         if (crc_good(f) && cat == CAT_RETRY_REQ)
           host_reqs.push_back({get_fh(f).retry, get_fh(f).eseq});
         if (crc_good(f))
