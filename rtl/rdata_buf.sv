@@ -52,6 +52,7 @@ module rdata_buf
   logic [5:0]              wr_ptr;
   logic [5:0]              rd_ptr;
   logic [6:0]              stored;
+  logic                    full;
   logic                    write;
   logic                    read;
   logic                    read_free;
@@ -61,8 +62,8 @@ module rdata_buf
   logic [RDATA_LINES-1:0]  line_poisoned;
   logic [2:0]              in_flight;
 
-  assign in_ready  = (stored != 7'(RDATA_LINES)) & ~flush;
-  assign write     = in_valid & (stored != 7'(RDATA_LINES));
+  assign in_ready  = ~full & ~flush;
+  assign write     = in_valid & ~full;
   assign in_flight = {2'd0, read_q} + {2'd0, near_valid};
   assign read_free = (stored != 7'd0) & ((pf_count + in_flight) < 3'(PREFETCH)) & ~flush_q;
   assign read      = ~write & read_free;
@@ -85,7 +86,8 @@ module rdata_buf
     end
   end
 
-  // The write wins over a read, so the count steps from precomputed values
+  // The write wins over a read, so the count steps from precomputed values.
+  // The full flag is kept beside it, to keep the compare off the write.
   logic [6:0] stored_up;
   logic [6:0] stored_down;
 
@@ -97,6 +99,7 @@ module rdata_buf
       wr_ptr <= 6'd0;
       rd_ptr <= 6'd0;
       stored <= 7'd0;
+      full   <= 1'b0;
       read_q <= 1'b0;
     end else begin
       wr_ptr <= wr_ptr + {5'd0, write};
@@ -104,8 +107,10 @@ module rdata_buf
       read_q <= read;
       if (write) begin
         stored <= stored_up;
+        full   <= stored == 7'(RDATA_LINES - 1);
       end else if (read_free) begin
         stored <= stored_down;
+        full   <= 1'b0;
       end
     end
   end
@@ -209,6 +214,7 @@ module rdata_buf
   // --------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (rst) pf_count <= 3'(PREFETCH));
+  assert property (@(posedge clk) disable iff (rst) full == (stored == 7'(RDATA_LINES)));
   assert property (@(posedge clk) disable iff (rst) ~(pf_pop & (pf_count == 3'd0)));
   assert property (@(posedge clk) disable iff (rst) ~(flush & (pf_keep > pf_count)));
 
