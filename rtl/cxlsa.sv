@@ -690,6 +690,7 @@ module cxlsa
     .wr_seq     (wr_seq),
     .wr_start   (wr_start),
     .wr_data    (wr_data),
+    .rd_adv     (adv),
     .rd_restart (rb_restart),
     .rd_first   (rb_first),
     .rd_end     (rb_end),

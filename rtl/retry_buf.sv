@@ -16,6 +16,7 @@ module retry_buf
   input  logic [PAYLOAD_BITS-1:0] wr_data,
 
   // Replay
+  input  logic                    rd_adv,
   input  logic                    rd_restart,
   input  logic [7:0]              rd_first,
   input  logic [7:0]              rd_end,
@@ -93,6 +94,8 @@ module retry_buf
 
   // Reads wait for the write stages to drain, so a replay never reads an
   // entry still on its way in. No flit is written while a replay runs.
+  // The read stages move only when the transmit side advances, so a stall
+  // at the pins holds them as they are.
   logic [7:0] rd_ptr;
   logic [7:0] rd_count;
   logic       m_valid;
@@ -105,9 +108,9 @@ module retry_buf
   logic       b_load;
   logic       issue;
 
-  assign b_load = ~rd_valid | rd_take;
-  assign a_load = ~a_valid | b_load;
-  assign issue  = (rd_count != 8'd0) & ~wr_valid & ~w1_valid & ~w2_valid & (~m_valid | a_load);
+  assign b_load = rd_adv & (~rd_valid | rd_take);
+  assign a_load = rd_adv & (~a_valid | b_load);
+  assign issue  = rd_adv & (rd_count != 8'd0) & ~wr_valid & ~w1_valid & ~w2_valid & (~m_valid | a_load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,7 +130,7 @@ module retry_buf
         rd_ptr   <= rd_ptr + 8'd1;
         rd_count <= rd_count - 8'd1;
       end
-      if (~m_valid | a_load) begin
+      if (rd_adv & (~m_valid | a_load)) begin
         m_valid <= issue;
       end
       if (a_load) begin

@@ -253,7 +253,7 @@ module tx_sched
   // flit as data.
   assign at_boundary  = (group_left == 3'd0)
                       & ((replay_state != REPLAY_RUN) | (rb_valid & rb_start & ~replay_first));
-  assign start_replay  = replay_pending & at_boundary & ~retrain;
+  assign start_replay  = replay_pending & at_boundary & adv & ~retrain;
   assign cancel_replay = (retrain & (replay_state == REPLAY_FETCH)) | ack_drop;
 
   // A cancelled replay restarts the reads with nothing to read, so that no
