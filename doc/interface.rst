@@ -733,9 +733,13 @@ IDLE and RETRY_REQ may be sent. New flits resume after the last replayed one,
 and from the RETRY_ACK until then no new sequence number is issued (DR-02). With nothing
 to replay (e equal to the next number) only the RETRY_ACK is sent. A RETRY_REQ
 whose e lies outside that range is ignored. A RETRY_ACK that is owed but not
-yet sent when ``lnk_retrain`` rises is cancelled, because the peer requests the
-retry again at the exit from Recovery, and an answer held across Recovery could
-match a later request once the 2-bit retry number has wrapped.
+yet offered at ``lnk_tx_flit`` when ``lnk_retrain`` rises is cancelled, because the
+peer requests the retry again at the exit from Recovery, and an answer held
+across Recovery could match a later request once the 2-bit retry number has
+wrapped. A RETRY_ACK already offered at the pins at that moment stays offered,
+as every offered flit does, and is the first flit sent after Recovery. The peer
+discards it, because it carries the retry number of the request before the
+peer's request at the exit.
 
 4.6 Acknowledgment latency
 --------------------------
