@@ -63,29 +63,46 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # First stages of synchronizers
 # ------------------------------------------------------------------------------
-# A flop whose D comes straight from another tree's flop, or from one of the
+# A flop whose D comes from another tree's flop, or from one of the
 # asynchronous ports, is the first stage of a synchronizer. A chain must not
-# end on one.
+# end on one. The source is followed back through buffers and inverters,
+# because flops with only QN often reach the next stage through an inverter.
 set ::asynchronous_ports {pcs_rate16 rst_lnk_n rst_emu_n rst_cfg_n}
 
 proc is_first_stage { inst tree tree_of } {
   set net [[$inst findITerm D] getNet]
-  if { $net eq "NULL" } {
-    return 1
-  }
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getName] in $::asynchronous_ports } {
+  for { set hop 0 } { $hop < 8 } { incr hop } {
+    if { $net eq "NULL" } {
       return 1
     }
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set source [$iterm getInst]
-      set source_clock [$source findITerm CLK]
-      if { $source_clock ne "NULL" && [dict exists $tree_of [$source_clock getNet]] } {
-        return [expr { [dict get $tree_of [$source_clock getNet]] ne $tree }]
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] in $::asynchronous_ports } {
+        return 1
       }
     }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source [$iterm getInst]
+      }
+    }
+    if { $source eq "" } {
+      return 0
+    }
+    set source_clock [$source findITerm CLK]
+    if { $source_clock ne "NULL" && [$source_clock getNet] ne "NULL" } {
+      set clock_net [$source_clock getNet]
+      if { [dict exists $tree_of $clock_net] } {
+        set source_tree [dict get $tree_of $clock_net]
+      } else {
+        set source_tree [clock_root $clock_net]
+      }
+      return [expr { $source_tree ne $tree }]
+    }
+    if { ![regexp {^(INV|BUF|HB)} [[$source getMaster] getName]] } {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
   return 0
 }
