@@ -16,8 +16,9 @@ export WORK_HOME              ?= $(PROJECT_ROOT)/build/pnr
 
 export SYNTH_NETLIST_FILES    ?= $(PROJECT_ROOT)/build/synth/cxlsa.v
 export SDC_FILE               ?= $(PROJECT_ROOT)/flow/sdc/func32.sdc
-# The stock flow forgets SDC_FILE after the tree; the hook reads this copy.
-export MODE_SDC_FILE          ?= $(SDC_FILE)
+# Repair reads every mode from here, the main one first
+export MODE_SDC_DIR           = $(PROJECT_ROOT)/flow/sdc
+export MODES                  = func32 func16 shift
 
 export NUM_CORES              ?= 8
 export SKIP_REPORT_METRICS    = 1
@@ -102,7 +103,8 @@ export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW_DIR)/scripts/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW_DIR)/scripts/antennas.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW_DIR)/scripts/route_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -35,6 +35,15 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $root_count link root cells at the notch corner, $swapped clock cells in SLVT"
 
+# The tree builder cloned the eclk and rclk test muxes to split their load,
+# which hid part of each tree from the tree report that starts at the named
+# root, so the root gates are kept as they are.
+foreach inst [$block getInsts] {
+  if { [regexp {u_(clk_root|eclk_mux|rclk_mux)\\?/u_(test_mux|test_inv|gate32|gate16|merge)$} [$inst getName]] } {
+    set_dont_touch [$inst getName]
+  }
+}
+
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------

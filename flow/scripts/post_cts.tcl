@@ -191,15 +191,243 @@ while { [llength $loose_nets] > 0 } {
 }
 
 # ------------------------------------------------------------------------------
-# Timing repair
+# Modes
 # ------------------------------------------------------------------------------
-# Port budgets count from the mean clock arrival, which exists only now, so the
-# mode's SDC is read again before repair.
-set ::clock_tree_built 1
-source $::env(MODE_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Port budgets count from the mean clock arrival, which exists only now, so
+# every mode's SDC is read again before repair.
+source $::env(PROJECT_FLOW_DIR)/scripts/modes.tcl
+load_modes
+estimate_parasitics -placement
+report_modes "after tree"
+
+# ------------------------------------------------------------------------------
+# Scan clock feed
+# ------------------------------------------------------------------------------
+# sclk enters on the left edge and the link root stands at the notch corner,
+# some 200 um away. Placement buffers that wire as data, which left the link
+# tree about 300 ps behind the eclk and rclk trees in shift, so that every
+# path between the trees missed hold there. The feed is built again: a buffer
+# at the port, a chain of strong buffers to the link root, and delay cells at
+# the scan clock input of the eclk and rclk roots until their trees meet the
+# link tree at the slow corner. Only test_mode selects these inputs.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set scan_port [$block findBTerm sclk]
+set port_net  [$scan_port getNet]
+
+set old_cells {}
+set old_nets  {}
+set loads     {}
+set front [list $port_net]
+while { [llength $front] > 0 } {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      lappend old_cells $inst
+      lappend old_nets $output
+      lappend front $output
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+# The root muxes are dont_touch from the tree step on, which would refuse
+# these edits, so that is lifted here and set again at the end.
+foreach iterm $loads {
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+}
+foreach inst $old_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+
+set load_pins [dict create link {} eclk {} rclk {}]
+set roots [dict create]
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  if { ![regexp {u_(clk_root|eclk_mux|rclk_mux)(\\?/|_)u_test_mux$} [$inst getName] -> group] } {
+    utl::error FLW 961 "sclk reaches [$inst getName], which is no test mux of a clock root"
+  }
+  set tree [dict get {clk_root link eclk_mux eclk rclk_mux rclk} $group]
+  $iterm connect $port_net
+  dict lappend load_pins $tree "[$inst getName]/[[$iterm getMTerm] getName]"
+  dict lappend roots $tree $inst
+}
+puts "Scan clock feed: [llength $old_cells] placement buffers removed"
+
+proc centre { box } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# Port buffer
+lassign [centre [$scan_port getBBox]] port_x port_y
+set feed_cells [list [insert_buffer -net [$port_net getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+  -location [list [expr { $port_x + 2.0 }] $port_y] -buffer_name sclk_port -net_name sclk_port]]
+
+# Chain to the link root, up the left side and then along the notch line,
+# laid from the root back toward the port
+lassign [centre [[lindex [dict get $roots link] 0] getBBox]] root_x root_y
+set feed_x [expr { $port_x + 4.0 }]
+set vertical   [expr { abs($root_y - $port_y) }]
+set horizontal [expr { $root_x - $feed_x }]
+set pins [dict get $load_pins link]
+for { set along 2.0 } { $along < $vertical + $horizontal - 20.0 } { set along [expr { $along + 40.0 }] } {
+  if { $along < $horizontal } {
+    set location [list [expr { $root_x - $along }] $root_y]
+  } else {
+    set location [list $feed_x [expr { $root_y - ($along - $horizontal) * ($root_y > $port_y ? 1 : -1) }]]
+  }
+  set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_SL -location $location \
+    -buffer_name sclk_link -net_name sclk_link]
+  lappend feed_cells $buffer
+  set pins [list "[get_full_name $buffer]/A"]
+}
+
+# Late arrival of sclk at a pin in one scene
+proc scan_clock_arrival { pin scene } {
+  set text ""
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  if { ![regexp {\(sclk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } {
+    return ""
+  }
+  return $late
+}
+
+proc root_arrival { pin scene } {
+  set late [scan_clock_arrival $pin $scene]
+  if { $late eq "" } {
+    utl::error FLW 962 "No sclk arrival at $pin in scene $scene"
+  }
+  return $late
+}
+
+# Register and macro clock pins of a tree, found through its buffers and gates
+proc tree_sinks { roots } {
+  set sinks {}
+  set front {}
+  foreach root $roots {
+    lappend front [[$root findITerm Y] getNet]
+  }
+  while { [llength $front] > 0 } {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+        lappend front [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $master] } {
+        lappend front [[$inst findITerm GCLK] getNet]
+      } elseif { [[$iterm getMTerm] getName] in {CLK clk wclk rclk} } {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean over at most 200 sinks spread through the list
+proc tree_mean { sinks scene } {
+  set step [expr { max(1, [llength $sinks] / 200) }]
+  set sum 0.0
+  set count 0
+  for { set index 0 } { $index < [llength $sinks] } { incr index $step } {
+    set late [scan_clock_arrival [lindex $sinks $index] $scene]
+    if { $late ne "" } {
+      set sum [expr { $sum + $late }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 963 "No sclk arrival at any sink in scene $scene"
+  }
+  return [expr { $sum / $count }]
+}
 
 estimate_parasitics -placement
+set sinks [dict create]
+set means [dict create]
+foreach tree {link eclk rclk} {
+  dict set sinks $tree [tree_sinks [dict get $roots $tree]]
+  foreach corner {slow fast} {
+    dict set means $tree $corner [tree_mean [dict get $sinks $tree] shift_$corner]
+  }
+}
+puts [format "Scan clock feed: mean sclk arrival at slow, link %.1f, eclk %.1f, rclk %.1f ps" \
+  [dict get $means link slow] [dict get $means eclk slow] [dict get $means rclk slow]]
+
+# Delay cells before the eclk and rclk roots. The cells and the link tree
+# scale apart between the corners, so the cells aim at the mean of the two
+# corners' gaps. The first round adds one cell to learn its delay, and each
+# later round as many as that says are missing.
+proc gap_left { root_pin targets } {
+  set sum 0.0
+  foreach corner {slow fast} {
+    set sum [expr { $sum + [dict get $targets $corner] - [root_arrival $root_pin shift_$corner] }]
+  }
+  return [expr { $sum / 2 }]
+}
+
+foreach tree {eclk rclk} {
+  set root_pin "[[lindex [dict get $roots $tree] 0] getName]/Y"
+  set targets [dict create]
+  foreach corner {slow fast} {
+    dict set targets $corner [expr { [root_arrival $root_pin shift_$corner]
+      + [dict get $means link $corner] - [dict get $means $tree $corner] }]
+  }
+  lassign [centre [[lindex [dict get $roots $tree] 0] getBBox]] x y
+  set added 0
+  set cell_delay 0.0
+  for { set round 0 } { $round < 6 } { incr round } {
+    set missing [gap_left $root_pin $targets]
+    if { $missing < $cell_delay / 2 || $missing < 5.0 } {
+      break
+    }
+    set count [expr { $round == 0 ? 1 : max(1, int($missing / $cell_delay + 0.5)) }]
+    for { set index 0 } { $index < $count } { incr index } {
+      set buffer [insert_buffer -load_pins [dict get $load_pins $tree] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr { $x - 1.0 - $added * 0.5 }] $y] -buffer_name sclk_$tree -net_name sclk_$tree]
+      lappend feed_cells $buffer
+      incr added
+    }
+    estimate_parasitics -placement
+    set cell_delay [expr { max(5.0, ($missing - [gap_left $root_pin $targets]) / $count) }]
+  }
+  puts [format "Scan clock feed: %d delay cells before the %s root" $added $tree]
+}
+
+foreach buffer $feed_cells {
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+}
+set_dont_touch [get_nets -of_objects [get_ports sclk]]
+foreach iterm $loads {
+  [$iterm getInst] setDoNotTouch 1
+}
+foreach tree {link eclk rclk} {
+  puts [format "Scan clock feed: %s tree at %.1f ps (slow), %.1f ps (fast)" $tree \
+    [tree_mean [dict get $sinks $tree] shift_slow] [tree_mean [dict get $sinks $tree] shift_fast]]
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_modes "after repair"

@@ -1,0 +1,23 @@
+# ==============================================================================
+# route_repair.tcl : repair on global routes in every mode
+# ==============================================================================
+
+# The stock repair after global routing sees one mode, and its setup moves
+# could take back the hold cells of the others, so it is skipped and done
+# here with all three modes loaded.
+source $::env(PROJECT_FLOW_DIR)/scripts/modes.tcl
+load_modes
+estimate_parasitics -global_routing
+report_modes "global route"
+
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_modes "after repair"
+
+source $::env(PROJECT_FLOW_DIR)/scripts/antennas.tcl
