@@ -18,8 +18,8 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final views bench signoff \
-        eqcheck early ci clean FORCE
+.PHONY: all synth depths floorplan place cts route final timing views picture bench \
+        signoff eqcheck early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -79,7 +79,7 @@ REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/base
 # The flow starts from the synthesized netlist. Its own synthesis step is
 # never run, so make gets both results as old files.
 FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=4 SDC_FILE=$(abspath $(SYNTH_SDC)) \
+             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=8 SDC_FILE=$(abspath $(SYNTH_SDC)) \
              SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(TOP).v) $(flow_tool) \
              -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -101,8 +101,11 @@ $(STAMPS)/flow.start: $(STAMPS)/flow.sha
 floorplan: $(STAMPS)/flow.start
 	$(FLOW_MAKE) floorplan
 
+# The area report reads the first global placement as a DEF
 place: floorplan
 	$(FLOW_MAKE) place
+	DEF_ODB=$(RESULTS)/3_3_place_gp.odb DEF_OUT=$(RESULTS)/3_3_place_gp.def \
+	  $(call pnr_script,flow/scripts/write_def.tcl,$(LOGS)/3_3_place_gp_def.log)
 
 cts: place
 	$(FLOW_MAKE) cts
@@ -112,27 +115,74 @@ route: cts
 
 final: route
 	$(FLOW_MAKE) finish
+	$(MAKE) --no-print-directory timing
+
+# ----------------------------------------------------------------------------
+# Routed timing by mode and corner
+# ----------------------------------------------------------------------------
+
+MODES       := func32 func16 shift
+CORNERS     := slow fast
+TIMING      := $(REPORTS)/timing
+corner_libs  = $(foreach vt,LVT RVT SLVT,\
+                 $(lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+               $(macro_libs)
+slow_libs   := $(strip $(call corner_libs,SS))
+fast_libs   := $(strip $(call corner_libs,FF))
+
+# One session per mode and corner on the routed block and its extracted
+# parasitics, as sign-off reads them. The slow session also writes the
+# mode's constraints as the timer holds them, for the hand-off views.
+timing:
+	@mkdir -p $(TIMING)
+	@for corner in $(CORNERS); do \
+	  libs="$(slow_libs)"; [ $$corner = fast ] && libs="$(fast_libs)"; \
+	  for mode in $(MODES); do \
+	    TIMING_LIBS="$$libs" TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef \
+	    TIMING_SDC=flow/sdc/$$mode.sdc TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    TIMING_REPORT=$(TIMING)/$${mode}_$$corner TIMING_SDC_OUT=$(TIMING)/$${mode}_$$corner.sdc \
+	    $(call pnr_script,flow/scripts/mode_timing.tcl,$(TIMING)/$${mode}_$$corner.log) || exit 1; \
+	  done; \
+	done
+	@cat $(TIMING)/*.summary
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS   := $(BUILD)/views
-CORNERS := slow fast
+VIEWS := $(BUILD)/views
 
 # Each timing view is written in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock-to-output
+# corners loaded every view gets the slow corner's clock-to-output. The views
+# leave the port drivers out (see timing_view.tcl).
 views: final
 	@mkdir -p $(VIEWS)/sdc
 	for corner in $(CORNERS); do \
-	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  libs="$(slow_libs)"; [ $$corner = fast ] && libs="$(fast_libs)"; \
+	  VIEW_LIBS="$$libs" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_SDC=$(SYNTH_SDC) VIEW_LIB=$(VIEWS)/$(TOP)_$$corner.lib VIEW_LEF=$(RESULTS)/$(TOP).lef \
+	  $(call pnr_script,flow/scripts/timing_view.tcl,$(LOGS)/view_$$corner.log) || exit 1; \
 	done
+	python3 flow/scripts/abstract_outline.py $(RESULTS)/$(TOP).lef $(VIEWS)/$(TOP).lef
 	cp $(RESULTS)/6_final.gds  $(VIEWS)/$(TOP).gds
 	cp $(RESULTS)/6_final.v    $(VIEWS)/$(TOP).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp $(RESULTS)/$(TOP).lef   $(VIEWS)/$(TOP).lef
-	cp $(RESULTS)/$(TOP)_*.lib $(VIEWS)/
-	cp $(SDC_FILES) $(VIEWS)/sdc/
+	for mode in $(MODES); do cp $(TIMING)/$${mode}_slow.sdc $(VIEWS)/sdc/$$mode.sdc; done
+	test -s $(VIEWS)/pcs_pin_order.csv
+
+# The router draws nothing, so the picture comes from the open layout tool
+PICTURE_EXE := openroad
+
+picture: final
+	@mkdir -p $(VIEWS)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(VIEWS)/$(TOP).png \
+	  $(PICTURE_EXE) -no_splash -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; false; }
+	@ls -l $(VIEWS)/$(TOP).png
 
 # ----------------------------------------------------------------------------
 # Models and testbench
