@@ -27,12 +27,14 @@ foreach root {u_clk_root u_eclk_mux u_rclk_mux} {
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each pin held off before the tree joins the leaf net of the registers that
+# Each pin held off before the tree joins the tree near the registers that
 # drive the macro's inputs on that clock, found back through inverters and
-# buffers, so that launch and capture share a leaf and the 50 ps hold of the
-# macro views is met with the least padding. Where no such register is found,
-# the leaf among the registers that shared its net whose driver stands
-# nearest the pin is taken.
+# buffers, so that launch and capture stay close and the 50 ps hold of the
+# macro views is met with little padding. Only leaves of registers that
+# shared the macro's net count: the staging registers of the retry, write
+# data and response macros sit behind clock gates, and a macro hung on their
+# leaf lost every clock edge that its gate held back. Where no register
+# counts, the leaf of the shared registers nearest the pin is taken.
 proc register_behind { net } {
   for { set hop 0 } { $hop < 4 && $net ne "NULL" } { incr hop } {
     set driver ""
@@ -64,6 +66,7 @@ foreach entry $::sram_clock_pins {
   set inst [$iterm getInst]
   set pattern $input_pins([[$iterm getMTerm] getName])
   set votes [dict create]
+  set shared [lsort -unique [lmap sibling $siblings { $sibling getNet }]]
   foreach input [$inst getITerms] {
     set name [[$input getMTerm] getName]
     if { ![$input isInputSignal] || $input eq $iterm || ![string match $pattern $name]
@@ -71,7 +74,7 @@ foreach entry $::sram_clock_pins {
       continue
     }
     set leaf [register_behind [$input getNet]]
-    if { $leaf ne "" } {
+    if { $leaf ne "" && $leaf in $shared } {
       dict incr votes $leaf
     }
   }
@@ -102,9 +105,18 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
+
+  # On the leaf itself the pin came some 20 ps after the registers and set
+  # the link tree's insertion delay, so it joins the net that drives the
+  # leaf buffer. It is then a little early, which also eases its input hold.
+  foreach driver [$best getITerms] {
+    if { [$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      set best [[[$driver getInst] findITerm A] getNet]
+    }
+  }
   $iterm connect $best
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to register leaves"
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to the register trees"
 
 # ------------------------------------------------------------------------------
 # Scan order by clock leaf
