@@ -27,14 +27,16 @@ foreach root {u_clk_root u_eclk_mux u_rclk_mux} {
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each pin held off before the tree joins the tree near the registers that
-# drive the macro's inputs on that clock, found back through inverters and
+# Each pin held off before the tree is clocked near the registers that drive
+# the macro's inputs on that clock, found back through inverters and
 # buffers, so that launch and capture stay close and the 50 ps hold of the
-# macro views is met with little padding. Only leaves of registers that
-# shared the macro's net count: the staging registers of the retry, write
-# data and response macros sit behind clock gates, and a macro hung on their
-# leaf lost every clock edge that its gate held back. Where no register
-# counts, the leaf of the shared registers nearest the pin is taken.
+# macro views is met with little padding. The macro clocks are never gated:
+# where those registers sit behind a clock gate (the staging registers of
+# the retry, write data and response macros), the net at the gate's clock
+# input is taken, else the net one level above the registers' leaf. Where
+# no register is found, the leaf of the registers that shared the macro's
+# net nearest the pin is taken. Each pin then gets a buffer of its own
+# beside it, which keeps its 25 fF off the long wire from the tree.
 proc register_behind { net } {
   for { set hop 0 } { $hop < 4 && $net ne "NULL" } { incr hop } {
     set driver ""
@@ -58,6 +60,39 @@ proc register_behind { net } {
   return ""
 }
 
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ungated_source { leaf } {
+  set net $leaf
+  for { set hop 0 } { $hop < 16 } { incr hop } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if { ![regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set driver [net_driver $leaf]
+  if { $driver ne "" && [string match BUF* [[$driver getMaster] getName]] } {
+    return [[$driver findITerm A] getNet]
+  }
+  return $leaf
+}
+
+set ::sram_buffers {}
 set input_pins(clk)  {*}
 set input_pins(wclk) {w*}
 set input_pins(rclk) {r*}
@@ -66,7 +101,7 @@ foreach entry $::sram_clock_pins {
   set inst [$iterm getInst]
   set pattern $input_pins([[$iterm getMTerm] getName])
   set votes [dict create]
-  set shared [lsort -unique [lmap sibling $siblings { $sibling getNet }]]
+  set launch [dict create]
   foreach input [$inst getITerms] {
     set name [[$input getMTerm] getName]
     if { ![$input isInputSignal] || $input eq $iterm || ![string match $pattern $name]
@@ -74,16 +109,17 @@ foreach entry $::sram_clock_pins {
       continue
     }
     set leaf [register_behind [$input getNet]]
-    if { $leaf ne "" && $leaf in $shared } {
-      dict incr votes $leaf
+    if { $leaf ne "" } {
+      dict incr votes [ungated_source $leaf]
+      dict set launch $leaf 1
     }
   }
 
   set best ""
   set best_count 0
-  dict for {leaf count} $votes {
+  dict for {net count} $votes {
     if { $count > $best_count } {
-      set best $leaf
+      set best $net
       set best_count $count
     }
   }
@@ -105,18 +141,33 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
+  $iterm connect $best
 
-  # On the leaf itself the pin came some 20 ps after the registers and set
-  # the link tree's insertion delay, so it joins the net that drives the
-  # leaf buffer. It is then a little early, which also eases its input hold.
-  foreach driver [$best getITerms] {
-    if { [$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      set best [[[$driver getInst] findITerm A] getNet]
+  set pin_box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]]
+  set macro_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  set buffer [insert_buffer -load_pins [list $macro_pin] -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -location $location -buffer_name sram_clock -net_name sram_clock]
+
+  # Clock pins of a few launching registers, for the balance after the modes
+  set registers {}
+  set leaves [dict keys $launch]
+  if { [llength $leaves] == 0 } {
+    set leaves [list $best]
+  }
+  foreach leaf [lrange $leaves 0 3] {
+    foreach sink [$leaf getITerms] {
+      if { [$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" } {
+        lappend registers "[[$sink getInst] getName]/CLK"
+        break
+      }
     }
   }
-  $iterm connect $best
+  lappend ::sram_buffers [list $macro_pin [get_full_name $buffer] $registers]
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to the register trees"
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins buffered from the register trees"
 
 # ------------------------------------------------------------------------------
 # Scan order by clock leaf
@@ -211,6 +262,69 @@ source $::env(PROJECT_FLOW_DIR)/scripts/modes.tcl
 load_modes
 estimate_parasitics -placement
 report_modes "after tree"
+
+# ------------------------------------------------------------------------------
+# SRAM clock balance
+# ------------------------------------------------------------------------------
+# Each SRAM clock pin is brought to the mean arrival of the registers that
+# launch into it, at the slow corner: delay cells go before its buffer where
+# it comes early (behind a clock gate's input), and the buffer moves one
+# level up the tree where it comes late. 15 ps either way is left.
+proc clock_arrival { pin scene } {
+  set text ""
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  if { ![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } {
+    return ""
+  }
+  return $late
+}
+
+set block [ord::get_db_block]
+foreach entry $::sram_buffers {
+  lassign $entry macro_pin buffer registers
+  set times {}
+  foreach register $registers {
+    set late [clock_arrival $register slow]
+    if { $late ne "" } {
+      lappend times $late
+    }
+  }
+  if { [llength $times] == 0 } {
+    continue
+  }
+  set target [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set buffer_inst [$block findInst $buffer]
+  set moves {}
+  for { set round 0 } { $round < 8 } { incr round } {
+    set late [clock_arrival $macro_pin slow]
+    if { $late eq "" } {
+      break
+    }
+    set input [$buffer_inst findITerm A]
+    if { $late < $target - 15.0 } {
+      lassign [$buffer_inst getLocation] x y
+      insert_buffer -load_pins [list "$buffer/A"] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
+                        [expr { double($y) / [$block getDbUnitsPerMicron] }]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      lappend moves delay
+    } elseif { $late > $target + 15.0 } {
+      set driver [net_driver [$input getNet]]
+      if { $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $parent
+      lappend moves up
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM clock: %s at %.1f ps against %.1f ps (%s)" $macro_pin \
+    [clock_arrival $macro_pin slow] $target [expr { [llength $moves] ? [join $moves ,] : "as hung" }]]
+}
 
 # ------------------------------------------------------------------------------
 # Scan clock feed
