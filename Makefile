@@ -83,8 +83,12 @@ FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/confi
              SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(TOP).v) $(flow_tool) \
              -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+# Scripts that only read the finished layout start no new one
+after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
+                 flow/scripts/write_def.tcl flow/scripts/picture.tcl \
+                 flow/scripts/abstract_outline.py
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
-                 $(wildcard flow/scripts/*) tools/tools.mk
+                 $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk
 flow_settings := $(synth_settings)
 
 $(STAMPS)/flow.sha: $(BUILD)/synth/$(TOP).v

@@ -19,10 +19,13 @@ foreach lef $lefs {
 }
 read_def $::env(LAYOUT_DEF)
 
-# The supply grid covers the whole block at this scale, so it is left out.
-save_image -width 1600 \
+# The supply grid covers the whole block at this scale, so it is left out,
+# and so are the signal wires, which would take the picture past 300 kB.
+# Macros, pins, the notch and the clock nets remain.
+save_image -width 900 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
   -display_option {Layers/M8 false} \
   -display_option {Layers/M9 false} \
   $::env(LAYOUT_PNG)
