@@ -225,6 +225,14 @@ module cxlsa_tb;
   // host RETRY_REQs the block may still answer, as {eseq, retry}
   logic [9:0] host_reqs [$];
 
+  // RETRY_ACK left offered at the pins when lnk_retrain rose
+  bit           held_ack = 0;
+  logic [527:0] held_ack_flit = '0;
+  int           held_acks_sent = 0;
+
+  // retrain() asks the PCS model to start Recovery at its next step
+  bit     retrain_ask = 0;
+
   // RwD lines the host may have in the block, for the credit rule
   bit     rwd_watch = 0;
   int     rwd_committed_max = 0;
@@ -297,12 +305,25 @@ module cxlsa_tb;
   function automatic void take_block_flit(input logic [527:0] f);
     flit_hdr_t h;
     bit        hit;
+    bit        stale;
+    int        discarded;
     mon.peer_next = host.next_seq;
     mon.observe(f, link_cycle - 1);
     h = get_fh(f);
 
+    // RETRY_ACK offered at the entry into Recovery goes out first after it
+    stale = 0;
+    if (held_ack) begin
+      held_ack = 0;
+      if (f !== held_ack_flit)
+        bench_fail($sformatf("%s flit sent first after Recovery, not the RETRY_ACK offered when lnk_retrain rose",
+                             kind_name(f)));
+      stale = 1;
+      held_acks_sent++;
+    end
+
     // a RETRY_ACK answers a request taken since the last entry into Recovery
-    if (mon.last_cat == CAT_RETRY_ACK) begin
+    if (mon.last_cat == CAT_RETRY_ACK && !stale) begin
       int found;
       found = -1;
       foreach (host_reqs[i])
@@ -358,7 +379,11 @@ module cxlsa_tb;
       if (trace)
         $display("%0.1f ns link %0d: PCS corrupts the block's flit", $realtime, link_cycle - 1);
     end
+    discarded = host.acks_discarded;
     host.rx_flit(f);
+    if (stale && !hit && host.acks_discarded == discarded)
+      bench_fail($sformatf("the host took RETRY_ACK eseq %0d retry %0d, offered before Recovery, as the answer to its request %0d at the exit",
+                           h.eseq, h.retry, host.req_num));
     if (trace && hit)
       $display("%0.1f ns: host after the corrupted flit: rx_wait %0b req_owed %0b timer %0d eseq %0d",
                $realtime, host.rx_wait, host.req_owed, host.req_timer, host.eseq);
@@ -419,6 +444,7 @@ module cxlsa_tb;
       latency_cyc.delete();
       latency_full.delete();
       host_reqs.delete();
+      held_ack        = 0;
       acked_in_flight = 0;
       acked_at_block  = 0;
     end
@@ -427,6 +453,26 @@ module cxlsa_tb;
     if (retrain_q && !lnk_retrain)
       host.retrain_exit();
     if (!retrain_q && lnk_retrain) begin
+      if (!(held_ack && tx_held && lnk_tx_flit === held_ack_flit))
+        held_ack = 0;
+      if (!held_ack && tx_held && !mon.data_next() && is_ctl(lnk_tx_flit) && ctl_clean(lnk_tx_flit) &&
+          ctl_kind(lnk_tx_flit) == KIND_RETRY_ACK) begin
+        flit_hdr_t h;
+        int        found;
+        h     = get_fh(lnk_tx_flit);
+        found = -1;
+        foreach (host_reqs[i])
+          if (found < 0 && host_reqs[i] == {h.retry, h.eseq})
+            found = i;
+        if (found < 0)
+          bench_fail($sformatf("RETRY_ACK eseq %0d retry %0d offered when lnk_retrain rose answers no RETRY_REQ the host sent since the last entry into Recovery",
+                               h.eseq, h.retry));
+        held_ack      = 1;
+        held_ack_flit = lnk_tx_flit;
+        if (trace)
+          $display("%0.1f ns link %0d: RETRY_ACK eseq %0d retry %0d offered as Recovery starts", $realtime,
+                   link_cycle, h.eseq, h.retry);
+      end
       host.retrain_enter();
       host_reqs.delete();
       if (recovery_acks >= 0)
@@ -455,8 +501,9 @@ module cxlsa_tb;
     if (rwd_watch && checks_on && sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1 > rwd_committed_max)
       rwd_committed_max = sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1;
 
-    // Recovery timed from the host's RETRY_REQ starts with the PCS idle
-    recovery_start = 0;
+    // Recovery starts with the PCS idle in its first cycle
+    recovery_start = retrain_ask;
+    retrain_ask    = 0;
     if (recovery_count == 0) begin
       recovery_start = 1;
       recovery_count = -1;
@@ -791,7 +838,8 @@ module cxlsa_tb;
   // Rate change during Recovery: the PCS moves nothing while lnk_retrain is
   // high and resumes once the root mux shows the new rate.
   task automatic retrain(input bit switch_rate, input int hold_cycles);
-    lnk_retrain = 1;
+    retrain_ask = 1;
+    wait (lnk_retrain === 1'b1);
     recovery(switch_rate, hold_cycles);
   endtask
 
@@ -936,8 +984,9 @@ module cxlsa_tb;
     $display("link: %0d cycles, block flits new %0d replayed %0d (%0d with a new acknowledgment), retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
              link_cycle, mon.new_flits, mon.replayed, mon.ack_refreshed, mon.retry_reqs, mon.retry_acks, rx_corrupted,
              tx_corrupted);
-    $display("host: %0d bad flits, %0d RETRY_REQ and %0d RETRY_ACK sent, %0d requests outside the window ignored",
-             host.crc_errors, host.retry_reqs_sent, host.retry_acks_sent, host.stray_retry_reqs);
+    $display("host: %0d bad flits, %0d RETRY_REQ and %0d RETRY_ACK sent, %0d requests outside the window ignored, %0d RETRY_ACK discarded, %0d of them offered before Recovery",
+             host.crc_errors, host.retry_reqs_sent, host.retry_acks_sent, host.stray_retry_reqs,
+             host.acks_discarded, held_acks_sent);
     $display("emulator: %0d Req and %0d RwD taken, %0d lines, %0d answers given, %0d link and %0d emulator resets",
              emu.taken_req, emu.taken_rwd, emu.lines_taken, emu.given, lnk_resets, emu_resets);
     if (!failed)

@@ -365,12 +365,13 @@
     end
     wait_link(300);
 
-    // Recovery entered 0 to 11 cycles after the host's RETRY_REQ. An
-    // answer owed at the entry must never follow the exit.
+    // Recovery entered 0 to 15 cycles after the host's RETRY_REQ, once at
+    // each rate. An answer owed at the entry must never follow the exit,
+    // unless it was already offered at the pins.
     cancelled = 0;
-    for (int delay = 0; delay < 12; delay++) begin
+    for (int step = 0; step < 32; step++) begin
       int n;
-      recovery_delay = delay;
+      recovery_delay = step % 16;
       corrupt_tx(CAT_H, 1, "header flit toward the host before Recovery");
       n = 0;
       while (lnk_retrain !== 1'b1) begin
@@ -381,13 +382,15 @@
       end
       if (!recovery_answered)
         cancelled++;
-      recovery(delay % 2, $urandom_range(4, 20));
+      recovery(step % 16 == 15, $urandom_range(4, 20));
       wait_link($urandom_range(150, 300));
     end
-    $display("rate_change: %0d of 12 RETRY_ACKs owed at the entry into Recovery, %0d sent before it",
-             cancelled, 12 - cancelled);
+    $display("rate_change: %0d of 32 RETRY_ACKs owed at the entry into Recovery, %0d sent before it, %0d offered at the pins and discarded by the host after it",
+             cancelled, 32 - cancelled, held_acks_sent);
     if (cancelled == 0)
       bench_fail("rate_change: no RETRY_ACK was owed at the entry into Recovery");
+    if (held_acks_sent == 0)
+      bench_fail("rate_change: no RETRY_ACK was offered at the pins at the entry into Recovery");
     finish_run(20000);
     cfg_expect(REG_LINK_STATUS, 32'h0000_0003, 32'h0000_0001, "LINK_STATUS after ten switches");
   endtask

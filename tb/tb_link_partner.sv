@@ -62,12 +62,14 @@ package tb_partner_pkg;
     bit           rx_wait = 0;
     bit           resumed = 0;
     logic [1:0]   req_num = '0;
+    bit           req_numbered = 0;
     logic [1:0]   ack_num = '0;
     bit           replay_first = 0;
     int           unacked_rx = 0;
     longint       accepted = 0;
     longint       acked_abs = 0;
     int           stray_retry_reqs = 0;
+    int           acks_discarded = 0;
     bit           req_owed = 0;
     int           req_timer = 0;
     msg_t         group [$];
@@ -123,6 +125,7 @@ package tb_partner_pkg;
       rx_wait           = 0;
       resumed           = 0;
       req_num           = 0;
+      req_numbered      = 0;
       replay_first      = 0;
       unacked_rx        = 0;
       accepted          = 0;
@@ -143,13 +146,17 @@ package tb_partner_pkg;
     endfunction
 
     // Both sides request a retry from their expected sequence on exit from
-    // Recovery, so a flit lost there is replayed.
+    // Recovery, so a flit lost there is replayed. The retry number moves on
+    // here rather than when the request goes out, because a RETRY_ACK offered
+    // before Recovery can arrive first, behind a data group of ours, and must
+    // not end the wait.
     function void retrain_exit();
-      if (!rx_wait) begin
-        rx_wait      = 1;
-        req_owed     = 1;
-      end else
-        req_owed = 1;
+      rx_wait  = 1;
+      req_owed = 1;
+      if (!req_numbered) begin
+        req_num++;
+        req_numbered = 1;
+      end
     endfunction
 
     // A RETRY_ACK owed at the entry into Recovery is dropped, because the
@@ -252,11 +259,12 @@ package tb_partner_pkg;
           return;
         end
         if (ctl_kind(f) == KIND_RETRY_ACK) begin
-          if (rx_wait && h.eseq == eseq && h.retry == req_num) begin
+          if (rx_wait && h.eseq == eseq && h.retry == req_num && !req_numbered) begin
             rx_wait  = 0;
             req_owed = 0;
             resumed  = 1;
-          end
+          end else
+            acks_discarded++;
           return;
         end
       end
@@ -598,7 +606,9 @@ package tb_partner_pkg;
         req_owed  = 0;
         req_timer = retry_timeout;
         retry_reqs_sent++;
-        req_num++;
+        if (!req_numbered)
+          req_num++;
+        req_numbered = 0;
         acked_abs = accepted;
         f = ctl_flit(KIND_RETRY_REQ, viral, 0, 0, 0, 0, eseq, req_num);
         return 1;

@@ -183,6 +183,11 @@ package tb_monitor_pkg;
         bench_fail($sformatf("%s flit from the block is viral with no cause since its link reset", kind_name(f)));
     endfunction
 
+    // next flit taken is a data flit by framing
+    function bit data_next();
+      return data_owed > 0 || (mode == MODE_GAP && dflag[rp]);
+    endfunction
+
     // ------------------------------------------------------------------------
     // One flit from the block
     // ------------------------------------------------------------------------
