@@ -278,14 +278,18 @@
     retrain(0, 30);
     wait_link(300);
 
-    // Recovery five timeouts long while the block waits for an answer that
-    // was lost. A running timer would reach the limit inside Recovery.
+    // Recovery five timeouts long while the block waits for the answer to
+    // its last allowed request. Both answers are lost, so a timer running in
+    // Recovery would raise lnk_retrain_req there.
     reqs_before = mon.retry_reqs;
     corrupt_rx(CAT_H, 1, "header flit toward the block");
-    corrupt_rx(CAT_RETRY_ACK, 1, "RETRY_ACK toward the block");
-    if (mon.retry_reqs == reqs_before)
-      bench_fail("retry_lost: no RETRY_REQ for a flit with a bad CRC");
+    corrupt_rx(CAT_RETRY_ACK, 2, "RETRY_ACK toward the block");
+    if (mon.retry_reqs - reqs_before != 2)
+      bench_fail($sformatf("retry_lost: %0d RETRY_REQ for a flit with a bad CRC and one lost answer, 2 expected",
+                           mon.retry_reqs - reqs_before));
     wait_link(5);
+    if (lnk_retrain_req === 1'b1)
+      bench_fail("retry_lost: lnk_retrain_req rose 5 cycles after the answer to the last request was lost");
     reqs_before = mon.retry_reqs;
     retrain(0, 200);
     n = 0;
