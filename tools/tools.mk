@@ -59,6 +59,12 @@ check_placed = PLACED_ODB="$(1)" CHECK_SDC="$(2)" CHECK_LIBS='$(check_libs)' \
                $(PNR_EXE) -no_splash -threads 4 --run-record "$(3).json" --no-guess \
                -exit tools/check_placed.tcl > "$(3).log" 2>&1 || { tail -8 "$(3).log"; false; }
 
+# $(call eco_route,flow make,log): eco.tcl inside the stock flow's settings.
+# The run target pipes its log through tee, so the log and the new database
+# decide the outcome.
+eco_route = $(1) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(2) 2>&1; \
+            if grep -q '^Error' $(2); then tail -20 $(2); false; fi && test -s $(RESULTS)/5_4_eco.odb
+
 # $(call pnr_script,script,log)
 pnr_script = $(PNR_EXE) -no_splash -threads 4 -exit $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
 
