@@ -88,7 +88,7 @@ after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
                  flow/scripts/write_def.tcl flow/scripts/picture.tcl \
                  flow/scripts/abstract_outline.py
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
-                 $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk
+                 $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk tools/eco.tcl
 flow_settings := $(synth_settings)
 
 $(STAMPS)/flow.sha: $(BUILD)/synth/$(TOP).v
@@ -116,6 +116,14 @@ cts: place
 
 route: cts
 	$(FLOW_MAKE) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+# The last repair on extracted wires in every mode. Its database takes the
+# place of the routed one, so that fill, GDS and reports follow from it.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb
+	rm -f $@
+	$(call eco_route,$(FLOW_MAKE),$(LOGS)/5_4_eco_make.log)
+	cp $@ $(RESULTS)/5_route.odb
 
 final: route
 	$(FLOW_MAKE) finish
