@@ -257,7 +257,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # pytest ends with 5 when it finds no test, which is no failure here
 ci-tests:
