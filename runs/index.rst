@@ -1,0 +1,24 @@
+.. ============================================================================
+.. index.rst  Runs of the cxlsa block
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record of its own. The runs are
+listed in the following table. Slacks are in ps, the worst over every mode
+and corner by the flow's own sessions on the routed block (run 01: the
+synthesis estimate). Overflow counts global route edges after repair, and
+DRC the router's violations at the end.
+
+======  ==========================  =========  ========  =====  ========  ========  =====  =============================
+Run     Record                      Stage      WNS       TNS    Hold WNS  Overflow  DRC    Area
+======  ==========================  =========  ========  =====  ========  ========  =====  =============================
+01      ``01_synthesis_depth``      synthesis  +2        0      n/a       n/a       n/a    21,651 um2 cells and macros
+02      ``02_modes_on_depth4``      GDS        +92.5     0      -418.2    n/r       0      die 352.08 x 176.04 um
+03      ``03_repair_all_modes``     GDS        +57.0     0      +9.4      n/r       0      die 352.08 x 176.04 um
+04      ``04_sram_clocks``          GDS        +108.3    0      -3.9      105       0      die 352.08 x 176.04 um
+======  ==========================  =========  ========  =====  ========  ========  =====  =============================
+
+n/a: not applicable at that stage. n/r: not recorded for that run.
