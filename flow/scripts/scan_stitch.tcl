@@ -278,6 +278,7 @@ foreach inst $flops {
   lappend leaves [list [$inst findITerm SE] $x $y]
 }
 
+set tree_cells {}
 set level 0
 set levels {{24 BUFx4f_ASAP7_75t_L} {12 BUFx6f_ASAP7_75t_L} {12 BUFx12f_ASAP7_75t_L}}
 while { [llength $leaves] > 12 } {
@@ -310,6 +311,7 @@ while { [llength $leaves] > 12 } {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend drivers [list [$buffer findITerm A] $x $y]
+    lappend tree_cells "${name}_buf" $name
     incr group_index
   }
   puts "scan_en tree level $level: $group_index x $master_name"
@@ -320,6 +322,15 @@ foreach leaf $leaves {
   [lindex $leaf 0] connect $enable_net
 }
 global_connect
+
+# scan_en is held by case analysis in every mode, so no repair times these
+# nets, and one repair had sized a tree buffer down to HB1xp67 and hung
+# other tree buffers on it, 8 ps past the slew limit at sign-off. The tree
+# is kept as built.
+foreach {cell net} $tree_cells {
+  set_dont_touch $cell
+  set_dont_touch $net
+}
 
 # The new buffers are legalized at once, so that the placed design that CI
 # checks holds no overlaps.
