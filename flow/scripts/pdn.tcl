@@ -24,11 +24,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.200 -spacing 1.200 -pitch 10.80 -of
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 21.60 -offset 2.000
 
 # Default via arrays above M6 break the deck's cut spacing, so the cut pitch is
-# set on every connection that crosses V6 or V8.
+# set on every connection that crosses V6 or V8. The stack from M5 to M8 is cut
+# to six rows, because its M6 landing pads otherwise take the full height of the
+# M8 strap and break the 0.64 um width limit of M6 (502 markers at 15 rows).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.080 0.080}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
@@ -43,4 +45,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.080 0.080}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 6
