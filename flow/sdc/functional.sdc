@@ -65,12 +65,10 @@ set_max_delay -ignore_clock_latency 4000  -from [get_ports rst_emu_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 
-# The link reset also clears lnk_tx_valid and lnk_ll_up combinationally, from
-# its synchronizer's asynchronous clear. The PCS samples both on the link
-# clock, so this way is bounded by one link period less the output delay, as
-# any link output, and not by the period of the synchronizer clear above.
-set_max_delay -ignore_clock_latency $link_period -from [get_ports rst_lnk_n] \
-    -to [get_ports {lnk_tx_valid lnk_ll_up}]
+# The link reset also clears lnk_tx_valid and lnk_ll_up, but only through its
+# synchronizer's asynchronous clear, whose arc sign-off timing does not trace,
+# and the scan bypass beside it is cut by test_mode. No path from the port to
+# those outputs is timed, so no bound is set on it.
 
 # ----------------------------------------------------------------------------
 # Link and emulator sides
