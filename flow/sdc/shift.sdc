@@ -49,7 +49,11 @@ set_output_delay {*}$outside -min 0    $timed_outputs
 
 # In test mode each reset bypasses its synchronizer and drives its domain's
 # registers directly. The tester holds the resets during shift, so half an
-# sclk period bounds them.
+# sclk period bounds them. The input delay gives the paths a start point, since
+# the bypass leaves some register inputs (the reset-level synchronizers of the
+# register port) with this port as their only source.
+set_input_delay  {*}$outside -max 2000 [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
+set_input_delay  {*}$outside -min 0    [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 set_false_path -hold                     -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 
