@@ -48,13 +48,16 @@ set_output_delay {*}$outside -min 0    $timed_outputs
 # ----------------------------------------------------------------------------
 
 # In test mode each reset bypasses its synchronizer and drives its domain's
-# registers directly. The tester holds the resets during shift, so half an
-# sclk period bounds them. The input delay gives the paths a start point, since
+# registers directly. The tester holds the resets during shift, so one sclk
+# period bounds them. The input delay gives the paths a start point, since
 # the bypass leaves some register inputs (the reset-level synchronizers of the
-# register port) with this port as their only source.
+# register port) with this port as their only source. The bound counts the
+# tester's 2000 ps at the input, and at an output its 2000 ps there too, so
+# half a period would leave 1000 ps for the emulator port's valids and
+# readies that the bypassed reset clears (3130 ps at the slow corner).
 set_input_delay  {*}$outside -max 2000 [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 set_input_delay  {*}$outside -min 0    [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 set_false_path -hold                     -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 
 # ----------------------------------------------------------------------------
