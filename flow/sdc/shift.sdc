@@ -58,6 +58,7 @@ set_output_delay {*}$outside -min 0    $timed_outputs
 set_input_delay  {*}$outside -max 2000 [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 set_input_delay  {*}$outside -min 0    [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
+# The tester holds the resets through shift, so no hold check applies
 set_false_path -hold                     -from [get_ports {rst_lnk_n rst_emu_n rst_cfg_n}]
 
 # ----------------------------------------------------------------------------
@@ -68,4 +69,5 @@ set_false_path -hold                     -from [get_ports {rst_lnk_n rst_emu_n r
 # enable chain. The path ends in a plain register whose value the tester
 # does not use in shift, and is bounded by one lclk16 period.
 set_max_delay -ignore_clock_latency 2000 -from [get_clocks lclk16] -to [get_clocks sclk]
+# The two clocks are unrelated, so no hold check applies across them
 set_false_path -hold                     -from [get_clocks lclk16] -to [get_clocks sclk]
