@@ -14,10 +14,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_clk_root/u_gate32/B]
 set_case_analysis 0 [get_pins u_clk_root/u_gate16/B]
 
-# Shift holds scan_en high. The SDFH checks on D are conditioned on SE low, so
-# only the shift paths through SI are timed, and the functional paths between
-# the trees, which sclk makes same-clock paths here, are not.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that shift and capture paths are both timed on
+# sclk. Held high, it left the scan_en tree untimed in every mode, and repair
+# sized its buffers down past the slew limit; the clock gates' test enables
+# would also stop their clocks in the timer.
 
 # ----------------------------------------------------------------------------
 # Scan clock
