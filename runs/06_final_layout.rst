@@ -38,3 +38,19 @@ The constraints changed while this layout ran: the bound from rst_lnk_n
 to lnk_tx_valid and lnk_ll_up was dropped, because sign-off does not trace
 the synchronizer's asynchronous clear and it matched no path there. The
 routed sessions and sign-off read the constraints without it.
+
+The project's own scripts passed on this layout (4 of 4): link insertion
+335.0 ps at most and skew 34.2 ps at the slow corner, 25.3 ps of eclk and
+23.4 ps of rclk skew, 0.8 ps between the modes at the host port registers,
+53.27% starting utilization, and all 16 chains shifted through. The quick
+sign-off passed slack (63 items), placement, grid, macros and routing, and
+failed electrical again on 10 pins in each mode at SS:
+
+.. code-block:: text
+
+   fail slew/func32/SS: 10 pins over; worst u_tx_pack/u_t1_gate/u_icg/SE 0.4501 ns (at most 0.32)
+
+The clock gates' test enables hung below the kept tree on HB1xp67 and
+INVx1 cells that repair had put there. With scan_en held in every mode, no
+repair timed those nets either. The shift constraints now leave scan_en
+free, as before run 02 (run 07).
