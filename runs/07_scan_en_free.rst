@@ -31,3 +31,10 @@ shift      +631.4       +763.5       +31.3        +11.9
 
 The block has 60,896 placed cells without taps and 67,787 with the 6,891
 taps, and 14 macros. SLVT cells are 3.4% of the cells.
+
+The link tree measured 335.1 ps at most with 33.6 ps of skew at the slow
+corner and 224.5 ps with 26.9 ps at the fast corner (tree script, func32;
+func16 within 1 ps). The quick sign-off's slew reports now show the worst
+pin at 0.292 ns against 0.32 ns at SS in func32 and shift. The rest of the
+own scripts and of the quick sign-off had not finished when this record was
+written.
