@@ -34,7 +34,8 @@ taps, and 14 macros. SLVT cells are 3.4% of the cells.
 
 The link tree measured 335.1 ps at most with 33.6 ps of skew at the slow
 corner and 224.5 ps with 26.9 ps at the fast corner (tree script, func32;
-func16 within 1 ps). The quick sign-off's slew reports now show the worst
-pin at 0.292 ns against 0.32 ns at SS in func32 and shift. The rest of the
-own scripts and of the quick sign-off had not finished when this record was
-written.
+func16 within 1 ps). The own scripts passed (4 of 4), with 0.9 ps between the modes at the
+host port registers. Sign-off with electrical and slack alone passed both
+(setup +101.2 ps, hold +11.4 ps, worst slew 0.292 ns against 0.32 ns).
+Placement, grid, macros and routing passed on run 06's database. Clocks,
+sdc, constrained and exceptions were not run on this database.
