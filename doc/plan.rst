@@ -163,15 +163,19 @@ following table.
      - lclk16
    * - shift
      - 1
-     - not set
-     - not set
-     - 1
+     - 0
+     - 0
+     - free
      - sclk (``u_test_mux`` blocks both PCS clocks)
 
 Both PCS clocks are created in every mode, because each one clocks its own
 synchronizer chains in ``clk_root``, and only the selected one passes the
 multiplexer (DR-07). A port on the link clock is timed against lclk32 in func32
-and lclk16 in func16 at the block boundary.
+and lclk16 in func16 at the block boundary. In shift ``scan_en`` is left free, so
+that both the shift paths through SI and the capture paths through D are timed
+on sclk. Held at 1 it was constant in every mode, its buffer tree and the clock
+gates' test enables were timed nowhere, and repair sized them past the slew
+limit.
 
 2.5 Crossings
 -------------
@@ -580,8 +584,9 @@ size of their scan flops and the macros over the L-shaped core:
    W = 2H
 
 H is a multiple of two rows so that the notch edge falls on a row boundary.
-The floorplan script reads the areas from the netlist, so the final figures
-replace the first estimate in the following table.
+The floorplan script reads the areas from the netlist. The first estimate and
+the figures of the final netlist (depth 4, 47,200 cells) are compared in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -589,28 +594,31 @@ replace the first estimate in the following table.
 
    * - Quantity
      - First estimate
-     - Basis
+     - Final netlist
    * - A_macros
      - 13,528 um2
-     - macro sizes, exact
+     - 13,528 um2
    * - A_cells
      - 9,172 um2
-     - estimate
+     - 9,949 um2
    * - A_total
      - 22,700 um2
-     - estimate
+     - 23,477 um2
    * - A_core needed
      - 43,654 um2
-     - A_total / 0.52
+     - 45,148 um2
    * - H and W
      - 172.80 um and 345.60 um
-     - with m = 1.08 um
+     - 176.04 um and 352.08 um
    * - notch
      - 172.80 um x 86.40 um
-     -
-   * - A_core and utilization
-     - 43,675 um2 and 52.0%
-     -
+     - 176.04 um x 88.02 um
+   * - A_core of the L
+     - 43,675 um2
+     - 45,349 um2
+   * - die area (bounding box)
+     - 59,720 um2
+     - 61,980 um2
 
 6.2 Placement
 -------------
@@ -734,6 +742,19 @@ link-side macro inputs count 1,912 pins: 552 on the retry buffer, 528 each on
 the read side of Q_RSP. The write masks are tied off and need none. At about
 one delay cell a pin, with margin for pins that need two, the budget is about
 2,200 delay cells.
+
+Each macro clock pin is driven by a buffer of its own, fed from an ungated net
+and timed to the arrival of the registers that write into the macro. The first
+layouts hung these pins on the leaves of gated registers, which changed the
+function, or on the trunk, which clocked the macros up to 185 ps early. Hold
+repair in the final layout added about 6,100 cells, more than the budget above,
+mostly at the read-data macro inputs.
+
+In shift every tree runs on sclk, which enters on the left edge. Built as a
+data net, its way to the link root at the notch corner arrived 300 ps after the
+eclk and rclk roots, and every path between the trees failed hold. The hook
+after the tree rebuilds that feed as a clock and delays the eclk and rclk
+branches to match.
 
 9 Scan and clock gating
 =======================
