@@ -80,6 +80,9 @@ eq_reference = $(SYNTH_EXE) ref --top $(TOP) -G XFIFO_DEPTH=$(XFIFO_DEPTH) \
 comma  := ,
 eq_libs = $(subst ' ','$(comma) ',$(strip $(foreach l,$(check_libs),'$(l)')))
 
+# Job template of the checker, filled in by the Makefile
+eq_job_template = tools/eqcheck.yaml
+
 # $(call eq_run,folder,log): run inside the real folder, inputs one below
 eq_run = cd $(1) && $(EQCHECK_EXE) --config job.yaml > $(2) 2>&1; status=$$?; \
          tail -5 $(2); exit $$status
