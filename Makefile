@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth depths floorplan place cts route final timing views picture bench \
-        signoff eqcheck early ci clean FORCE
+        signoff equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -211,17 +211,17 @@ bench:
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one below.
-EQ_DIR     := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+EQ_DIR     := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
 EQ_NETLIST ?= $(BUILD)/synth/$(TOP).v
 EQ_STAGES  ?= $(BUILD)/synth/stages
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call eq_reference,$(EQ_DIR)/in/ref.v,$(EQ_DIR)/ref.log)
 	python3 tools/strip_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
-	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(eq_libs)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	$(call eq_run,$(EQ_DIR),$(EQ_DIR)/eqcheck.log)
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(eq_libs)|" $(eq_job_template) > $(EQ_DIR)/job.yaml
+	$(call eq_run,$(EQ_DIR),$(EQ_DIR)/equivalence.log)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -242,7 +242,7 @@ early: $(BUILD)/synth/$(TOP).v
 # ----------------------------------------------------------------------------
 
 CI_DIR   := $(BUILD)/ci
-CI_STEPS := ci-bench ci-tests ci-place ci-eqcheck ci-early ci-floorplan
+CI_STEPS := ci-bench ci-tests ci-place ci-equivalence ci-early ci-floorplan
 .PHONY: $(CI_STEPS)
 
 # Every step runs, and the last line counts them
@@ -280,8 +280,8 @@ ci-place: $(STAMPS)/flow.start
 	  $(call check_placed,$(RESULTS)/3_5_place_dp.odb,flow/sdc/$$mode.sdc,$(CI_DIR)/check_$$mode) \
 	  || status=1; done; exit $$status
 
-ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_DIR)/placed.v
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CI_DIR)/placed.v
 
 ci-early:
 	signoff run signoff/$(TOP).toml --early $(CI_DIR)/placed.def --out $(BUILD)/signoff_early
@@ -290,6 +290,6 @@ ci-floorplan:
 	python3 flow/check_floorplan.py $(CI_DIR)/placed.def
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views $(BUILD)/eqcheck $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views $(BUILD)/equivalence $(STAMPS)
 
 FORCE:
