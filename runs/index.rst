@@ -22,6 +22,7 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 05      ``05_routed_eco``           GDS        +108.2    0      +4.5      4         0      die 352.08 x 176.04 um
 06      ``06_final_layout``         GDS        +102.2    0      +7.4      4         0      die 352.08 x 176.04 um
 07      ``07_scan_en_free``         GDS        +96.6     0      +11.9     19        0      die 352.08 x 176.04 um
+08      ``08_signoff``              sign-off   +101.2    0      +11.4     19        0      die 352.08 x 176.04 um
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Every
