@@ -86,7 +86,7 @@ FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/confi
 # Scripts that only read the finished layout start no new one
 after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
                  flow/scripts/write_def.tcl flow/scripts/picture.tcl \
-                 flow/scripts/abstract_outline.py
+                 flow/scripts/abstract_outline.py flow/scripts/hold_groups.py
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
                  $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk tools/eco.tcl
 flow_settings := $(synth_settings)
@@ -128,6 +128,8 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb
 final: route
 	$(FLOW_MAKE) finish
 	$(MAKE) --no-print-directory timing
+	python3 flow/scripts/hold_groups.py $(RESULTS)/6_final.v > $(REPORTS)/hold_groups.txt
+	@cat $(REPORTS)/hold_groups.txt
 
 # ----------------------------------------------------------------------------
 # Routed timing by mode and corner
