@@ -266,22 +266,41 @@ report_modes "after tree"
 # ------------------------------------------------------------------------------
 # SRAM clock balance
 # ------------------------------------------------------------------------------
-# Each SRAM clock pin is brought to the mean arrival of the registers that
-# launch into it, at the slow corner: delay cells go before its buffer where
-# it comes early (behind a clock gate's input), and the buffer moves one
-# level up the tree where it comes late. 15 ps either way is left.
-proc clock_arrival { pin scene } {
-  set text ""
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
-  if { ![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } {
-    return ""
+# Each SRAM clock pin is brought ahead of the mean arrival of the registers
+# that launch into it, at the slow corner. The macro views ask 50 ps of hold
+# (55 ps derated) at every input, which a clock level with the launching
+# registers meets only with a delay cell on each of some 1,900 pins. The
+# advance is the worst setup slack into the macro's inputs on that clock,
+# less 60 ps for routing and repair, and at most 35 ps, so that the link
+# tree stays within its 80 ps skew with the macros counted. A pin more than
+# 10 ps late moves one level up the tree, or loses a delay cell, and one more
+# than 35 ps early gets a delay cell before its buffer. A move that would take
+# back the one before it ends the search.
+source $::env(PROJECT_FLOW_DIR)/scripts/port_clocks.tcl
+
+proc setup_slack_into { macro_pin } {
+  set inst [get_cells -of_objects [get_pins $macro_pin]]
+  set clock_name [get_property [get_pins $macro_pin] lib_pin_name]
+  set pattern [dict get {clk * wclk w* rclk r*} $clock_name]
+  set worst ""
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set name [get_property $pin lib_pin_name]
+    if { $name eq $clock_name || ![string match $pattern $name] } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack < 1e6 && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
   }
-  return $late
+  return $worst
 }
 
 set block [ord::get_db_block]
 foreach entry $::sram_buffers {
   lassign $entry macro_pin buffer registers
+  set slack [setup_slack_into $macro_pin]
+  set advance [expr { $slack eq "" ? 0.0 : min(35.0, max(0.0, $slack - 60.0)) }]
   set times {}
   foreach register $registers {
     set late [clock_arrival $register slow]
@@ -292,7 +311,7 @@ foreach entry $::sram_buffers {
   if { [llength $times] == 0 } {
     continue
   }
-  set target [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set target [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $advance }]
   set buffer_inst [$block findInst $buffer]
   set moves {}
   for { set round 0 } { $round < 8 } { incr round } {
@@ -301,30 +320,43 @@ foreach entry $::sram_buffers {
       break
     }
     set input [$buffer_inst findITerm A]
-    if { $late < $target - 15.0 } {
-      lassign [$buffer_inst getLocation] x y
-      insert_buffer -load_pins [list "$buffer/A"] -buffer_cell BUFx2_ASAP7_75t_R \
-        -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
-                        [expr { double($y) / [$block getDbUnitsPerMicron] }]] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
-      lappend moves delay
-    } elseif { $late > $target + 15.0 } {
-      set driver [net_driver [$input getNet]]
+    set driver [net_driver [$input getNet]]
+    if { $late > $target + 10.0 && [lindex $moves end] ne "delay" } {
       if { $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
         break
       }
       set parent [[$driver findITerm A] getNet]
       $input disconnect
       $input connect $parent
-      lappend moves up
+      if { [string match sram_clock_delay* [$driver getName]] } {
+        set loose [[$driver findITerm Y] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $loose
+        lappend moves undelay
+      } else {
+        lappend moves up
+      }
+    } elseif { $late < $target - 35.0 && [lindex $moves end] ne "undelay" } {
+      lassign [$buffer_inst getLocation] x y
+      insert_buffer -load_pins [list "$buffer/A"] -buffer_cell BUFx2_ASAP7_75t_SL \
+        -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
+                        [expr { double($y) / [$block getDbUnitsPerMicron] }]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      lappend moves delay
     } else {
       break
     }
     estimate_parasitics -placement
   }
-  puts [format "SRAM clock: %s at %.1f ps against %.1f ps (%s)" $macro_pin \
-    [clock_arrival $macro_pin slow] $target [expr { [llength $moves] ? [join $moves ,] : "as hung" }]]
+  puts [format "SRAM clock: %s at %.1f ps against %.1f ps, %.0f ps ahead on %s ps of setup slack (%s)" \
+    $macro_pin [clock_arrival $macro_pin slow] $target $advance \
+    [expr { $slack eq "" ? "no" : [format %.0f $slack] }] [expr { [llength $moves] ? [join $moves ,] : "as hung" }]]
 }
+
+# ------------------------------------------------------------------------------
+# Port register balance
+# ------------------------------------------------------------------------------
+balance_port_registers placement "after tree"
 
 # ------------------------------------------------------------------------------
 # Scan clock feed
@@ -335,7 +367,8 @@ foreach entry $::sram_buffers {
 # path between the trees missed hold there. The feed is built again: a buffer
 # at the port, a chain of strong buffers to the link root, and delay cells at
 # the scan clock input of the eclk and rclk roots until their trees meet the
-# link tree at the slow corner. Only test_mode selects these inputs.
+# link tree. Only test_mode selects these inputs. The delay cells are trimmed
+# again on global routes.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set scan_port [$block findBTerm sclk]
@@ -420,122 +453,6 @@ for { set along 2.0 } { $along < $vertical + $horizontal - 20.0 } { set along [e
   set pins [list "[get_full_name $buffer]/A"]
 }
 
-# Late arrival of sclk at a pin in one scene
-proc scan_clock_arrival { pin scene } {
-  set text ""
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
-  if { ![regexp {\(sclk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } {
-    return ""
-  }
-  return $late
-}
-
-proc root_arrival { pin scene } {
-  set late [scan_clock_arrival $pin $scene]
-  if { $late eq "" } {
-    utl::error FLW 962 "No sclk arrival at $pin in scene $scene"
-  }
-  return $late
-}
-
-# Register and macro clock pins of a tree, found through its buffers and gates
-proc tree_sinks { roots } {
-  set sinks {}
-  set front {}
-  foreach root $roots {
-    lappend front [[$root findITerm Y] getNet]
-  }
-  while { [llength $front] > 0 } {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
-        lappend front [[$inst findITerm Y] getNet]
-      } elseif { [string match ICG* $master] } {
-        lappend front [[$inst findITerm GCLK] getNet]
-      } elseif { [[$iterm getMTerm] getName] in {CLK clk wclk rclk} } {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# Mean over at most 200 sinks spread through the list
-proc tree_mean { sinks scene } {
-  set step [expr { max(1, [llength $sinks] / 200) }]
-  set sum 0.0
-  set count 0
-  for { set index 0 } { $index < [llength $sinks] } { incr index $step } {
-    set late [scan_clock_arrival [lindex $sinks $index] $scene]
-    if { $late ne "" } {
-      set sum [expr { $sum + $late }]
-      incr count
-    }
-  }
-  if { $count == 0 } {
-    utl::error FLW 963 "No sclk arrival at any sink in scene $scene"
-  }
-  return [expr { $sum / $count }]
-}
-
-estimate_parasitics -placement
-set sinks [dict create]
-set means [dict create]
-foreach tree {link eclk rclk} {
-  dict set sinks $tree [tree_sinks [dict get $roots $tree]]
-  foreach corner {slow fast} {
-    dict set means $tree $corner [tree_mean [dict get $sinks $tree] shift_$corner]
-  }
-}
-puts [format "Scan clock feed: mean sclk arrival at slow, link %.1f, eclk %.1f, rclk %.1f ps" \
-  [dict get $means link slow] [dict get $means eclk slow] [dict get $means rclk slow]]
-
-# Delay cells before the eclk and rclk roots. The cells and the link tree
-# scale apart between the corners, so the cells aim at the mean of the two
-# corners' gaps. The first round adds one cell to learn its delay, and each
-# later round as many as that says are missing.
-proc gap_left { root_pin targets } {
-  set sum 0.0
-  foreach corner {slow fast} {
-    set sum [expr { $sum + [dict get $targets $corner] - [root_arrival $root_pin shift_$corner] }]
-  }
-  return [expr { $sum / 2 }]
-}
-
-foreach tree {eclk rclk} {
-  set root_pin "[[lindex [dict get $roots $tree] 0] getName]/Y"
-  set targets [dict create]
-  foreach corner {slow fast} {
-    dict set targets $corner [expr { [root_arrival $root_pin shift_$corner]
-      + [dict get $means link $corner] - [dict get $means $tree $corner] }]
-  }
-  lassign [centre [[lindex [dict get $roots $tree] 0] getBBox]] x y
-  set added 0
-  set cell_delay 0.0
-  for { set round 0 } { $round < 6 } { incr round } {
-    set missing [gap_left $root_pin $targets]
-    if { $missing < $cell_delay / 2 || $missing < 5.0 } {
-      break
-    }
-    set count [expr { $round == 0 ? 1 : max(1, int($missing / $cell_delay + 0.5)) }]
-    for { set index 0 } { $index < $count } { incr index } {
-      set buffer [insert_buffer -load_pins [dict get $load_pins $tree] -buffer_cell BUFx2_ASAP7_75t_R \
-        -location [list [expr { $x - 1.0 - $added * 0.5 }] $y] -buffer_name sclk_$tree -net_name sclk_$tree]
-      lappend feed_cells $buffer
-      incr added
-    }
-    estimate_parasitics -placement
-    set cell_delay [expr { max(5.0, ($missing - [gap_left $root_pin $targets]) / $count) }]
-  }
-  puts [format "Scan clock feed: %d delay cells before the %s root" $added $tree]
-}
-
 foreach buffer $feed_cells {
   set_dont_touch $buffer
   set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
@@ -544,15 +461,18 @@ set_dont_touch [get_nets -of_objects [get_ports sclk]]
 foreach iterm $loads {
   [$iterm getInst] setDoNotTouch 1
 }
-foreach tree {link eclk rclk} {
-  puts [format "Scan clock feed: %s tree at %.1f ps (slow), %.1f ps (fast)" $tree \
-    [tree_mean [dict get $sinks $tree] shift_slow] [tree_mean [dict get $sinks $tree] shift_fast]]
-}
+
+source $::env(PROJECT_FLOW_DIR)/scripts/scan_clock.tcl
+estimate_parasitics -placement
+balance_scan_trees placement "after tree"
 
 # ------------------------------------------------------------------------------
-# Timing repair
+# Setup repair
 # ------------------------------------------------------------------------------
-repair_timing_helper
+# Hold waits for global routes. Repaired here on placement estimates, it left
+# many endpoints 20 to 40 ps over the margin once routed, and still needed as
+# many cells again after global routing.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,6 +11,10 @@ estimate_parasitics -global_routing
 report_modes "global route"
 
 global_route -start_incremental
+source $::env(PROJECT_FLOW_DIR)/scripts/scan_clock.tcl
+balance_scan_trees global_routing "global route"
+source $::env(PROJECT_FLOW_DIR)/scripts/port_clocks.tcl
+balance_port_registers global_routing "global route"
 repair_design_helper
 repair_timing_helper
 detailed_placement
