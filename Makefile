@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth depths floorplan place cts route final timing views picture bench \
-        signoff equivalence early ci clean FORCE
+        netlist-rate-change signoff equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -86,7 +86,7 @@ FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/confi
 # Scripts that only read the finished layout start no new one
 after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
                  flow/scripts/write_def.tcl flow/scripts/picture.tcl \
-                 flow/scripts/abstract_outline.py
+                 flow/scripts/abstract_outline.py flow/scripts/write_sdf.tcl
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
                  $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk tools/eco.tcl
 flow_settings := $(synth_settings)
@@ -206,6 +206,32 @@ bench:
 	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff_bench
 
 # ----------------------------------------------------------------------------
+# Rate change on the routed netlist
+# ----------------------------------------------------------------------------
+
+NETSIM       := $(BUILD)/netsim
+NETSIM_SEED  ?= 1
+NETSIM_ARGS  ?=
+NETSIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell
+
+# Each corner gets its SDF from the routed database and its extracted
+# parasitics in a timer session of its own, then runs the bench with those
+# delays. Both corners run, and the target fails unless both pass.
+netlist-rate-change:
+	@mkdir -p $(NETSIM)
+	python3 tb/netlist/cell_models.py --cells $(NETSIM_CELLS) --out $(NETSIM)/cells --list $(NETSIM)/cells.f
+	@status=0; for corner in $(CORNERS); do \
+	  echo "---- $$corner"; \
+	  libs="$(slow_libs)"; [ $$corner = fast ] && libs="$(fast_libs)"; \
+	  out=$(NETSIM)/$$corner; rm -rf $$out; mkdir -p $$out; \
+	  SDF_LIBS="$$libs" SDF_ODB=$(RESULTS)/6_final.odb SDF_SPEF=$(RESULTS)/6_final.spef \
+	  SDF_SDC=flow/sdc/common.sdc SDF_OUT=$$out/$(TOP).sdf \
+	  $(call pnr_script,flow/scripts/write_sdf.tcl,$$out/sdf.log) || { status=1; continue; }; \
+	  $(call netlist_run,$$out,$$corner,$(RESULTS)/6_final.v,$(NETSIM)/cells.f,$(NETSIM_SEED),$(NETSIM_ARGS)) \
+	  || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
@@ -227,11 +253,13 @@ equivalence: $(EQ_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own scripts run even when the command fails
+# The project's own scripts and the netlist run go on even when the command
+# fails
 signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
 	OWN_RESULTS=$(RESULTS) signoff/scripts/run_own.sh || status=1; \
+	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
 
 early: $(BUILD)/synth/$(TOP).v
@@ -290,6 +318,6 @@ ci-floorplan:
 	python3 flow/check_floorplan.py $(CI_DIR)/placed.def
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views $(BUILD)/equivalence $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views $(BUILD)/equivalence $(BUILD)/netsim $(STAMPS)
 
 FORCE:
