@@ -242,6 +242,8 @@ module cxlsa_tb;
 
   // reset bookkeeping
   int     lnk_resets = 0;
+  real    rst_lnk_fell_ns = -1.0;
+  int     steps_at_reset_edge = 0;
   int     emu_resets = 0;
 
   // background traffic
@@ -411,9 +413,13 @@ module cxlsa_tb;
     int           cat;
 
     link_cycle++;
+    if ($realtime == rst_lnk_fell_ns)
+      steps_at_reset_edge++;
 
-    // link domain in reset: nothing offered toward the PCS
-    if (checks_on && rst_lnk_n !== 1'b1) begin
+    // Link domain in reset: nothing offered toward the PCS. A reset edge on
+    // this very instant is judged at the next step, whichever of the two
+    // processes the simulator runs first.
+    if (checks_on && rst_lnk_n !== 1'b1 && rst_lnk_fell_ns < $realtime) begin
       if (lnk_ll_up !== 1'b0)
         bench_fail("lnk_ll_up is high while rst_lnk_n is asserted");
       if (lnk_tx_valid !== 1'b0)
@@ -869,15 +875,24 @@ module cxlsa_tb;
     lnk_retrain = 0;
   endtask
 
-  // Assert the link reset at the current time, so callers choose the phase
+  // The time of the edge is kept with the edge itself, so that the link step
+  // reads both together
+  function automatic void assert_link_reset();
+    rst_lnk_n       = 0;
+    rst_lnk_fell_ns = $realtime;
+  endfunction
+
+  // Assert the link reset at the current time, so callers choose the phase.
+  // A link step on the same instant still takes the cycle before the reset,
+  // so the scoreboard learns of the reset 1 ps later.
   task automatic link_reset(input real hold_ns);
-    rst_lnk_n    = 0;
+    assert_link_reset();
+    #0.001;
     lnk_resets++;
     sb.link_reset();
     if (trace)
       $display("%0.3f ns: rst_lnk_n asserted, emulator owes %0d, %0d of them stale", $realtime, emu.owed(),
                emu.stale_owed());
-    #0.001;
     if (checks_on && lnk_ll_up !== 1'b0)
       bench_fail("lnk_ll_up did not fall at once with rst_lnk_n");
     #(hold_ns);

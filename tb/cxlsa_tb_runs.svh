@@ -507,6 +507,21 @@
     mon.viral_mustnot = 1;
   endtask
 
+  // The link step runs SKEW ahead of each rising edge of the selected clock
+  task automatic reset_at_sampling_instant(input real hold_ns);
+    int steps;
+    if (lnk_rate16_sel === 1'b1)
+      @(posedge lclk16);
+    else
+      @(posedge lclk32);
+    #(link_period() - SKEW);
+    steps = steps_at_reset_edge;
+    link_reset(hold_ns);
+    mon.viral_mustnot = 1;
+    if (steps_at_reset_edge != steps + 1)
+      bench_fail("reset_link: the reset edge missed the link sampling instant");
+  endtask
+
   task automatic run_reset_link();
     logic [31:0] v;
 
@@ -559,7 +574,7 @@
     wait_link(500);
 
     // registers of the link domain during its reset
-    rst_lnk_n    = 0;
+    assert_link_reset();
     lnk_resets++;
     sb.link_reset();
     #20;
@@ -578,6 +593,16 @@
         retrain(1, 10);
       reset_at_random_phase($urandom_range(10, 40));
     end
+    retrain(1, 10);
+
+    // reset edges exactly on the link sampling instant, in both rates
+    wait_link(300);
+    reset_at_sampling_instant(20);
+    wait_link(300);
+    retrain(1, 10);
+    wait_link(300);
+    reset_at_sampling_instant(20);
+    wait_link(300);
     retrain(1, 10);
     wait_link(500);
     finish_run(20000);
