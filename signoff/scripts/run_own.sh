@@ -57,9 +57,16 @@ passed=0
 failed=0
 failures=()
 
+# OWN_ONLY names the scripts of a partial run, which leaves the pending list
+# as it is
+only=${OWN_ONLY:-}
+
 run() {
   local key=$1
   shift
+  if [ -n "$only" ] && [[ " $only " != *" $key "* ]]; then
+    return
+  fi
   local log=$out/logs/$key.log
   echo "== $key"
   "$@" > "$log" 2>&1
@@ -87,13 +94,18 @@ run own_four_state python3 $scripts/four_state.py --work "$out/four_state"
 # ----------------------------------------------------------------------------
 
 # Only this script's own rows are replaced; rows of other checks stay.
-if [ -f "$pending" ] || [ $failed -gt 0 ]; then
+if [ -z "$only" ] && { [ -f "$pending" ] || [ $failed -gt 0 ]; }; then
   touch "$pending"
   grep -v -E '^own_(clock_tree|area_vt|scan_shift|four_state)[[:space:]]' "$pending" > "$pending.new"
   for row in "${failures[@]}"; do
     echo "$row" >> "$pending.new"
   done
   mv "$pending.new" "$pending"
+fi
+
+if [ -n "$only" ] && [ $((passed + failed)) -eq 0 ]; then
+  echo "ERROR OWN_ONLY names no script: $only"
+  exit 2
 fi
 
 echo "$passed passed, $failed failed"
