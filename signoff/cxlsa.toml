@@ -207,3 +207,48 @@ reason = "FIFO words are read only after the Gray write pointer that covers them
 scheme = "qualified"
 from   = ["u_cfg_regs.hold_write", "u_cfg_regs.hold_sel", "u_cfg_regs.hold_wdata", "u_cfg_regs.lnk_rdata", "u_cfg_regs.emu_rdata"]
 reason = "register port words are held while the request and acknowledge levels cross"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The first scan flop of the final netlist loses its scan input
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/cut_scan_chain.py build/pnr/results/asap7/cxlsa/base/6_final.v"
+command = "OWN_ONLY=own_scan_shift signoff/scripts/run_own.sh"
+says    = "broken FAIL"
+needs   = ["build/pnr/results/asap7/cxlsa/base/6_final.v"]
+
+# cfg_ack also takes a net that nothing drives
+[[fault]]
+name    = "cfg_ack_undriven"
+patch   = "tests/faults/cfg_ack_undriven.patch"
+command = "python3 signoff/scripts/four_state.py"
+says    = "cfg_ack=x"
+
+# One leaf net of the link tree, the one that clocks ll_up, carries 200 fF
+# more on each node
+[[fault]]
+name    = "link_leaf_loaded"
+build   = "python3 tests/faults/load_clock_net.py build/pnr/results/asap7/cxlsa/base/6_final.spef build/pnr/results/asap7/cxlsa/base/6_final.v ll_up"
+command = "OWN_ONLY=own_clock_tree signoff/scripts/run_own.sh"
+says    = "80 FAIL"
+needs   = ["build/pnr/results/asap7/cxlsa/base/6_final.def", "build/pnr/results/asap7/cxlsa/base/6_final.spef",
+           "build/pnr/results/asap7/cxlsa/base/6_final.v"]
+release = true
+
+# Every LVT and RVT cell of the placed block turns SLVT
+[[fault]]
+name    = "slvt_everywhere"
+build   = "sed -i 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' build/pnr/results/asap7/cxlsa/base/3_3_place_gp.def"
+command = "OWN_ONLY=own_area_vt signoff/scripts/run_own.sh"
+says    = "28 FAIL"
+needs   = ["build/pnr/results/asap7/cxlsa/base/3_3_place_gp.def"]
+
+# The lclk32 enable chain of the root multiplexer runs on the rising edge
+[[fault]]
+name    = "clk_root_rising_enable"
+patch   = "tests/faults/clk_root_rising_enable.patch"
+command = "sh tests/run_clk_root.sh"
+says    = "ps at lclk"
