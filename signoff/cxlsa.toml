@@ -251,4 +251,4 @@ needs   = ["build/pnr/results/asap7/cxlsa/base/3_3_place_gp.def"]
 name    = "clk_root_rising_enable"
 patch   = "tests/faults/clk_root_rising_enable.patch"
 command = "sh tests/run_clk_root.sh"
-says    = "ps at lclk"
+says    = "CLK_ROOT FAIL"

@@ -65,13 +65,15 @@ module clk_root_tb;
   // Pulse check at the root output
   // --------------------------------------------------------------------------
 
+  // Errors are counted and printed, not raised, because the simulator stops
+  // at the first $error and the verdict line would never come
   always @(lclk) begin
     if (lclk !== 1'b0 && lclk !== 1'b1) begin
       level_known = 1'b0;
     end else begin
       if (level_known && ($time - last_edge) < MIN_PULSE) begin
         errors++;
-        $error("%0t: %s pulse of %0d ps at lclk", $time, lclk ? "low" : "high", $time - last_edge);
+        $display("ERROR %0t: %s pulse of %0d ps at lclk", $time, lclk ? "low" : "high", $time - last_edge);
       end
       level_known = 1'b1;
       last_edge = $time;
@@ -100,7 +102,7 @@ module clk_root_tb;
     end
     if (rate16_sel !== rate16) begin
       errors++;
-      $error("%0t: %s: rate16_sel stuck at %b", $time, where, rate16_sel);
+      $display("ERROR %0t: %s: rate16_sel stuck at %b", $time, where, rate16_sel);
     end
     @(posedge lclk);
     rise = $time;
@@ -108,7 +110,7 @@ module clk_root_tb;
       @(posedge lclk);
       if ($time - rise != source_period(rate16)) begin
         errors++;
-        $error("%0t: %s: lclk period %0d ps, expected %0d", $time, where, $time - rise, source_period(rate16));
+        $display("ERROR %0t: %s: lclk period %0d ps, expected %0d", $time, where, $time - rise, source_period(rate16));
       end
       rise = $time;
     end
@@ -130,13 +132,13 @@ module clk_root_tb;
     #(10 * source_period(rate16));
     if (rises - seen < 2 || rises - seen > 3) begin
       errors++;
-      $error("%0t: reset at phase %0d: %0d lclk edges under reset", $time, phase, rises - seen);
+      $display("ERROR %0t: reset at phase %0d: %0d lclk edges under reset", $time, phase, rises - seen);
     end
     stopped = pulses;
     #(5 * source_period(rate16));
     if (pulses != stopped || lclk !== 1'b0) begin
       errors++;
-      $error("%0t: reset at phase %0d: lclk did not stop low", $time, phase);
+      $display("ERROR %0t: reset at phase %0d: lclk did not stop low", $time, phase);
     end
     #(phase + 123);
     rst_lnk_n = 1'b1;
@@ -191,7 +193,7 @@ module clk_root_tb;
       #1;
       if (lclk !== 1'b1) begin
         errors++;
-        $error("%0t: sclk does not reach lclk in test mode", $time);
+        $display("ERROR %0t: sclk does not reach lclk in test mode", $time);
       end
       #5000;
       sclk = 1'b0;
