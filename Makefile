@@ -18,8 +18,8 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final timing views picture bench \
-        signoff equivalence early ci clean FORCE
+.PHONY: all synth depths floorplan place cts route final timing views view-files picture \
+        tree-report bench signoff equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -86,7 +86,8 @@ FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/confi
 # Scripts that only read the finished layout start no new one
 after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
                  flow/scripts/write_def.tcl flow/scripts/picture.tcl \
-                 flow/scripts/abstract_outline.py
+                 flow/scripts/abstract_outline.py flow/scripts/abstract.tcl \
+                 flow/scripts/pcs_pin_order.tcl flow/scripts/link_tree.py
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
                  $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk tools/eco.tcl
 flow_settings := $(synth_settings)
@@ -133,68 +134,158 @@ final: route
 # Routed timing by mode and corner
 # ----------------------------------------------------------------------------
 
-MODES       := func32 func16 shift
-CORNERS     := slow fast
-TIMING      := $(REPORTS)/timing
-corner_libs  = $(foreach vt,LVT RVT SLVT,\
-                 $(lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-                 $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-                 $(lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-                 $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-                 $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-               $(macro_libs)
-slow_libs   := $(strip $(call corner_libs,SS))
-fast_libs   := $(strip $(call corner_libs,FF))
+MODES        := func32 func16 shift
+CORNERS      := slow fast
+VIEW_CORNERS := slow typical fast
+TIMING       := $(REPORTS)/timing
+ROUTED       := $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+corner_libs   = $(foreach vt,LVT RVT SLVT,\
+                  $(lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                $(macro_libs)
+slow_libs    := $(strip $(call corner_libs,SS))
+typical_libs := $(strip $(call corner_libs,TT))
+fast_libs    := $(strip $(call corner_libs,FF))
+
+# Mode and corner of a stem such as func32_slow
+stem_mode    = $(word 1,$(subst _, ,$(1)))
+stem_corner  = $(word 2,$(subst _, ,$(1)))
+
+# Sessions on the finished layout take one thread each, so that make -j can
+# run a few side by side
+LAYOUT_THREADS ?= 1
+layout_script   = $(PNR_EXE) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 \
+                  || { tail -30 $(2); false; }
 
 # One session per mode and corner on the routed block and its extracted
 # parasitics, as sign-off reads them. The slow session also writes the
 # mode's constraints as the timer holds them, for the hand-off views.
-timing:
-	@mkdir -p $(TIMING)
-	@for corner in $(CORNERS); do \
-	  libs="$(slow_libs)"; [ $$corner = fast ] && libs="$(fast_libs)"; \
-	  for mode in $(MODES); do \
-	    TIMING_LIBS="$$libs" TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef \
-	    TIMING_SDC=flow/sdc/$$mode.sdc TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-	    TIMING_REPORT=$(TIMING)/$${mode}_$$corner TIMING_SDC_OUT=$(TIMING)/$${mode}_$$corner.sdc \
-	    $(call pnr_script,flow/scripts/mode_timing.tcl,$(TIMING)/$${mode}_$$corner.log) || exit 1; \
-	  done; \
-	done
-	@cat $(TIMING)/*.summary
+timing: $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(TIMING)/$(mode)_$(corner).summary))
+	@cat $^
+
+$(TIMING)/%.summary: $(ROUTED) $(SDC_FILES) flow/scripts/mode_timing.tcl
+	@mkdir -p $(@D)
+	TIMING_LIBS='$($(call stem_corner,$*)_libs)' TIMING_ODB=$(RESULTS)/6_final.odb \
+	  TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_SDC=flow/sdc/$(call stem_mode,$*).sdc \
+	  TIMING_MODE=$(call stem_mode,$*) TIMING_CORNER=$(call stem_corner,$*) \
+	  TIMING_REPORT=$(TIMING)/$* TIMING_SDC_OUT=$(TIMING)/$*.sdc \
+	  $(call layout_script,flow/scripts/mode_timing.tcl,$(TIMING)/$*.log)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS := $(BUILD)/views
+VIEWS     := $(BUILD)/views
+VIEW_LOGS := $(LOGS)/views
+
+view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
+              $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(VIEWS)/lib/$(TOP)_$(mode)_$(corner).lib)) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(TOP)_$(corner).spef) \
+              $(foreach mode,$(MODES),$(VIEWS)/sdc/$(TOP)_$(mode).sdc) \
+              $(VIEWS)/pcs_pin_order.csv
+
+views: final
+	$(MAKE) --no-print-directory view-files
+
+view-files: $(view_files)
+	@ls -l $(VIEWS) $(VIEWS)/*/
+
+$(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP).%: $(RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ASAP7 has one set of extraction rules, so every corner gets the same
+# parasitics under its own name.
+$(VIEWS)/spef/$(TOP)_%.spef: $(RESULTS)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/scripts/abstract.tcl flow/scripts/abstract_outline.py
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	VIEW_ODB=$< VIEW_LEF=$(VIEW_LOGS)/$(TOP)_box.lef \
+	  $(call layout_script,flow/scripts/abstract.tcl,$(VIEW_LOGS)/abstract.log)
+	python3 flow/scripts/abstract_outline.py $(VIEW_LOGS)/$(TOP)_box.lef $@
 
 # Each timing view is written in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock-to-output. The views
-# leave the port drivers out (see timing_view.tcl).
-views: final
-	@mkdir -p $(VIEWS)/sdc
-	for corner in $(CORNERS); do \
-	  libs="$(slow_libs)"; [ $$corner = fast ] && libs="$(fast_libs)"; \
-	  VIEW_LIBS="$$libs" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	  VIEW_SDC=$(SYNTH_SDC) VIEW_LIB=$(VIEWS)/$(TOP)_$$corner.lib VIEW_LEF=$(RESULTS)/$(TOP).lef \
-	  $(call pnr_script,flow/scripts/timing_view.tcl,$(LOGS)/view_$$corner.log) || exit 1; \
-	done
-	python3 flow/scripts/abstract_outline.py $(RESULTS)/$(TOP).lef $(VIEWS)/$(TOP).lef
-	cp $(RESULTS)/6_final.gds  $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v    $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	for mode in $(MODES); do cp $(TIMING)/$${mode}_slow.sdc $(VIEWS)/sdc/$$mode.sdc; done
-	test -s $(VIEWS)/pcs_pin_order.csv
+# corners loaded every view gets the slow corner's clock-to-output. The
+# views leave the port drivers out, and the constraints that the model saw
+# must show none.
+$(VIEWS)/lib/$(TOP)_%.lib: $(ROUTED) $(SDC_FILES) flow/scripts/timing_view.tcl
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	VIEW_LIBS='$($(call stem_corner,$*)_libs)' VIEW_ODB=$(RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=flow/sdc/$(call stem_mode,$*).sdc \
+	  VIEW_NAME=$(TOP)_$* VIEW_CELL=$(TOP) VIEW_LIB=$@ \
+	  $(call layout_script,flow/scripts/timing_view.tcl,$(VIEW_LOGS)/$*.log)
+	@if grep -n set_driving_cell $@.sdc; then echo "$@ was written with a driving cell"; rm -f $@; false; fi
+	@mv $@.sdc $(VIEW_LOGS)/$*.sdc
+
+# The timer writes each mode's constraints once they are read. The copy must
+# source no other file, and read alone from a scratch folder it must give the
+# slacks of the mode's own session.
+$(VIEWS)/sdc/$(TOP)_%.sdc: $(TIMING)/%_slow.summary
+	@mkdir -p $(@D) $(VIEW_LOGS)/sdc_$*
+	@if grep -n -E '(^|[[:space:];[])source[[:space:]]|\.(sdc|tcl)\b' $(TIMING)/$*_slow.sdc; then \
+	  echo "$(TIMING)/$*_slow.sdc reads other files"; false; fi
+	cd $(VIEW_LOGS)/sdc_$* && TIMING_LIBS='$(slow_libs)' TIMING_ODB=$(RESULTS)/6_final.odb \
+	  TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_SDC=$(abspath $(TIMING)/$*_slow.sdc) \
+	  TIMING_MODE=$* TIMING_CORNER=slow TIMING_REPORT=$(VIEW_LOGS)/sdc_$*/readback \
+	  $(call layout_script,$(abspath flow/scripts/mode_timing.tcl),$(VIEW_LOGS)/sdc_$*/readback.log)
+	cmp $(TIMING)/$*_slow.summary $(VIEW_LOGS)/sdc_$*/readback.summary
+	cp $(TIMING)/$*_slow.sdc $@
+
+$(VIEWS)/pcs_pin_order.csv: $(RESULTS)/6_final.odb flow/scripts/pcs_pin_order.tcl
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	ORDER_ODB=$< ORDER_CSV=$@ $(call layout_script,flow/scripts/pcs_pin_order.tcl,$(VIEW_LOGS)/pcs_pin_order.log)
+
+# ----------------------------------------------------------------------------
+# Link tree report
+# ----------------------------------------------------------------------------
+
+# The project's clock tree script, one session per rate and corner on the
+# routed DEF and its parasitics, as the sign-off scripts run it
+TREE      := $(REPORTS)/link_tree
+TREE_EXE  := openroad
+tree_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+tree-report: final
+	$(MAKE) --no-print-directory $(VIEWS)/link_tree.rst
+
+$(VIEWS)/link_tree.rst: $(foreach corner,slow fast,$(foreach mode,func32 func16,$(TREE)/$(mode)_$(corner).tsv)) \
+                        flow/scripts/link_tree.py
+	@mkdir -p $(@D)
+	python3 flow/scripts/link_tree.py $@ $(filter %.tsv,$^)
+
+$(TREE)/%.tsv: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(SDC_FILES) signoff/scripts/clock_tree.tcl
+	@mkdir -p $(@D)
+	TREE_MODE=$(call stem_mode,$*) TREE_CORNER=$(call stem_corner,$*) TREE_DEF=$< \
+	  TREE_LEFS='$(tree_lefs)' TREE_LIBS_SLOW='$(slow_libs)' TREE_LIBS_FAST='$(fast_libs)' \
+	  TREE_SPEF_SLOW=$(RESULTS)/6_final.spef TREE_SPEF_FAST=$(RESULTS)/6_final.spef \
+	  TREE_SDC_DIR=flow/sdc TREE_OUT=$(TREE) \
+	  $(TREE_EXE) -no_init -no_splash -threads 1 -exit signoff/scripts/clock_tree.tcl > $(TREE)/$*.log 2>&1 \
+	  || { tail -20 $(TREE)/$*.log; rm -f $@; false; }
+	@test -s $@ || { echo "$@ was not written"; false; }
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
 
 # The router draws nothing, so the picture comes from the open layout tool
 PICTURE_EXE := openroad
 
 picture: final
-	@mkdir -p $(VIEWS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(VIEWS)/$(TOP).png \
-	  $(PICTURE_EXE) -no_splash -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
-	  || { tail -20 $(LOGS)/picture.log; false; }
-	@ls -l $(VIEWS)/$(TOP).png
+	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png
+
+$(VIEWS)/$(TOP).png: $(RESULTS)/6_final.def flow/scripts/picture.tcl
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ \
+	  $(PICTURE_EXE) -no_splash -threads 1 -exit flow/scripts/picture.tcl > $(VIEW_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(VIEW_LOGS)/picture.log; false; }
+	@ls -l $@
 
 # ----------------------------------------------------------------------------
 # Models and testbench

@@ -1,5 +1,5 @@
 # ==============================================================================
-# timing_view.tcl : Liberty view of the routed block at one corner
+# timing_view.tcl : Liberty view of the routed block, one mode and corner
 # ==============================================================================
 
 foreach lib $::env(VIEW_LIBS) {
@@ -20,8 +20,9 @@ set_propagated_clock [all_clocks]
 
 # The model holds the tree's latency, so no source latency is added
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(VIEW_LIB)
 
-if { [info exists ::env(VIEW_LEF)] } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-}
+# Constraints as the model saw them, so that the make rule can show that no
+# driving cell remained
+write_sdc $::env(VIEW_LIB).sdc
+
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(VIEW_CELL) $::env(VIEW_LIB)

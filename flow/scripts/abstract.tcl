@@ -1,0 +1,6 @@
+# ==============================================================================
+# abstract.tcl : LEF abstract of the routed block
+# ==============================================================================
+
+read_db $::env(VIEW_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
