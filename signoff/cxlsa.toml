@@ -194,3 +194,12 @@ reason = "FIFO words are read only after the Gray write pointer that covers them
 scheme = "qualified"
 from   = ["u_cfg_regs.hold_write", "u_cfg_regs.hold_sel", "u_cfg_regs.hold_wdata", "u_cfg_regs.lnk_rdata", "u_cfg_regs.emu_rdata"]
 reason = "register port words are held while the request and acknowledge levels cross"
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+# The PCS pin order is read from the routed block with the hand-off views
+[[rebuilt]]
+committed = "doc/pcs_pin_order.csv"
+built     = "build/views/pcs_pin_order.csv"
