@@ -274,17 +274,21 @@ $(TREE)/%.tsv: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(SDC_FILES) signo
 # Layout picture
 # ----------------------------------------------------------------------------
 
-# The router draws nothing, so the picture comes from the open layout tool
-PICTURE_EXE := openroad
+# The router draws nothing, so the picture comes from the open layout tool.
+# Cells show only in a large drawing, which is then scaled down to a small
+# file of 128 colours.
+PICTURE_EXE   := openroad
+PICTURE_SCALE := convert
 
 picture: final
 	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png
 
 $(VIEWS)/$(TOP).png: $(RESULTS)/6_final.def flow/scripts/picture.tcl
 	@mkdir -p $(@D) $(VIEW_LOGS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ \
-	  $(PICTURE_EXE) -no_splash -threads 1 -exit flow/scripts/picture.tcl > $(VIEW_LOGS)/picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(VIEW_LOGS)/$(TOP)_large.png \
+	  $(PICTURE_EXE) -gui -no_splash -threads 1 -exit flow/scripts/picture.tcl > $(VIEW_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(VIEW_LOGS)/picture.log; false; }
+	$(PICTURE_SCALE) $(VIEW_LOGS)/$(TOP)_large.png -filter Box -resize 1200x -colors 128 png8:$@
 	@ls -l $@
 
 # ----------------------------------------------------------------------------
