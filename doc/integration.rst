@@ -10,103 +10,140 @@ Anglesey-CXLSA Integration Notes
 =======
 
 Anglesey-CXLSA is the CXL.mem link-layer speed adapter of one host port. It is
-a flat hard block in ASAP7 with an L-shaped outline. The bounding box is W wide
-and H high with W = 2H, and the top-right W/2 x H/2 is a notch for the PCS hard
-block. The first estimate is H = 172.80 um and W = 345.60 um. The final size
-comes from the synthesized netlist as the specification derives it. The block
-has 1,647 signal pins. Both flit buses sit on the two inner edges of the notch,
-the emulator port on the bottom edge and the register and scan ports on the
-left edge. Signals use M1 to M7, and the supply pins are the M9 straps.
+a flat hard block in ASAP7 with 14 SRAM macros and an L-shaped outline. The
+bounding box is 352.08 um wide and 176.04 um high, and its top-right quarter,
+176.04 um x 88.02 um, is the notch for the PCS. The block has 1,647 signal
+pins. Both flit buses sit on the two inner edges of the notch, the emulator
+port on the bottom edge, and the register and scan ports on the left edge.
+Signals use M1 to M7, and the supply pins are the M9 straps. Nothing of the
+block is drawn in the notch.
+
+The layout is shown below. Registers take the colour of their unit, the
+other cells are grey, the clock nets are blue, and each row of pins is marked
+by a ruler outside the cells.
+
+.. image:: layout.png
+   :width: 600
 
 2 Hand-off views
 ================
 
-The Makefile builds the views in the following table into the build output.
-They all come from the one routed database.
+2.1 Views
+---------
+
+Every view is built from the one routed database by ``make views``, except
+the link tree report, which ``make tree-report`` builds from the same
+database. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 30 54
 
    * - View
+     - File in ``build/views``
      - Content
+   * - database
+     - ``cxlsa.odb``, ``cxlsa.def``
+     - routed block in the router's own database, and as DEF for other tools
    * - GDS
-     - layout of the block merged with the kit cells and the macros
+     - ``cxlsa.gds``
+     - layout merged with the kit cells and the macros
    * - LEF
-     - abstract with the L-shaped outline, drawn as an OVERLAP polygon inside
-       the rectangular bounding box, signal pins on M4 to M7 at the edges,
-       supply pins on M9 and obstructions over the L only. The notch is free
-       for the PCS.
+     - ``cxlsa.lef``
+     - abstract with the L outline as an OVERLAP polygon inside the bounding
+       box, signal pins on M4 to M7 at the edges, supply pins on M9 and
+       obstructions over the L only
    * - Liberty
-     - one timing model per sign-off corner (SS at 0.63 V and 100 C, and FF),
-       with arcs to the pins on lclk32, lclk16, eclk and rclk
-   * - Netlist
+     - ``lib/cxlsa_MODE_CORNER.lib``
+     - one timing model for each mode (func32, func16, shift) at each corner
+       (slow, typical, fast), with the block's clock tree in its arcs
+   * - netlist
+     - ``cxlsa.v``
      - flat gate-level Verilog with the scan chains
    * - SPEF
-     - parasitics of the routed block, one file per corner
+     - ``spef/cxlsa_CORNER.spef``
+     - parasitics of the routed block, one file for each corner
    * - SDC
-     - constraints of each mode (func32, func16, shift)
+     - ``sdc/cxlsa_MODE.sdc``
+     - constraints of each mode as the timer holds them, self-contained
    * - PCS pin order
+     - ``pcs_pin_order.csv``
      - order of the flit pins along the notch edges (section 3)
+   * - link tree report
+     - ``link_tree.rst``
+     - insertion, skew, leaves and host port register arrivals per rate
+       (section 4.3)
+
+2.2 How the views are made
+--------------------------
+
+Each Liberty model is written in a timer session of its own, with one mode
+and one corner loaded, because with several corners loaded a model takes the
+slow corner's clock-to-output at every corner. The slow corner is SS at
+0.63 V and 100 C, the typical corner TT at 0.70 V and 25 C, and the fast
+corner FF at 0.77 V and 0 C, each from the kit's libraries of the three
+threshold flavours. The session reads the mode's constraints with the
+``set_driving_cell`` lines turned off, because a driving cell on the clock
+ports would be counted into every arc. The build fails if the constraints
+that the model saw still hold a driving cell.
+
+The SDC of each mode is written by the timer after it has read the mode's
+constraints in the slow session, so that every budget is resolved into plain
+numbers and reference pins. The build fails if the file sources another file,
+and it reads the file alone from an empty folder and fails unless the slacks
+equal those of the mode's own session.
+
+The PCS pin order is read from the routed block, not from the pin script. The
+sign-off compares the committed copy with the one built.
+
+2.3 What the views rest on
+--------------------------
+
+The views carry the following assumptions, which the chip's own analysis must
+keep or replace.
+
+* The SRAM macros have typical views only. Every path into or out of a macro
+  is timed on those views with a 10% derate at every corner, so every figure
+  through a macro is an estimate, in the Liberty models as well as in the
+  block's own slacks.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics. They are named by corner so that a chip flow can read one
+  with each Liberty set.
+* The Liberty models include the block's derates (5% on cells and nets, 10% on
+  the macros). A chip flow that derates the block's arcs again counts them
+  twice, which errs on the safe side.
+* The timer leaves out of the models the exceptions that name ``-through`` or
+  ``-to`` points, such as the bounds between the clocks, and warns of it when
+  it writes them. The models can therefore be tighter than the block's own
+  constraints.
+* The ports are driven and loaded as section 6.2 gives. The Liberty models
+  leave the driving cell out and take the load from the chip.
 
 3 PCS pin order
 ===============
 
-The order of the ``lnk_rx_*`` pins along the horizontal inner edge of the notch
-and of the ``lnk_tx_*`` pins along its vertical inner edge is written by the pin
-script into the build output (``pcs_pin_order.csv``) and delivered with these
-notes as ``doc/pcs_pin_order.csv``, a copy generated by ``flow/scripts/pins.tcl``
-from the final floorplan. Each row gives the port, the edge, the layer and the
-pin centre in um from the die origin. The PCS adopts it. The clocks,
-``pcs_rate16``, ``rst_lnk_n`` and the link status pins sit at the inner
-corner.
+The order of the ``lnk_rx_*`` pins along the horizontal inner edge of the
+notch and of the ``lnk_tx_*`` pins along its vertical inner edge is read from
+the routed block and delivered with these notes as ``doc/pcs_pin_order.csv``.
+Its first line names the script that generates it, and a reader skips lines
+that begin with ``#``. Each following row gives the port, the edge
+(``notch_horizontal`` or ``notch_vertical``), the layer and the pin centre in
+um from the die origin. The rows run along each edge from the inner corner
+outward. ``lclk32``, ``lclk16`` and ``pcs_rate16`` sit within 3 um of the inner
+corner on the horizontal edge, and ``rst_lnk_n``, ``lnk_retrain`` and
+``lnk_rate16_sel`` within 3 um of it on the vertical edge. The 1,067 rows
+cover every port that faces the PCS, and the generator fails if one of them
+leaves the notch edges.
 
-4 Port drivers and loads
-========================
-
-The constraints drive every input except the clocks with a mid-size cell,
-BUFx4_ASAP7_75t_L, which is the kind of cell that the PCS or a chip-level
-repeater places at the far end of a pin. Its input capacitance is 0.55 fF and
-its maximum load 184 fF. At SS with a 5 ps input transition it gives about
-18 ps of output transition into 3 fF and about 37 ps into 10 fF.
-
-The output loads follow from the cell and wire at the far end. The kit's
-extraction settings give about 0.173 fF per um of signal wire, and the input
-pin of a BUFx4_ASAP7_75t_L at SS is about 0.53 fF. Every output is loaded with
-4 fF, which is that pin at the end of 20 um of wire, as the following table
-shows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 40 16 18
-
-   * - Pins
-     - Assumption at the far end
-     - Derivation
-     - Load
-   * - notch edges and corner (``lnk_*``)
-     - the PCS places its first cell on each pin within 20 um of the shared
-       edge
-     - 0.53 + 20 x 0.173 = 4.0 fF
-     - 4 fF
-   * - bottom edge (``emu_*``)
-     - the chip places a repeater within 20 um of each pin
-     - 0.53 + 20 x 0.173 = 4.0 fF
-     - 4 fF
-   * - left edge (``cfg_*``, ``scan_*``)
-     - as the bottom edge
-     - 0.53 + 20 x 0.173 = 4.0 fF
-     - 4 fF
-
-The chip must keep these assumptions, or the constraints must be given its own
-figures before sign-off.
-
-5 Clocks
+4 Clocks
 ========
 
+4.1 Clock requirements
+----------------------
+
 The clock requirements are given in the following table. The PCS clocks enter
-at the notch corner, eclk on the bottom edge, and rclk and sclk on the left
-edge.
+at the inner corner of the notch, eclk on the bottom edge, and rclk and sclk on
+the left edge.
 
 .. list-table::
    :header-rows: 1
@@ -125,86 +162,313 @@ edge.
    * - eclk
      - 250 MHz
      - asynchronous, running whenever either the link or the emulator reset
-       is released, because the flush handshake needs it before ``lnk_ll_up``
-       can rise
+       is released, because the flush handshake needs it before
+       ``lnk_ll_up`` can rise
    * - rclk
      - 100 MHz
      - asynchronous, running while the register port is used
    * - sclk
      - 100 MHz
-     - scan shift only
+     - scan shift only, with ``test_mode`` high
 
-The root multiplexer adds no pulse shorter than 0.5 ns to the link clock, but it
-passes the PCS clocks' own phases unchanged, so the PCS must keep their duty
-cycle. The host port budgets (350 ps in func32, 700 ps in func16) are measured
-against the clock at the block's ``lclk32`` and ``lclk16`` pins. Inside, the
-insertion delay to the host port registers is at most 350 ps (a target) and
-differs between the two rates by at most 25 ps. The PCS's fixed budget rests on
-that match. The emulator port budget is 1.8 ns and the register port budget
-5.5 ns, each against its own clock. The PCS follows the rules of the host port
-and of the rate change given in the interface specification (sections 4.1 and
-4.8).
+The root multiplexer stops the old clock low and starts the new one low, so it
+adds no pulse shorter than 0.5 ns. It passes the PCS clocks' own phases
+unchanged, so the PCS must keep their duty cycle.
 
-6 Resets
+4.2 Rate select and Recovery
+----------------------------
+
+The rate changes only while the PCS holds the link in Recovery, in the
+following order.
+
+1. The PCS raises ``lnk_retrain`` and moves no flit either way.
+2. The PCS changes ``pcs_rate16`` with both PCS clocks running.
+3. The root multiplexer switches the link tree to the other clock, in about
+   15 ns. ``lnk_rate16_sel`` equals ``pcs_rate16`` within 40 ns.
+4. The PCS lowers ``lnk_retrain`` only after ``lnk_rate16_sel`` equals
+   ``pcs_rate16``.
+5. At the falling edge of ``lnk_retrain`` both sides request a retry, and
+   traffic resumes with no flit lost or duplicated.
+
+``pcs_rate16`` must not change while ``lnk_retrain`` is low. The PCS reads
+``lnk_rate16_sel`` and ``lnk_retrain_req`` only while ``lnk_ll_up`` is high.
+Sequence numbers, the retry buffer, credits and queues are kept across the
+switch, and the emulator port is not affected. The full rules are in the
+Anglesey-CXLSA Interface Specification, sections 4.1 and 4.8.
+
+4.3 Link tree
+-------------
+
+The host port budgets count from the clock as it arrives at the block's
+registers, not from the clock pins. Each mode's constraints take the
+register nearest the mean arrival of its clock as reference pin, so the PCS's
+350 ps in func32 and 700 ps in func16 start at the block's internal clock
+edge. The arrivals below place that edge against the clock at the pins.
+
+The link tree was measured by ``make tree-report`` on the routed block of the
+run record "Run xx: hand-off views and link tree per rate". Arrivals are
+late, with the mode's derates, from the clock pin to each clock pin of the
+tree. Insertion and skew are given in the following table.
+
+======  ======  ==========  ==============  =============  =========
+Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
+======  ======  ==========  ==============  =============  =========
+slow    func32  16,467      335.1           301.5          33.6
+slow    func16  16,467      335.9           302.3          33.6
+fast    func32  16,467      224.5           197.6          26.9
+fast    func16  16,467      224.7           197.8          26.9
+======  ======  ==========  ==============  =============  =========
+
+The specification's limits are 350 ps of insertion and 80 ps of skew in each
+rate. The mean arrivals at the host port registers are given in the following
+table. R0 registers take ``lnk_rx_*`` and T3 registers drive ``lnk_tx_*``.
+
+======  =========  =====  ================  ================  ===============
+Corner  Registers  Count  func32 mean (ps)  func16 mean (ps)  Difference (ps)
+======  =========  =====  ================  ================  ===============
+slow    R0         528    316.7             317.6             -0.9
+slow    T3         528    326.5             327.4             -0.9
+fast    R0         528    205.2             205.4             -0.2
+fast    T3         528    212.7             212.9             -0.2
+======  =========  =====  ================  ================  ===============
+
+No host port register differs between the rates by more than 0.9 ps at the
+slow corner and 0.2 ps at the fast corner, against the limit of 25 ps, so the
+PCS can keep one fixed budget for both rates.
+
+4.4 Other budgets
+-----------------
+
+The emulator port budget is 1.8 ns against eclk and the register port budget
+5.5 ns against rclk, each counted like the host ports from the mean arrival at
+the registers of its clock.
+
+5 Resets
 ========
+
+5.1 Reset order
+---------------
 
 Each domain has its own active-low reset (``rst_lnk_n``, ``rst_emu_n``,
 ``rst_cfg_n``), asserted asynchronously and released inside the block through
-two flops of the domain's clock. The chip's reset logic has these obligations:
-
-* hold each reset low for at least four periods of the slowest clock of its
-  domain (8 ns for ``rst_lnk_n``, counted on lclk16),
-* at power-up, hold all three low while lclk32 and lclk16 run for at least
-  three periods each, so that the root multiplexer comes out of reset known,
-* release the three resets in any order, knowing that ``lnk_ll_up`` rises only
-  once both ``rst_lnk_n`` and ``rst_emu_n`` are high,
-* keep ``test_mode`` low in the functional modes.
-
-A link reset alone stops the link clock low and takes the host link down through
-``lnk_ll_up``. The PCS keeps the host link out of L0 while ``lnk_ll_up`` is low and
-brings it up once ``lnk_ll_up`` rises, which happens before any initialization
-flit. The other outcomes of a reset of each domain alone are given in the
-interface specification, section 7.
-
-7 Modes
-=======
-
-The block closes all three modes on one layout. The static settings of each
-mode are given in the following table.
+two flops of the domain's clock. The chip's reset logic has the obligations
+given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 58
+   :widths: 24 76
 
-   * - Mode
-     - test_mode
-     - scan_en
-     - Clocks
-   * - func32
-     - 0
-     - 0
-     - lclk32 drives the link tree, eclk and rclk their own trees
-   * - func16
-     - 0
-     - 0
-     - lclk16 drives the link tree, eclk and rclk their own trees
-   * - shift
-     - 1
-     - 1
-     - sclk drives every tree through the test multiplexers
+   * - Case
+     - Obligation
+   * - every reset
+     - held low for at least four periods of the slowest clock of its domain
+       (8 ns for ``rst_lnk_n``, counted on lclk16, 16 ns for ``rst_emu_n`` and
+       40 ns for ``rst_cfg_n``), while the clocks of the other domains keep
+       running
+   * - power-up
+     - all three resets held low while every functional clock runs, lclk32 and
+       lclk16 for at least three periods each, so that the root multiplexer
+       comes out of reset known
+   * - release
+     - in any order. ``lnk_ll_up`` rises only once both ``rst_lnk_n`` and
+       ``rst_emu_n`` are high
+   * - functional modes
+     - ``test_mode`` and ``scan_en`` held low
 
-Both PCS clocks are present in every mode, because each clocks its own
-synchronizers in the root multiplexer. The 16 scan chains run from
-``scan_in[15:0]`` to ``scan_out[15:0]``, each within one clock tree. Their lengths
-come from the scan report of the final netlist.
+5.2 Each reset alone
+--------------------
+
+What each reset does alone is given in the following table. The outcome at
+every port is given in the interface specification, section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_lnk_n``
+     - ``lnk_tx_valid`` and ``lnk_ll_up`` fall at once and the PCS takes the
+       host link out of L0. The link clock stops low after two to four
+       cycles. Within three eclk cycles the emulator port's valids and
+       readies are low
+     - the link clock restarts, and within 100 ns, once eclk runs and
+       ``rst_emu_n`` is high, ``lnk_ll_up`` rises before any initialization
+       flit. Sequence numbers, retry buffer, credits, viral and the link
+       registers restart. Responses owed to requests taken before the reset
+       are dropped
+   * - ``rst_emu_n``
+     - the eclk outputs go low from the first eclk edge and the host link
+       stays up. Flits sent from 12 link cycles on carry viral. M2S messages
+       not yet taken are dropped and their credits returned
+     - within 100 ns the S2M readies rise and M2S messages are offered again
+   * - ``rst_cfg_n``
+     - ``cfg_ack`` falls at once and a request in progress is abandoned. A
+       write in progress may or may not take effect
+     - ID and SCRATCH hold their reset values. LINK_CTRL in the link domain is
+       kept
+
+6 Ports
+=======
+
+6.1 Budgets by mode
+-------------------
+
+The port budgets of each mode are given in the following table. Every
+clocked port has a minimum delay of 0 and is checked for hold, and the
+asynchronous inputs are bounded instead. The budgets count from the mean
+clock arrival at the registers, as section 4.3 explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 14 48
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input and output budget
+   * - ``lnk_*``
+     - func32
+     - lclk32
+     - 350 ps
+   * - ``lnk_*``
+     - func16
+     - lclk16
+     - 700 ps
+   * - ``emu_*``
+     - func32, func16
+     - eclk
+     - 1.8 ns
+   * - ``cfg_*``
+     - func32, func16
+     - rclk
+     - 5.5 ns
+   * - ``scan_in``, ``scan_out``
+     - func32, func16
+     - link clock
+     - as the host ports, to keep the chain ends timed while idle
+   * - every data port, ``scan_en`` included
+     - shift
+     - sclk
+     - 2.0 ns, a fifth of the sclk period at each end
+   * - ``pcs_rate16``
+     - every mode
+     - none
+     - asynchronous, bounded by 1 ns to both synchronizer chains
+   * - resets
+     - func32, func16
+     - none
+     - asynchronous, bounded by one period of the fastest clock they reach
+       (1, 4 and 10 ns)
+   * - resets
+     - shift
+     - sclk
+     - 2.0 ns from the tester, bounded by 10 ns
+
+In func32 and func16, ``test_mode`` and ``scan_en`` are held at 0 and are not
+timed. ``emu_s2m_viral`` keeps its eclk budget and enters a link synchronizer
+within 1.8 ns plus one link period.
+
+6.2 Drivers and loads
+---------------------
+
+The constraints drive every input, the clocks included, with a
+BUFx4_ASAP7_75t_L and load every output with 4 fF, in every mode. The
+BUFx4_ASAP7_75t_L stands for the cell that the PCS or a chip repeater places
+at the far end of a pin. The output load is that cell's input pin (0.53 fF in
+the kit's slow library) at the end of 20 um of wire at the platform's
+0.173 fF per um, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 18 12
+
+   * - Pins
+     - Assumption at the far end
+     - Derivation
+     - Load
+   * - notch edges (``lnk_*``)
+     - the PCS places its first cell on each pin within 20 um of the shared
+       edge
+     - 0.53 + 20 x 0.173
+     - 4 fF
+   * - bottom edge (``emu_*``)
+     - the chip places a repeater within 20 um of each pin
+     - 0.53 + 20 x 0.173
+     - 4 fF
+   * - left edge (``cfg_*``, ``scan_*``)
+     - as the bottom edge
+     - 0.53 + 20 x 0.173
+     - 4 fF
+
+The chip must keep these assumptions, or give the constraints its own figures
+before sign-off.
+
+7 Scan
+======
+
+Scan is full. Every flop except the reset synchronizers and the enable chains
+of the root multiplexer is a scan flop, stitched by location into 16 chains,
+each within one clock tree. ``test_mode`` high selects sclk on every tree and
+bypasses the reset synchronizers. ``scan_en`` high shifts the chains and opens
+every clock gate. Shift runs at 100 MHz on sclk, and the tester holds the
+resets during shift.
+
+The chains were traced from ``scan_in`` to ``scan_out`` through the routed
+netlist of the run record "Run xx: hand-off views and link tree per rate".
+They are given in the following table.
+
+=========  =====  =====  ==========
+Chains     Tree   Flops  Inversion
+=========  =====  =====  ==========
+0 to 11    link   1,266  none
+12         link   1,256  none
+13         rclk   88     none
+14         eclk   1,802  none
+15         eclk   1,801  inverted
+=========  =====  =====  ==========
+
+The chains hold 20,139 scan flops, every scan flop of the block. One load
+takes 1,802 sclk cycles (18.0 us). Chain 15 delivers the complement of what
+was shifted in, which the test program must allow for.
 
 8 Power and IR drop
 ===================
 
-The block is fed through its M9 straps. The specification holds static IR drop
-inside the block within 2% per rail, measured from those pins, with 3.0 mW for
-each 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro (30 mW for the 14
-macros) and the cell power from the workload's activity. The block is flat, so
-the whole 2% is spent inside it. In the chip the drops of the levels add, and
-the chip's grid up to the block's M9 pins needs a share of its own on top of
-the block's.
+8.1 Power
+---------
+
+Sign-off estimated 86.5 mW for the block at the typical corner, with the
+activity of the testbench's workload run (run record "Run 08: full sign-off
+of run 07"). The figure adds the power that the specification sets for the
+macros, 3.0 mW for each 256x128 and 64x256 macro and 1.0 mW for each 128x64
+macro, 30 mW for the 14 macros. The remaining 56.5 mW is the cells' power
+from the workload's activity.
+
+8.2 IR drop
+-----------
+
+The block is fed through its M9 straps. The specification holds static IR
+drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
+measured from those pins with the power of section 8.1. Sign-off measured
+1.28% (8.9 mV) on the worse rail (run record "Run 08: full sign-off of run
+07"). The block is flat and spends the whole 2% itself. In the chip the drops
+of the levels add, so the chip's grid up to the block's M9 pins needs a share
+of its own on top of the block's.
+
+9 Estimates
+===========
+
+The following figures are estimates and must be read as such.
+
+* Slack through the SRAM macros, and the Liberty arcs that it feeds, rest on
+  typical-only views with a 10% derate.
+* The macro share of power (30 mW) is assumed, not computed, and so is its
+  share of the IR drop.
+* The three SPEF files hold one extraction, so no view shows a spread of the
+  wires between corners.
+* The figures of sections 4.3 and 7 come from the layout of the run record
+  "Run xx: hand-off views and link tree per rate", and those of section 8
+  from the sign-off of run 07's layout. They are renewed with every new
+  layout.
