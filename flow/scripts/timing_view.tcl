@@ -1,5 +1,5 @@
 # ==============================================================================
-# timing_view.tcl : Liberty view of the routed block, one mode and corner
+# timing_view.tcl : Liberty view of one mode at one corner
 # ==============================================================================
 
 foreach lib $::env(VIEW_LIBS) {
