@@ -252,3 +252,12 @@ name    = "clk_root_rising_enable"
 patch   = "tests/faults/clk_root_rising_enable.patch"
 command = "sh tests/run_clk_root.sh"
 says    = "CLK_ROOT FAIL"
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+# The PCS pin order is read from the routed block with the hand-off views
+[[rebuilt]]
+committed = "doc/pcs_pin_order.csv"
+built     = "build/views/pcs_pin_order.csv"
