@@ -6,7 +6,8 @@
 # environment. laypnr's repair_routed_timing repairs on extracted wires,
 # routes and extracts again after each round, and keeps a round only if it
 # gains. It closes the few endpoints that detailed routing moves past the
-# hold margin.
+# hold margin, and like the repair on global routes it pads no end that
+# already meets it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PROJECT_FLOW_DIR)/scripts/route_layers.tcl
@@ -18,7 +19,7 @@ load_modes
 set rules $::env(RCX_RULES)
 remove_fillers
 repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -hold_args {-hold_missed_only}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -43,8 +43,11 @@ count_cells = $(SYNTH_EXE) counts --top $(TOP) $(foreach l,$(synth_libs),--lib $
 # Layout
 # ----------------------------------------------------------------------------
 
-# The stock flow runs on the place-and-route tool, from the netlist above
-flow_tool = OPENROAD_EXE=$(PNR_EXE)
+# The stock flow runs on the place-and-route tool, from the netlist above.
+# Its hold repair by default also pads ends that already meet the margin,
+# which on global routes put two to four delay cells on ends with 5 to 15 ps
+# in hand; -hold_missed_only keeps it to the ends that miss.
+flow_tool = OPENROAD_EXE=$(PNR_EXE) HOLD_REPAIR_ARGS=-hold_missed_only
 
 check_libs := $(foreach vt,LVT RVT SLVT,\
                 $(lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
