@@ -54,7 +54,6 @@ export PRE_FLOORPLAN_TCL      = $(PROJECT_FLOW_DIR)/scripts/floorplan.tcl
 export FOOTPRINT_TCL          = $(PROJECT_FLOW_DIR)/scripts/notch.tcl
 export POST_FLOORPLAN_TCL     = $(PROJECT_FLOW_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS         = $(PROJECT_FLOW_DIR)/scripts/pins.tcl
-export PCS_PIN_ORDER          ?= $(PROJECT_ROOT)/build/views/pcs_pin_order.csv
 
 export MACRO_PLACEMENT_TCL    = $(PROJECT_FLOW_DIR)/scripts/macros.tcl
 export MACRO_PLACE_HALO       = 2 2

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pins.tcl : port placement on the L outline and PCS order
+# pins.tcl : port placement on the L outline
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -83,7 +83,7 @@ if { [llength $unplaced] > 0 } {
 # Pins are spread evenly from begin to end along the edge, alternating between
 # the two layers, and lie wholly inside the die against the edge line. The
 # inward direction is +1 or -1 across the edge.
-proc place_edge { ports layers edge_line inward along begin end order_file side } {
+proc place_edge { ports layers edge_line inward along begin end } {
   set count [llength $ports]
   if { $count == 0 } {
     return
@@ -104,16 +104,9 @@ proc place_edge { ports layers edge_line inward along begin end order_file side 
       set size [list $::pin_length $::pin_width($layer)]
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size
-    if { $order_file ne "" } {
-      puts $order_file [format "%s,%s,%s,%.3f,%.3f" $port $side $layer {*}$location]
-    }
     incr index
   }
 }
-
-file mkdir [file dirname $::env(PCS_PIN_ORDER)]
-set order [open $::env(PCS_PIN_ORDER) w]
-puts $order "port,edge,layer,x_um,y_um"
 
 # ------------------------------------------------------------------------------
 # Notch edges toward the PCS
@@ -122,24 +115,23 @@ puts $order "port,edge,layer,x_um,y_um"
 # the link clock root is placed.
 set corner_span 3.0
 place_edge $notch_corner_h {M5} $notch_y -1 x \
-  [expr { $notch_x + 0.5 }] [expr { $notch_x + $corner_span }] $order notch_horizontal
+  [expr { $notch_x + 0.5 }] [expr { $notch_x + $corner_span }]
 place_edge $notch_h {M5 M7} $notch_y -1 x \
-  [expr { $notch_x + $corner_span }] [expr { $width - 2.0 }] $order notch_horizontal
+  [expr { $notch_x + $corner_span }] [expr { $width - 2.0 }]
 place_edge $notch_corner_v {M4} $notch_x -1 y \
-  [expr { $notch_y + 0.5 }] [expr { $notch_y + $corner_span }] $order notch_vertical
+  [expr { $notch_y + 0.5 }] [expr { $notch_y + $corner_span }]
 place_edge $notch_v {M4 M6} $notch_x -1 y \
-  [expr { $notch_y + $corner_span }] [expr { $height - 2.0 }] $order notch_vertical
-close $order
+  [expr { $notch_y + $corner_span }] [expr { $height - 2.0 }]
 
 # ------------------------------------------------------------------------------
 # Emulator port on the bottom edge
 # ------------------------------------------------------------------------------
-place_edge $bottom_left   {M5 M7} 0.0 1 x 2.0 [expr { $notch_x - 4.0 }] "" bottom
-place_edge $bottom_middle {M5}    0.0 1 x [expr { $notch_x - 2.0 }] [expr { $notch_x + 2.0 }] "" bottom
-place_edge $bottom_right  {M5 M7} 0.0 1 x [expr { $notch_x + 4.0 }] [expr { $width - 2.0 }] "" bottom
+place_edge $bottom_left   {M5 M7} 0.0 1 x 2.0 [expr { $notch_x - 4.0 }]
+place_edge $bottom_middle {M5}    0.0 1 x [expr { $notch_x - 2.0 }] [expr { $notch_x + 2.0 }]
+place_edge $bottom_right  {M5 M7} 0.0 1 x [expr { $notch_x + 4.0 }] [expr { $width - 2.0 }]
 
 # ------------------------------------------------------------------------------
 # Register port and scan on the left edge
 # ------------------------------------------------------------------------------
-place_edge $left_lower {M4 M6} 0.0 1 y 2.0 [expr { $height * 0.4 }] "" left
-place_edge $left_upper {M4 M6} 0.0 1 y [expr { $height * 0.45 }] [expr { $height - 2.0 }] "" left
+place_edge $left_lower {M4 M6} 0.0 1 y 2.0 [expr { $height * 0.4 }]
+place_edge $left_upper {M4 M6} 0.0 1 y [expr { $height * 0.45 }] [expr { $height - 2.0 }]

@@ -16,7 +16,7 @@ balance_scan_trees global_routing "global route"
 source $::env(PROJECT_FLOW_DIR)/scripts/port_clocks.tcl
 balance_port_registers global_routing "global route"
 repair_design_helper
-repair_timing_helper
+repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
