@@ -88,7 +88,8 @@ after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
                  flow/scripts/write_def.tcl flow/scripts/picture.tcl \
                  flow/scripts/abstract_outline.py flow/scripts/abstract.tcl \
                  flow/scripts/pcs_pin_order.tcl flow/scripts/link_tree.py \
-                 flow/scripts/hold_groups.py flow/scripts/write_sdf.tcl
+                 flow/scripts/hold_groups.py flow/scripts/write_sdf.tcl \
+                 flow/scripts/stage_figures.tcl
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
                  $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk tools/eco.tcl
 flow_settings := $(synth_settings)
@@ -351,11 +352,13 @@ equivalence: $(EQ_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own scripts and the netlist run go on even when the command
-# fails
-signoff: final
+# The hand-off views come first, since the sign-off compares the committed
+# pin order with the one just built. The project's own scripts and the
+# netlist run go on even when the command fails, and the run renews
+# runs/signoff.csv.
+signoff: views
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff || status=1; \
 	OWN_RESULTS=$(RESULTS) signoff/scripts/run_own.sh || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
