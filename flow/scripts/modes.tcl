@@ -6,17 +6,20 @@
 # corners at once. The first mode takes the place of the one that the step
 # loaded, with its slow and fast scenes. Each other mode gets its two scenes
 # before its constraints are read, so that the port delays in them find that
-# mode's clock arrivals.
+# mode's clock arrivals. A second call reads the constraints again.
 proc load_modes { } {
   set ::clock_tree_built 1
   set modes $::env(MODES)
   set first [lindex $modes 0]
   read_sdc -mode $first $::env(MODE_SDC_DIR)/$first.sdc
 
+  set scenes [lmap scene [get_scenes] { get_name $scene }]
   foreach mode [lrange $modes 1 end] {
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
-    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+    if { "${mode}_slow" ni $scenes } {
+      define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+      define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+    }
     read_sdc -mode $mode $::env(MODE_SDC_DIR)/$mode.sdc
   }
 

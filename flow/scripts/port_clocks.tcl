@@ -104,12 +104,22 @@ proc balance_port_registers { parasitics stage } {
           break
         }
         set input [$driver findITerm A]
+        if { $input eq "NULL" } {
+          break
+        }
         set parent [clock_driver [$input getNet]]
-        if { $input eq "NULL" || $parent eq "" || ![regexp {^(BUF|HB)} [[$parent getMaster] getName]] } {
+        if { $parent eq "" || ![regexp {^(BUF|HB)} [[$parent getMaster] getName]] } {
+          break
+        }
+        # A leaf is never hung straight on a clock gate, whose small output
+        # stage would then drive every leaf of its branch
+        set upper [[$parent findITerm A] getNet]
+        set source [clock_driver $upper]
+        if { $source eq "" || ![regexp {^(BUF|HB)} [[$source getMaster] getName]] } {
           break
         }
         $input disconnect
-        $input connect [[$parent findITerm A] getNet]
+        $input connect $upper
         incr moved
         estimate_parasitics -$parasitics
       }

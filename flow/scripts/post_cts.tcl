@@ -466,6 +466,11 @@ source $::env(PROJECT_FLOW_DIR)/scripts/scan_clock.tcl
 estimate_parasitics -placement
 balance_scan_trees placement "after tree"
 
+# The modes are read again, so that the port budgets hang on the register
+# nearest the mean arrival after the moves above
+load_modes
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------

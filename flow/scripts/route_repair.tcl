@@ -15,6 +15,12 @@ source $::env(PROJECT_FLOW_DIR)/scripts/scan_clock.tcl
 balance_scan_trees global_routing "global route"
 source $::env(PROJECT_FLOW_DIR)/scripts/port_clocks.tcl
 balance_port_registers global_routing "global route"
+
+# The port budgets hang on a reference register chosen when the modes were
+# read, and the moves above can shift that register too, so the modes are
+# read again before repair, as sign-off reads them on the final block.
+load_modes
+estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 detailed_placement
