@@ -23,6 +23,12 @@ report_checks -path_delay min -group_path_count 20 -format end > $report.hold
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $report.hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical
 
+# Worst paths over every group, for the run records
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 1 \
+  > $report.setup_worst
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 1 \
+  > $report.hold_worst
+
 if { [info exists ::env(TIMING_SDC_OUT)] } {
   write_sdc $::env(TIMING_SDC_OUT)
 }
