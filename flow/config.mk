@@ -66,7 +66,10 @@ export PDN_TCL                = $(PROJECT_FLOW_DIR)/scripts/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.62
+# At 0.62 the bands between the macro rows and under the notch filled to 65
+# to 70% of cell area in 8 um windows, against 31% over all windows with cells,
+# and global routing overflowed at the retry macro corners there.
+export PLACE_DENSITY          = 0.56
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
