@@ -206,7 +206,7 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 edge. The arrivals below place that edge against the clock at the pins.
 
 The link tree was measured by ``make tree-report`` on the routed block of the
-run record "Run xx: hand-off views and link tree per rate". Arrivals are
+run record "Run 15: hand-off views and link tree per rate". Arrivals are
 late, with the mode's derates, from the clock pin to each clock pin of the
 tree. Insertion and skew are given in the following table.
 
@@ -416,7 +416,7 @@ every clock gate. Shift runs at 100 MHz on sclk, and the tester holds the
 resets during shift.
 
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
-netlist of the run record "Run xx: hand-off views and link tree per rate".
+netlist of the run record "Run 15: hand-off views and link tree per rate".
 They are given in the following table.
 
 =========  =====  =====  ==========
@@ -469,6 +469,6 @@ The following figures are estimates and must be read as such.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
 * The figures of sections 4.3 and 7 come from the layout of the run record
-  "Run xx: hand-off views and link tree per rate", and those of section 8
+  "Run 15: hand-off views and link tree per rate", and those of section 8
   from the sign-off of run 07's layout. They are renewed with every new
   layout.

@@ -733,28 +733,33 @@ two gated branches and the slew of the two PCS clocks. The two branches use the
 same cells, and the two clock pins sit beside them at the corner with equal
 wire lengths. The eclk and rclk trees are held to 80 ps skew.
 
-The macro clock pins stay in the balanced set with the registers (DR-14). An
-early macro clock of about 25 ps at FF grows to about 45 ps at SS and would
-leave the registers 35 ps of the 80 ps skew. Hold on the macro inputs is 50 ps
-in the macro views and 55 ps after derating, and it is met with delay cells. The
-link-side macro inputs count 1,912 pins: 552 on the retry buffer, 528 each on
-``wdata_buf`` and ``rdata_buf``, 288 on the write side of Q_REQ and Q_RWD and 16 on
-the read side of Q_RSP. The write masks are tied off and need none. At about
-one delay cell a pin, with margin for pins that need two, the budget is about
-2,200 delay cells.
-
 Each macro clock pin is driven by a buffer of its own, fed from an ungated net
-and timed to the arrival of the registers that write into the macro. The first
-layouts hung these pins on the leaves of gated registers, which changed the
-function, or on the trunk, which clocked the macros up to 185 ps early. Hold
-repair in the final layout added about 6,100 cells, more than the budget above,
-mostly at the read-data macro inputs.
+and scheduled ahead of the registers that write into the macro. Hold on the
+macro inputs is 50 ps in the macro views and 55 ps after derating, which a
+clock level with the launching registers meets only with a delay cell on each
+of the 1,912 link-side macro inputs. The pin comes ahead by the setup slack
+into the macro less 60 ps, and by at most 35 ps at SS (about 23 ps at FF), so
+that the link tree stays within its 80 ps skew with the macros counted. This
+departs from the first answer to DR-14, which kept the macro pins in the
+balanced set and budgeted about 2,200 delay cells for them.
+
+The port budgets count from the register nearest the mean arrival of each
+clock, and the timer gives the path from that reference no common-path credit.
+Every input therefore needs about a tenth of the tree's insertion as data
+delay on top of the 10 ps hold uncertainty, and more where its register comes
+after the reference. The hooks after the tree and on global routes move the
+leaves of input registers that trail the reference up the tree, and put a
+delay cell ahead of output register leaves that lead it. Hold repair waits for
+global routes and touches only the ends that miss the margin. The hold cells
+of each layout are counted by group in its run record.
 
 In shift every tree runs on sclk, which enters on the left edge. Built as a
 data net, its way to the link root at the notch corner arrived 300 ps after the
 eclk and rclk roots, and every path between the trees failed hold. The hook
 after the tree rebuilds that feed as a clock and delays the eclk and rclk
-branches to match.
+branches to match. Since the link tree's arrival moves by up to 60 ps
+between the placement estimate and global routes, those delay cells are
+trimmed again on global routes.
 
 9 Scan and clock gating
 =======================

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. xx_link_tree.rst  Hand-off views and link tree per rate
+.. 15_link_tree.rst  Hand-off views and link tree per rate
 .. ============================================================================
 
 =============================================
-Run xx: hand-off views and link tree per rate
+Run 15: hand-off views and link tree per rate
 =============================================
 
 ``make views``, ``make tree-report`` and ``make picture`` ran with ``-j3`` on a

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. xx_netlist_rate_change.rst  Rate changes on the routed netlist with delays
+.. 16_netlist_rate_change.rst  Rate changes on the routed netlist with delays
 .. ============================================================================
 
 ===================================================
-Run xx: rate changes on the routed netlist
+Run 16: rate changes on the routed netlist
 ===================================================
 
 The rate change was simulated on the routed netlist of the whole block with
