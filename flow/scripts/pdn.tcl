@@ -45,8 +45,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-# Over the macros the stacks stand at every fine M5 strap, and at six rows their
-# M6 pads left one or two M6 tracks in the gcells under each M8 strap, where
-# the wires that cross the retry macro row overflowed. Two rows are enough
-# for the macros' few milliwatts.
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 2
+# Over the macros the stacks stand at every fine M5 strap, and at six rows
+# their M6 pads leave one or two M6 tracks in the gcells under each M8 strap.
+# Two rows freed those tracks but raised the drop at a response queue macro
+# to 2.23%, over the 2% limit, so the stacks keep six rows.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 6

@@ -271,11 +271,14 @@ report_modes "after tree"
 # (55 ps derated) at every input, which a clock level with the launching
 # registers meets only with a delay cell on each of some 1,900 pins. The
 # advance is the worst setup slack into the macro's inputs on that clock,
-# less 60 ps for routing and repair, and at most 35 ps, so that the link
-# tree stays within its 80 ps skew with the macros counted. A pin more than
-# 10 ps late moves one level up the tree, or loses a delay cell, and one more
-# than 35 ps early gets a delay cell before its buffer. A move that would take
-# back the one before it ends the search.
+# less 60 ps for routing and repair, and at most 35 ps. The pin also aims no
+# more than 65 ps ahead of the latest clock pin of its tree (a sample of
+# them), and never more than 70 ps, so that the tree keeps within its 80 ps
+# skew with the macros counted. The placement estimate spreads the tree about
+# 10 ps wider than the routed block. A pin more than 10 ps late moves one level up
+# the tree, or loses a delay cell, and one more than 35 ps early, or ahead of
+# that floor, gets a delay cell before its buffer. A move that would take back
+# the one before it ends the search, unless the pin is ahead of the floor.
 source $::env(PROJECT_FLOW_DIR)/scripts/port_clocks.tcl
 
 proc setup_slack_into { macro_pin } {
@@ -296,11 +299,58 @@ proc setup_slack_into { macro_pin } {
   return $worst
 }
 
+# Latest arrival over a sample of each tree's clock pins, at the slow corner
+source $::env(PROJECT_FLOW_DIR)/scripts/scan_clock.tcl
+set tree_roots [dict create]
+set tree_latest [dict create]
+foreach root [[ord::get_db_block] getInsts] {
+  if { ![regexp {u_(clk_root|eclk_mux|rclk_mux)(\\?/|_)u_test_mux$} [$root getName] -> group] } {
+    continue
+  }
+  set tree [dict get {clk_root link eclk_mux eclk rclk_mux rclk} $group]
+  dict set tree_roots [$root getName] $tree
+  set sinks [tree_sinks $root]
+  set latest 0.0
+  set step [expr { max(1, [llength $sinks] / 400) }]
+  for { set index 0 } { $index < [llength $sinks] } { incr index $step } {
+    set late [clock_arrival [lindex $sinks $index] slow]
+    if { $late ne "" && $late > $latest } {
+      set latest $late
+    }
+  }
+  dict set tree_latest $tree $latest
+}
+
+# Tree of a clock pin, found back through its buffers and gates
+proc tree_of { iterm roots } {
+  set net [$iterm getNet]
+  for { set hop 0 } { $hop < 64 && $net ne "NULL" } { incr hop } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    if { [dict exists $roots [$driver getName]] } {
+      return [dict get $roots [$driver getName]]
+    }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" } {
+      set input [$driver findITerm CLK]
+    }
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 foreach entry $::sram_buffers {
   lassign $entry macro_pin buffer registers
   set slack [setup_slack_into $macro_pin]
   set advance [expr { $slack eq "" ? 0.0 : min(35.0, max(0.0, $slack - 60.0)) }]
+  set tree [tree_of [[$block findInst $buffer] findITerm A] $tree_roots]
+  set floor [expr { $tree eq "" ? 0.0 : [dict get $tree_latest $tree] - 70.0 }]
   set times {}
   foreach register $registers {
     set late [clock_arrival $register slow]
@@ -311,7 +361,7 @@ foreach entry $::sram_buffers {
   if { [llength $times] == 0 } {
     continue
   }
-  set target [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $advance }]
+  set target [expr { max([tcl::mathop::+ {*}$times] / [llength $times] - $advance, $floor + 5.0) }]
   set buffer_inst [$block findInst $buffer]
   set moves {}
   for { set round 0 } { $round < 8 } { incr round } {
@@ -336,7 +386,7 @@ foreach entry $::sram_buffers {
       } else {
         lappend moves up
       }
-    } elseif { $late < $target - 35.0 && [lindex $moves end] ne "undelay" } {
+    } elseif { ($late < $target - 35.0 && [lindex $moves end] ne "undelay") || $late < $floor } {
       lassign [$buffer_inst getLocation] x y
       insert_buffer -load_pins [list "$buffer/A"] -buffer_cell BUFx2_ASAP7_75t_SL \
         -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
@@ -348,8 +398,8 @@ foreach entry $::sram_buffers {
     }
     estimate_parasitics -placement
   }
-  puts [format "SRAM clock: %s at %.1f ps against %.1f ps, %.0f ps ahead on %s ps of setup slack (%s)" \
-    $macro_pin [clock_arrival $macro_pin slow] $target $advance \
+  puts [format "SRAM clock: %s at %.1f ps against %.1f ps (floor %.1f), %.0f ps ahead on %s ps of setup slack (%s)" \
+    $macro_pin [clock_arrival $macro_pin slow] $target $floor $advance \
     [expr { $slack eq "" ? "no" : [format %.0f $slack] }] [expr { [llength $moves] ? [join $moves ,] : "as hung" }]]
 }
 
