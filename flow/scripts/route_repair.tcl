@@ -23,6 +23,30 @@ load_modes
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
+
+# test_mode is held by case analysis in every mode, so no repair sees the
+# slew on its wires, which run from the left edge to the three clock roots
+# and the reset synchronizers. A delay cell that setup repair once left on it
+# gave 378 ps at the eclk root against the 320 ps limit. Every buffer on the
+# net becomes a BUFx4.
+set strong [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set front [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
+set resized 0
+while { [llength $front] > 0 } {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [[$inst getMaster] getName] ne [$strong getName] && [$inst swapMaster $strong] } {
+      incr resized
+    }
+    lappend front [[$inst findITerm Y] getNet]
+  }
+}
+puts "test_mode: $resized buffers made BUFx4"
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
