@@ -13,9 +13,9 @@ and the density and macro grid of run 13. The die is unchanged at
 352.08 x 176.04 um. The flow from synthesis to the routed, extracted block
 took 537 s.
 
-The layout met every timing check of the sign-off run (slack, clocks,
-electrical), its DRC and LVS, and it held 2,000 hold cells. Two limits failed,
-and the release was run again on commit 61ae9c7 (run 15):
+The layout met the sign-off's slack, DRC and LVS checks, and it held 2,000
+hold cells. Three limits failed, and the release was run again on commit
+60d4a99 (run 15):
 
 * The link tree's skew at SS was 82.4 ps (``make tree-report``), over the
   80 ps limit, from the first write-data macro's clock pin at 256.2 ps to
@@ -33,6 +33,19 @@ and the release was run again on commit 61ae9c7 (run 15):
              fail drop/VDD: 2.226 % (at most 2), 15.6 mV at u_q_rsp/u_mem_hi/u_macro
 
   The two-row stacks of run 13 were taken back.
+* The sign-off's electrical check found 378 ps of slew at the eclk root's
+  test inverter and test mux, over the 320 ps limit, in every mode:
+
+  ::
+
+     fail slew/func32/SS: 4 pins over; worst u_eclk_mux/u_test_inv/A 0.3784 ns
+     (at most 0.32), u_eclk_mux/u_test_mux/B2 0.3784 ns (at most 0.32)
+
+  The net is ``test_mode``, which case analysis holds in every mode, so the
+  flow's own sessions reported no violation and no repair saw it. Setup
+  repair had left an HB1 delay cell driving its wire from the left edge to
+  the eclk root and the register port's reset synchronizer. The hook on global
+  routes now makes every buffer on that net a BUFx4.
 
 Global routing
 ==============

@@ -30,7 +30,7 @@ proc clock_driver { net } {
 # before their buffer while they come more than 10 ps before it at the slow
 # corner. The registers stay well within the sign-off's window around the
 # mean.
-proc port_leaves { ports direction } {
+proc port_leaves { ports direction port_clock } {
   set leaves [dict create]
   foreach port $ports {
     if { $direction eq "input" } {
@@ -48,7 +48,13 @@ proc port_leaves { ports direction } {
       if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
         continue
       }
-      dict set leaves [$clock getNet] "[$inst getName]/CLK" 1
+      # Registers of another clock, such as the link-side synchronizer of
+      # emu_s2m_viral, keep their leaves
+      set pin "[$inst getName]/CLK"
+      if { $port_clock ni [lmap c [get_property [get_pins $pin] clocks] { get_name $c }] } {
+        continue
+      }
+      dict set leaves [$clock getNet] $pin 1
     }
   }
   return $leaves
@@ -89,8 +95,8 @@ proc balance_port_registers { parasitics stage } {
   set block [ord::get_db_block]
   foreach {clock ports} [list lclk32 lnk_* eclk emu_* rclk cfg_*] {
     set reference [get_full_name [lindex [at_mean_arrival $clock] end]]
-    set inputs  [port_leaves [get_ports -filter "direction == input" $ports] input]
-    set outputs [port_leaves [get_ports -filter "direction == output" $ports] output]
+    set inputs  [port_leaves [get_ports -filter "direction == input" $ports] input $clock]
+    set outputs [port_leaves [get_ports -filter "direction == output" $ports] output $clock]
     set moved 0
     set delayed 0
     dict for {leaf pins} $inputs {
@@ -118,10 +124,22 @@ proc balance_port_registers { parasitics stage } {
         if { $source eq "" || ![regexp {^(BUF|HB)} [[$source getMaster] getName]] } {
           break
         }
+        set lower [$input getNet]
         $input disconnect
         $input connect $upper
-        incr moved
         estimate_parasitics -$parasitics
+
+        # The sign-off holds port registers within 50 ps of the mean arrival,
+        # so a move that takes a leaf more than 30 ps ahead of the reference
+        # is taken back
+        set early [mean_arrival [dict keys $pins] slow]
+        if { $early ne "" && $early < [clock_arrival $reference slow] - 30.0 } {
+          $input disconnect
+          $input connect $lower
+          estimate_parasitics -$parasitics
+          break
+        }
+        incr moved
       }
     }
     dict for {leaf pins} $outputs {
