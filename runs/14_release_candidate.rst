@@ -14,8 +14,9 @@ and the density and macro grid of run 13. The die is unchanged at
 took 537 s.
 
 The layout met the sign-off's slack, DRC and LVS checks, and it held 2,000
-hold cells. Three limits failed, and the release was run again on commit
-60d4a99 (run 15):
+hold cells. The sign-off run ended in SIGNOFF FAIL with 27 checks passed and
+ir, clocks and electrical failed, and the link tree's skew failed the
+project's own limit. The release was run again on commit 1a1f8fd (run 15):
 
 * The link tree's skew at SS was 82.4 ps (``make tree-report``), over the
   80 ps limit, from the first write-data macro's clock pin at 256.2 ps to
@@ -46,6 +47,17 @@ hold cells. Three limits failed, and the release was run again on commit
   repair had left an HB1 delay cell driving its wire from the left edge to
   the eclk root and the register port's reset synchronizer. The hook on global
   routes now makes every buffer on that net a BUFx4.
+* The sign-off's clocks check found one port register outside its window:
+
+  ::
+
+     fail port_skew/func32/SS/lclk32: 0.053403 ns (at most 0.05),
+     u_emu_viral_sync/stage[0]$_DFF_P_/CLK at 0.2433, mean 0.2968
+
+  This link-side synchronizer takes ``emu_s2m_viral`` and had been moved up
+  as a register of the eclk port group. The port leaf moves now keep to the
+  port's own clock, and a move that brings a leaf more than 30 ps ahead of
+  the reference is taken back.
 
 Global routing
 ==============

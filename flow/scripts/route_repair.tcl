@@ -28,8 +28,10 @@ repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 # slew on its wires, which run from the left edge to the three clock roots
 # and the reset synchronizers. A delay cell that setup repair once left on it
 # gave 378 ps at the eclk root against the 320 ps limit. Every buffer on the
-# net becomes a BUFx4.
-set strong [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# net becomes a BUFx4 and every inverter an INVx4, up to the root cells.
+set db [ord::get_db]
+set strong [dict create BUF [$db findMaster BUFx4_ASAP7_75t_R] HB [$db findMaster BUFx4_ASAP7_75t_R] \
+  INV [$db findMaster INVx4_ASAP7_75t_R]]
 set front [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
 set resized 0
 while { [llength $front] > 0 } {
@@ -37,18 +39,22 @@ while { [llength $front] > 0 } {
   set front [lrange $front 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+    if { ![$iterm isInputSignal] || [$inst isDoNotTouch]
+         || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind] } {
       continue
     }
-    if { [[$inst getMaster] getName] ne [$strong getName] && [$inst swapMaster $strong] } {
+    set master [dict get $strong $kind]
+    if { [[$inst getMaster] getName] ne [$master getName] && [$inst swapMaster $master] } {
       incr resized
     }
     lappend front [[$inst findITerm Y] getNet]
   }
 }
-puts "test_mode: $resized buffers made BUFx4"
+puts "test_mode: $resized buffers and inverters made x4"
 detailed_placement
-global_route -end_incremental \
+# Without a number of rounds the router may stop the rip-up after three, as
+# it did once with 31 edges over; given one, it goes on to the end.
+global_route -end_incremental -congestion_iterations 50 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
