@@ -16,7 +16,8 @@ took 537 s.
 The layout met the sign-off's slack, DRC and LVS checks, and it held 2,000
 hold cells. The sign-off run ended in SIGNOFF FAIL with 27 checks passed and
 ir, clocks and electrical failed, and the link tree's skew failed the
-project's own limit. The release was run again on commit 1a1f8fd (run 15):
+project's own limit. The fixes below went into commit 68e58f8, on which the
+release was run again (run 15):
 
 * The link tree's skew at SS was 82.4 ps (``make tree-report``), over the
   80 ps limit, from the first write-data macro's clock pin at 256.2 ps to
@@ -58,6 +59,16 @@ project's own limit. The release was run again on commit 1a1f8fd (run 15):
   as a register of the eclk port group. The port leaf moves now keep to the
   port's own clock, and a move that brings a leaf more than 30 ps ahead of
   the reference is taken back.
+
+Two starts in between were stopped before their sign-off. Commit 60d4a99
+was started before the port register failure was known. Commit 1a1f8fd
+showed two faults of the new hooks on global routes: the rip-up after repair
+stopped after three rounds and left 31 edges over their adjusted capacity,
+where it had gone on for 50 rounds before (the router ends early unless it
+is given a number of rounds), and the test_mode hook resized nothing, since
+placement leaves a constant port unbuffered and repair drives it through
+inverters. The hook now sizes inverters too (11 cells on that layout) and
+the rip-up is given its 50 rounds.
 
 Global routing
 ==============
