@@ -16,7 +16,7 @@ took 537 s.
 The layout met the sign-off's slack, DRC and LVS checks, and it held 2,000
 hold cells. The sign-off run ended in SIGNOFF FAIL with 27 checks passed and
 ir, clocks and electrical failed, and the link tree's skew failed the
-project's own limit. The fixes below went into commit 68e58f8, on which the
+project's own limit. The fixes below went into commit 97aea9c, on which the
 release was run again (run 15):
 
 * The link tree's skew at SS was 82.4 ps (``make tree-report``), over the
@@ -60,15 +60,17 @@ release was run again (run 15):
   port's own clock, and a move that brings a leaf more than 30 ps ahead of
   the reference is taken back.
 
-Two starts in between were stopped before their sign-off. Commit 60d4a99
+Three starts in between were stopped before their sign-off. Commit 60d4a99
 was started before the port register failure was known. Commit 1a1f8fd
 showed two faults of the new hooks on global routes: the rip-up after repair
-stopped after three rounds and left 31 edges over their adjusted capacity,
-where it had gone on for 50 rounds before (the router ends early unless it
-is given a number of rounds), and the test_mode hook resized nothing, since
-placement leaves a constant port unbuffered and repair drives it through
-inverters. The hook now sizes inverters too (11 cells on that layout) and
-the rip-up is given its 50 rounds.
+stopped after three rounds (GRT-0752) and left 31 edges over their adjusted
+capacity, where it had gone on for 50 rounds before, and the test_mode hook
+resized nothing, since placement leaves a constant port unbuffered and
+repair drives it through inverters. Commit 68e58f8 sized the inverters too
+(11 cells) and gave the incremental update a number of rounds, which did not
+keep it from stopping after three (29 edges). A whole global route of that
+repaired block left 2 edges in a few seconds, so the hook now routes the
+repaired block globally once more.
 
 Global routing
 ==============
