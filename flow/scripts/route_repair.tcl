@@ -52,13 +52,7 @@ while { [llength $front] > 0 } {
 }
 puts "test_mode: $resized buffers and inverters made x4"
 detailed_placement
-global_route -end_incremental
-
-# The incremental update after repair may stop its rip-up after three rounds
-# (GRT-0752), as it did twice with about 30 edges left over, where a whole
-# global route of the same block leaves one. The repaired block is routed
-# globally once more, which takes seconds here.
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
