@@ -16,7 +16,7 @@ took 537 s.
 The layout met the sign-off's slack, DRC and LVS checks, and it held 2,000
 hold cells. The sign-off run ended in SIGNOFF FAIL with 27 checks passed and
 ir, clocks and electrical failed, and the link tree's skew failed the
-project's own limit. The fixes below went into commit 97aea9c, on which the
+project's own limit. The fixes below went into commit a6d2b60, on which the
 release was run again (run 15):
 
 * The link tree's skew at SS was 82.4 ps (``make tree-report``), over the
@@ -69,8 +69,18 @@ resized nothing, since placement leaves a constant port unbuffered and
 repair drives it through inverters. Commit 68e58f8 sized the inverters too
 (11 cells) and gave the incremental update a number of rounds, which did not
 keep it from stopping after three (29 edges). A whole global route of that
-repaired block left 2 edges in a few seconds, so the hook now routes the
-repaired block globally once more.
+repaired block left 2 edges in a few seconds, so commit 97aea9c routed the
+repaired block globally once more. That start ended global routing with one
+edge over, but detailed routing stopped with 12 violations (6 shorts) after
+five rounds:
+
+::
+
+   [WARNING DRT-9910] 12 violations are left after 5 rounds; this layout does
+   not close.
+
+The second global route was taken back (commit a6d2b60), and the early end
+of the incremental rip-up stays open.
 
 Global routing
 ==============
