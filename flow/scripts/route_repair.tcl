@@ -28,7 +28,8 @@ repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 # slew on its wires, which run from the left edge to the three clock roots
 # and the reset synchronizers. A delay cell that setup repair once left on it
 # gave 378 ps at the eclk root against the 320 ps limit. Every buffer on the
-# net becomes a BUFx4 and every inverter an INVx4, up to the root cells.
+# net becomes a BUFx4 and every inverter an INVx4, up to the root cells. The
+# cells of the link root stand packed at the notch corner and keep their size.
 set db [ord::get_db]
 set strong [dict create BUF [$db findMaster BUFx4_ASAP7_75t_R] HB [$db findMaster BUFx4_ASAP7_75t_R] \
   INV [$db findMaster INVx4_ASAP7_75t_R]]
@@ -39,7 +40,7 @@ while { [llength $front] > 0 } {
   set front [lrange $front 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || [$inst isDoNotTouch]
+    if { ![$iterm isInputSignal] || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}
          || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind] } {
       continue
     }
