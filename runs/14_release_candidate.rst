@@ -16,7 +16,7 @@ took 537 s.
 The layout met the sign-off's slack, DRC and LVS checks, and it held 2,000
 hold cells. The sign-off run ended in SIGNOFF FAIL with 27 checks passed and
 ir, clocks and electrical failed, and the link tree's skew failed the
-project's own limit. The fixes below went into commit a6d2b60, on which the
+project's own limit. The fixes below went into commit c9cd54c, on which the
 release was run again (run 15):
 
 * The link tree's skew at SS was 82.4 ps (``make tree-report``), over the
@@ -60,7 +60,7 @@ release was run again (run 15):
   port's own clock, and a move that brings a leaf more than 30 ps ahead of
   the reference is taken back.
 
-Three starts in between were stopped before their sign-off. Commit 60d4a99
+Five starts in between ended before their sign-off. Commit 60d4a99
 was started before the port register failure was known. Commit 1a1f8fd
 showed two faults of the new hooks on global routes: the rip-up after repair
 stopped after three rounds (GRT-0752) and left 31 edges over their adjusted
@@ -79,8 +79,20 @@ five rounds:
    [WARNING DRT-9910] 12 violations are left after 5 rounds; this layout does
    not close.
 
-The second global route was taken back (commit a6d2b60), and the early end
-of the incremental rip-up stays open.
+The second global route was taken back (commit a6d2b60), and that start
+stopped in detailed routing with the same 12 violations. They lay at the two
+reset synchronizer flops of the link root:
+
+::
+
+   Violations left: 6 Metal Spacing on M1, 6 Short on M1.
+     6 at ( 154.57 86.70 ) - ( 154.65 86.91 ): pins or wires hemmed in by
+     obstructions or supply wires
+
+The test_mode hook had made the root's own test inverter, placed FIRM between
+those flops at the notch corner, an INVx4 that overlapped its neighbour.
+Fixed cells now keep their size (commit c9cd54c, 9 cells sized on this
+layout). The early end of the incremental rip-up stays open.
 
 Global routing
 ==============
