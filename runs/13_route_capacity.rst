@@ -42,7 +42,7 @@ tracks), and the hold cells.
 ==================================================  ======  =====  ==========
 Change from run 12                                  Before  After  Hold cells
 ==================================================  ======  =====  ==========
-None (run 12)                                       2       2      2,344
+None (run 12)                                       2       4      2,344
 Macro grid M5 to M8 stacks cut to 2 rows            1       3      1,628
 Soft placement blockages at the channel mouths      2       5      2,615
 and at the notch corner, 2 rows
@@ -59,9 +59,12 @@ cells lay under them. The flow keeps the 0.56 density and the two-row stacks
 Open
 ====
 
-One edge stays one track over its adjusted capacity after repair, at the
-lower left corner of the fourth retry macro (87.2, 88.9 um), with free
-tracks under it. Detailed routing has cleared every such edge with no
-violation so far. Next would be a wider channel between the third and
-fourth retry macros, or the core's M6 straps lifted over the macros, which
-the grid's drop budget would have to allow.
+The trials kept one to two edges over after repair, with free tracks under
+them, at the corners of the fourth retry macro. The two-row stacks were later
+taken back for their drop (run 14), and on the release layout the
+incremental update after repair stopped its rip-up after three rounds, so
+that layout ends global routing with more edges over than these trials
+(run 15). Detailed routing has cleared every such edge with no violation so
+far. Next would be a wider channel between the third and fourth retry
+macros, or the core's M6 straps lifted over the macros within the drop
+budget, and an incremental update that finishes its rip-up.
