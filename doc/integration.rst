@@ -205,18 +205,18 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 350 ps in func32 and 700 ps in func16 start at the block's internal clock
 edge. The arrivals below place that edge against the clock at the pins.
 
-The link tree was measured by ``make tree-report`` on the routed block of the
-run record "Run 15: hand-off views and link tree per rate". Arrivals are
+The link tree was measured by ``make tree-report`` on the routed block of
+release 1.0 (run record "Run 15: final layout of release 1.0"). Arrivals are
 late, with the mode's derates, from the clock pin to each clock pin of the
 tree. Insertion and skew are given in the following table.
 
 ======  ======  ==========  ==============  =============  =========
 Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
 ======  ======  ==========  ==============  =============  =========
-slow    func32  16,467      335.1           301.5          33.6
-slow    func16  16,467      335.9           302.3          33.6
-fast    func32  16,467      224.5           197.6          26.9
-fast    func16  16,467      224.7           197.8          26.9
+slow    func32  16,467      323.2           249.7          73.5
+slow    func16  16,467      323.4           250.0          73.4
+fast    func32  16,467      210.9           164.1          46.8
+fast    func16  16,467      210.8           164.0          46.8
 ======  ======  ==========  ==============  =============  =========
 
 The specification's limits are 350 ps of insertion and 80 ps of skew in each
@@ -226,15 +226,17 @@ table. R0 registers take ``lnk_rx_*`` and T3 registers drive ``lnk_tx_*``.
 ======  =========  =====  ================  ================  ===============
 Corner  Registers  Count  func32 mean (ps)  func16 mean (ps)  Difference (ps)
 ======  =========  =====  ================  ================  ===============
-slow    R0         528    316.7             317.6             -0.9
-slow    T3         528    326.5             327.4             -0.9
-fast    R0         528    205.2             205.4             -0.2
-fast    T3         528    212.7             212.9             -0.2
+slow    R0         528    303.5             303.7             -0.2
+slow    T3         528    303.3             303.6             -0.2
+fast    R0         528    198.3             198.3             +0.1
+fast    T3         528    198.7             198.6             +0.1
 ======  =========  =====  ================  ================  ===============
 
-No host port register differs between the rates by more than 0.9 ps at the
-slow corner and 0.2 ps at the fast corner, against the limit of 25 ps, so the
-PCS can keep one fixed budget for both rates.
+No host port register differs between the rates by more than 0.2 ps at the
+slow corner and 0.1 ps at the fast corner, against the limit of 25 ps, so the
+PCS can keep one fixed budget for both rates. The earliest clock pins are
+those of the SRAM macros, which are scheduled ahead of the registers that
+write into them to meet the macros' hold without delay cells.
 
 4.4 Other budgets
 -----------------
@@ -416,7 +418,7 @@ every clock gate. Shift runs at 100 MHz on sclk, and the tester holds the
 resets during shift.
 
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
-netlist of the run record "Run 15: hand-off views and link tree per rate".
+netlist of the run record "Run 16: hand-off views and link tree per rate".
 They are given in the following table.
 
 =========  =====  =====  ==========
@@ -469,6 +471,6 @@ The following figures are estimates and must be read as such.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
 * The figures of sections 4.3 and 7 come from the layout of the run record
-  "Run 15: hand-off views and link tree per rate", and those of section 8
+  "Run 16: hand-off views and link tree per rate", and those of section 8
   from the sign-off of run 07's layout. They are renewed with every new
   layout.

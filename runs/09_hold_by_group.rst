@@ -74,11 +74,12 @@ were placed against estimates that routing did not bear out.
 Global route overflow
 =====================
 
-Global routing ended with 4 edges over capacity, before repair and after it,
-all on M6 (``Total 6091148 1134773 18.63% 1 / 0 / 4``). The first routes had
-8,716 tracks over on 4,968 edges. The edges lay at (265.6, 78.7), just below
-the notch, and at (103.2, 99.8), (87.2, 102.6) and (90.1, 102.6) on both
-sides of the fourth retry macro, where the tightest area sat:
+Global routing left 4 edges over capacity before repair, all on M6
+(``Total 6091148 1134773 18.63% 1 / 0 / 4``), and 19 over their adjusted
+capacity after it, as in run 07. The first routes had 8,716 tracks over on
+4,968 edges. The edges lay at (265.6, 78.7), just below the notch, and at
+(103.2, 99.8), (87.2, 102.6) and (90.1, 102.6) on both sides of the fourth
+retry macro, where the tightest area sat:
 
 ::
 

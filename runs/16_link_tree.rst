@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 15_link_tree.rst  Hand-off views and link tree per rate
+.. 16_link_tree.rst  Hand-off views and link tree per rate
 .. ============================================================================
 
 =============================================
-Run 15: hand-off views and link tree per rate
+Run 16: hand-off views and link tree per rate
 =============================================
 
 ``make views``, ``make tree-report`` and ``make picture`` ran with ``-j3`` on a
@@ -70,3 +70,26 @@ Not checked: the Liberty models against flat timing at a chip level, the SDC
 read-back at the fast and typical corners, and the LEF abstract by any
 sign-off check. The timer warned in every model session that it leaves out
 exceptions with ``-through`` or ``-to``. The whole sign-off was not run.
+
+Release layout
+==============
+
+``make tree-report`` on the layout of release 1.0 (run 15, commit c9cd54c)
+gave the following lines. The earliest pins are SRAM clock pins, which the
+schedule puts ahead of their launching registers.
+
+.. code-block:: text
+
+   Corner  Mode    Clock pins  Insertion  Earliest  Skew  Within limits
+   slow    func32  16,467      323.2      249.7     73.5  yes
+   slow    func16  16,467      323.4      250.0     73.4  yes
+   fast    func32  16,467      210.9      164.1     46.8  yes
+   fast    func16  16,467      210.8      164.0     46.8  yes
+
+   Corner  Registers  Count  Mean func32  Mean func16  Difference  Worst register
+   slow    all        1,056  303.4        303.6        -0.2        0.2 (yes)
+   fast    all        1,056  198.5        198.4        +0.1        0.1 (yes)
+
+The first release candidate (run 14) had measured 82.4 ps of skew at the slow
+corner here, over the limit, before each SRAM clock was held within 70 ps of
+the latest pin of its tree.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 16_netlist_rate_change.rst  Rate changes on the routed netlist with delays
+.. 17_netlist_rate_change.rst  Rate changes on the routed netlist with delays
 .. ============================================================================
 
 ===================================================
-Run 16: rate changes on the routed netlist
+Run 17: rate changes on the routed netlist
 ===================================================
 
 The rate change was simulated on the routed netlist of the whole block with

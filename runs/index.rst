@@ -9,8 +9,10 @@ Runs
 Each run that decided something has a record of its own. The runs are
 listed in the following table. Slacks are in ps, the worst over every mode
 and corner by the flow's own sessions on the routed block (run 01: the
-synthesis estimate). Overflow counts global route edges after repair, and
-DRC the router's violations at the end.
+synthesis estimate; runs 10 to 13: the flow's sessions after repair on
+global routes, of the trial kept in run 13). Overflow counts global route
+edges over their adjusted capacity after repair, and DRC the router's
+violations at the end.
 
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 Run     Record                      Stage      WNS       TNS    Hold WNS  Overflow  DRC    Area
@@ -23,6 +25,13 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 06      ``06_final_layout``         GDS        +102.2    0      +7.4      4         0      die 352.08 x 176.04 um
 07      ``07_scan_en_free``         GDS        +96.6     0      +11.9     19        0      die 352.08 x 176.04 um
 08      ``08_signoff``              sign-off   +101.2    0      +11.4     19        0      die 352.08 x 176.04 um
+09      ``09_hold_by_group``        GDS        +96.6     0      +11.9     19        0      die 352.08 x 176.04 um
+10      ``10_clock_scheduling``     GRT        +107.7    0      +12.7     5         n/a    11,014 um2 cells
+11      ``11_port_delay_buffers``   GRT        +96.6     0      +12.5     9         n/a    11,127 um2 cells
+12      ``12_hold_missed_only``     GRT        +5.5      0      +5.2      4         n/a    10,918 um2 cells
+13      ``13_route_capacity``       GRT        +55.9     0      +5.4      1         n/a    10,896 um2 cells
+14      ``14_release_candidate``    sign-off   +75.0     0      +3.3      1         0      die 352.08 x 176.04 um
+15      ``15_final_layout``         GDS        +75.5     0      +4.4      29        0      die 352.08 x 176.04 um
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Every
