@@ -418,8 +418,10 @@ every clock gate. Shift runs at 100 MHz on sclk, and the tester holds the
 resets during shift.
 
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
-netlist of the run record "Run 16: hand-off views and link tree per rate".
-They are given in the following table.
+netlist of the run record "Run 16: hand-off views and link tree per rate",
+and the scan shift script gave the same lengths on the release layout (run
+record "Run 18: release 1.0, make signoff from a fresh clone"). They are
+given in the following table.
 
 =========  =====  =====  ==========
 Chains     Tree   Flops  Inversion
@@ -441,12 +443,12 @@ was shifted in, which the test program must allow for.
 8.1 Power
 ---------
 
-Sign-off estimated 86.5 mW for the block at the typical corner, with the
-activity of the testbench's workload run (run record "Run 08: full sign-off
-of run 07"). The figure adds the power that the specification sets for the
-macros, 3.0 mW for each 256x128 and 64x256 macro and 1.0 mW for each 128x64
-macro, 30 mW for the 14 macros. The remaining 56.5 mW is the cells' power
-from the workload's activity.
+Sign-off estimated 86.4 mW for the block at the typical corner, with the
+activity of the testbench's workload run (run record "Run 18: release 1.0,
+make signoff from a fresh clone"). Sign-off gives 73.3 mW of it to the
+macros and 4.5 mW to the clock nets. The specification sets 3.0 mW for each
+256x128 and 64x256 macro and 1.0 mW for each 128x64 macro as the analysis
+input.
 
 8.2 IR drop
 -----------
@@ -454,10 +456,11 @@ from the workload's activity.
 The block is fed through its M9 straps. The specification holds static IR
 drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
 measured from those pins with the power of section 8.1. Sign-off measured
-1.28% (8.9 mV) on the worse rail (run record "Run 08: full sign-off of run
-07"). The block is flat and spends the whole 2% itself. In the chip the drops
-of the levels add, so the chip's grid up to the block's M9 pins needs a share
-of its own on top of the block's.
+1.28% (8.94 mV) on VDD and 1.10% (7.7 mV) on VSS, both at the response queue
+macro ``u_q_rsp/u_mem_hi`` (run record "Run 18: release 1.0, make signoff
+from a fresh clone"). The block is flat and spends the whole 2% itself. In
+the chip the drops of the levels add, so the chip's grid up to the block's M9
+pins needs a share of its own on top of the block's.
 
 9 Estimates
 ===========
@@ -466,11 +469,11 @@ The following figures are estimates and must be read as such.
 
 * Slack through the SRAM macros, and the Liberty arcs that it feeds, rest on
   typical-only views with a 10% derate.
-* The macro share of power (30 mW) is assumed, not computed, and so is its
-  share of the IR drop.
+* The macro power rests on the macro views and the specification's figures,
+  not on a model of the macros, and so does its share of the IR drop.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
-* The figures of sections 4.3 and 7 come from the layout of the run record
-  "Run 16: hand-off views and link tree per rate", and those of section 8
-  from the sign-off of run 07's layout. They are renewed with every new
+* The figures of sections 4.3, 7 and 8 come from the layout of release 1.0
+  (run records "Run 15: final layout of release 1.0" and "Run 18: release
+  1.0, make signoff from a fresh clone"). They are renewed with every new
   layout.

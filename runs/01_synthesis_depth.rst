@@ -2,9 +2,9 @@
 .. 01_synthesis_depth.rst  Trial synthesis and the crossing FIFO depth
 .. ============================================================================
 
-======================================================
+===================================================
 Run 01: trial synthesis and the crossing FIFO depth
-======================================================
+===================================================
 
 The crossing FIFO depth (``XFIFO_DEPTH``) is the sizing parameter of the
 block. The full RTL was synthesized at the slow corner with the func32

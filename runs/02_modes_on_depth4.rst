@@ -2,9 +2,9 @@
 .. 02_modes_on_depth4.rst  First depth-4 layout timed in every mode
 .. ============================================================================
 
-====================================================
+================================================
 Run 02: first depth-4 layout timed in every mode
-====================================================
+================================================
 
 The depth-4 netlist (47,094 cells, 20,158 registers) was taken to GDS with
 the flow as it stood, which repaired timing in func32 alone. The floorplan

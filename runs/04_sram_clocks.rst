@@ -2,9 +2,9 @@
 .. 04_sram_clocks.rst  Free SRAM clocks and the routed ECO
 .. ============================================================================
 
-=====================================
+====================================
 Run 04: free SRAM clocks, routed ECO
-=====================================
+====================================
 
 Run 03 found the retry, write data and response macros hung on leaves
 behind clock gates. The first fix hung each SRAM clock pin on the net one

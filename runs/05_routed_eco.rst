@@ -2,9 +2,9 @@
 .. 05_routed_eco.rst  Routed ECO, lower route margins, first sign-off
 .. ============================================================================
 
-===================================================
+=================================================
 Run 05: routed ECO, lower route margins, sign-off
-===================================================
+=================================================
 
 ``make final`` rebuilt the block from the committed files with two changes
 from run 04: the global route margins a step lower (0.35 on M2, 0.25 on M3,

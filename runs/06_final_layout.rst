@@ -2,9 +2,9 @@
 .. 06_final_layout.rst  Final depth-4 layout with the scan_en tree kept
 .. ============================================================================
 
-==================================================
+===============================================
 Run 06: final depth-4 layout, scan_en tree kept
-==================================================
+===============================================
 
 ``make final`` rebuilt the block from the committed files after the
 scan_en tree was made dont_touch (run 05) and the M5 to M8 supply via

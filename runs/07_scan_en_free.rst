@@ -2,9 +2,9 @@
 .. 07_scan_en_free.rst  Final layout with scan_en free in shift
 .. ============================================================================
 
-=============================================
+===============================================
 Run 07: final layout with scan_en free in shift
-=============================================
+===============================================
 
 The shift constraints leave ``scan_en`` free again, so that its buffer tree
 and the clock gates' test enables are timed and repaired in shift. The

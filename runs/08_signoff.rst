@@ -2,9 +2,9 @@
 .. 08_signoff.rst  Full sign-off of the run 07 layout
 .. ============================================================================
 
-=====================================
+===============================
 Run 08: full sign-off of run 07
-=====================================
+===============================
 
 The full sign-off command ran on the layout of run 07 with the committed
 configuration at c0a5216, in func32, func16 and shift at the slow, typical

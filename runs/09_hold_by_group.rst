@@ -2,9 +2,9 @@
 .. 09_hold_by_group.rst  Hold cells and overflow of the run 07 flow by cause
 .. ============================================================================
 
-===================================================
+==================================================
 Run 09: hold cells and overflow of run 07 by cause
-===================================================
+==================================================
 
 ``make final`` rebuilt the run 07 layout from commit f7f0e2e on a new machine
 and gave the same block, cell for cell (60,896 functional cells). This run

@@ -2,9 +2,9 @@
 .. 10_clock_scheduling.rst  Hold attempt 1, clock scheduling at macros and ports
 .. ============================================================================
 
-==========================================================
+============================================================
 Run 10: hold attempt 1, clock scheduling at macros and ports
-==========================================================
+============================================================
 
 The first attempt on the hold cell count of run 09 changed the clocks at the
 causes found there, and moved hold repair to global routes. It ran from the

@@ -2,21 +2,21 @@
 .. 12_hold_missed_only.rst  Hold attempt 3, repair of the missing ends alone
 .. ============================================================================
 
-====================================================
+========================================================
 Run 12: hold attempt 3, repair of the missing ends alone
-====================================================
+========================================================
 
 Run 11 showed that repair on global routes put delay cells on ends that
 already met the hold margin. A probe repeated the repair of one placement in
 a session of its own and timed three ends in every scene before and after:
 
-===========================================  ==============  ==============
-End (worst scene)                            Before repair   After repair
-===========================================  ==============  ==============
-``u_lnk_rx/r0_flit[175]`` D (shift, FF)      -9.9 ps         +20.3 ps
-``u_rx_unpack/line_data[100]`` D (FF)        +12.6 ps        +22.9 ps
-``u_emu_s2m/g_slot[3].slot_word[13]`` D (FF) +9.2 ps         +21.5 ps
-===========================================  ==============  ==============
+============================================  ==============  ==============
+End (worst scene)                             Before repair   After repair
+============================================  ==============  ==============
+``u_lnk_rx/r0_flit[175]`` D (shift, FF)       -9.9 ps         +20.3 ps
+``u_rx_unpack/line_data[100]`` D (FF)         +12.6 ps        +22.9 ps
+``u_emu_s2m/g_slot[3].slot_word[13]`` D (FF)  +9.2 ps         +21.5 ps
+============================================  ==============  ==============
 
 The router's repair by default keeps slack in hand at ends that meet the
 margin narrowly, and here it did so at more than half of the ends it

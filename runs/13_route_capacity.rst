@@ -2,9 +2,9 @@
 .. 13_route_capacity.rst  Global route overflow at the retry macro corners
 .. ============================================================================
 
-====================================================
+========================================================
 Run 13: global route overflow at the retry macro corners
-====================================================
+========================================================
 
 Every layout so far ended global routing with a few edges one track over
 capacity, and run 07 with 19 after repair. The trials of this run went from

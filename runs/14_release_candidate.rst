@@ -2,9 +2,9 @@
 .. 14_release_candidate.rst  First release candidate, skew and drop over limit
 .. ============================================================================
 
-=============================================================
+==============================================================
 Run 14: first release candidate, link skew and drop over limit
-=============================================================
+==============================================================
 
 ``make signoff`` built this layout from a fresh clone of commit bb1539c with
 an empty build folder. It holds the clock scheduling of run 10, the repair of
@@ -164,27 +164,27 @@ The five worst setup paths of each mode at the slow corner are given in the
 following table. Paths of the lclk32 and lclk16 select chains and of the
 rate select are timed in every mode, so they lead in func16 and shift.
 
-======  ======  ==========================================  ==========================================  ==============================================
-Mode    Slack   Start                                       End                                         What dominates
-======  ======  ==========================================  ==========================================  ==============================================
-func32  +77.3   ``scan_in[14]``                             ``u_emu_s2m/rsp_word[3]`` SI                350 ps port budget and two hold cells (220 ps)
-                                                                                                        for shift, under a one-period bound
-func32  +93.2   ``u_q_rwd/g_sync[7].u_rgray_sync/stage[2]``  ``u_q_rwd/wready_q``                         Gray decode, eight XNOR levels and a MAJ chain
-func32  +103.1  ``scan_in[15]``                             ``u_emu_s2m/g_slot[3].slot_word[54]`` SI    port budget and two hold cells for shift
-func32  +128.1  ``u_m2s_stage/u_rwd/rd_ptr[2]``             ``u_q_rwd/u_mem_lo/u_macro`` wdata_in       read pointer fanout to the write data mux
-                                                                                                        (three buffers) and 55 ps macro setup
-func32  +130.7  ``u_lnk_rx/r0_flit[257]``                   ``u_lnk_rx/r1_crc_ok``                      CRC tree of the received flit
-func16  +309.7  ``u_clk_root/u_rst32_sync/sync``            ``u_clk_root/en32_meta``                    half-period path of the falling-edge chain
-func16  +628.7  ``pcs_rate16``                              ``u_clk_root/sel32_meta``                   one-lclk32-period bound on the rate select
-func16  +628.9  ``pcs_rate16``                              ``u_clk_root/sel16_meta``                   the same bound
-func16  +711.5  ``u_clk_root/en16_q``                       ``u_clk_root/rate16_sel``                   lclk16 to link register, one-period bound
-func16  +728.1  ``scan_in[14]``                             ``u_emu_s2m/rsp_word[3]`` SI                700 ps port budget and two hold cells
-shift   +628.7  ``pcs_rate16``                              ``u_clk_root/sel32_meta``                   one-lclk32-period bound on the rate select
-shift   +628.9  ``pcs_rate16``                              ``u_clk_root/sel16_meta``                   the same bound
-shift   +823.7  ``u_clk_root/sel32_q``                      ``u_clk_root/en32_meta``                    falling-edge chain on lclk32
-shift   +828.7  ``u_clk_root/u_rst32_sync/meta``            ``u_clk_root/u_rst32_sync/sync``            reset synchronizer on lclk32
-shift   +846.2  ``u_clk_root/en16_q``                       ``u_clk_root/en32_meta``                    one-period bound between the enable chains
-======  ======  ==========================================  ==========================================  ==============================================
+======  ======  ============================================  ==========================================  ==============================================
+Mode    Slack   Start                                         End                                         What dominates
+======  ======  ============================================  ==========================================  ==============================================
+func32  +77.3   ``scan_in[14]``                               ``u_emu_s2m/rsp_word[3]`` SI                350 ps port budget and two hold cells (220 ps)
+                                                                                                          for shift, under a one-period bound
+func32  +93.2   ``u_q_rwd/g_sync[7].u_rgray_sync/stage[2]``   ``u_q_rwd/wready_q``                         Gray decode, eight XNOR levels and a MAJ chain
+func32  +103.1  ``scan_in[15]``                               ``u_emu_s2m/g_slot[3].slot_word[54]`` SI    port budget and two hold cells for shift
+func32  +128.1  ``u_m2s_stage/u_rwd/rd_ptr[2]``               ``u_q_rwd/u_mem_lo/u_macro`` wdata_in       read pointer fanout to the write data mux
+                                                                                                          (three buffers) and 55 ps macro setup
+func32  +130.7  ``u_lnk_rx/r0_flit[257]``                     ``u_lnk_rx/r1_crc_ok``                      CRC tree of the received flit
+func16  +309.7  ``u_clk_root/u_rst32_sync/sync``              ``u_clk_root/en32_meta``                    half-period path of the falling-edge chain
+func16  +628.7  ``pcs_rate16``                                ``u_clk_root/sel32_meta``                   one-lclk32-period bound on the rate select
+func16  +628.9  ``pcs_rate16``                                ``u_clk_root/sel16_meta``                   the same bound
+func16  +711.5  ``u_clk_root/en16_q``                         ``u_clk_root/rate16_sel``                   lclk16 to link register, one-period bound
+func16  +728.1  ``scan_in[14]``                               ``u_emu_s2m/rsp_word[3]`` SI                700 ps port budget and two hold cells
+shift   +628.7  ``pcs_rate16``                                ``u_clk_root/sel32_meta``                   one-lclk32-period bound on the rate select
+shift   +628.9  ``pcs_rate16``                                ``u_clk_root/sel16_meta``                   the same bound
+shift   +823.7  ``u_clk_root/sel32_q``                        ``u_clk_root/en32_meta``                    falling-edge chain on lclk32
+shift   +828.7  ``u_clk_root/u_rst32_sync/meta``              ``u_clk_root/u_rst32_sync/sync``            reset synchronizer on lclk32
+shift   +846.2  ``u_clk_root/en16_q``                         ``u_clk_root/en32_meta``                    one-period bound between the enable chains
+======  ======  ============================================  ==========================================  ==============================================
 
 The worst hold path is the same in every mode, at +5.3 ps at the fast corner,
 from ``u_m2s_stage/u_rwd/g_entry[15].word[55]`` to the write data of

@@ -84,26 +84,26 @@ The five worst setup paths of each mode at the slow corner are given in the
 following table. The select chains of lclk32 and lclk16 and the rate select
 are timed in every mode, so they lead in func16 and shift.
 
-======  ======  ==========================================  ==========================================  ==============================================
-Mode    Slack   Start                                       End                                         What dominates
-======  ======  ==========================================  ==========================================  ==============================================
-func32  +75.5   ``u_tx_sched/stage_drs[1]``                 ``u_ll_ctrl/ndr_credits[7]``                credit count: decode, OR4 and a five-stage
-                                                                                                        carry chain (FAx1)
-func32  +82.5   ``u_tx_sched/tail_seq[0]``                  ``u_tx_sched/tail_seq[6]``                  sequence number increment
-func32  +83.8   ``u_q_req/g_sync[7].u_rgray_sync/stage[2]``  ``u_q_req/wready_q``                         Gray decode of the read pointer
-func32  +87.2   ``u_tx_sched/tail_seq[0]``                  ``u_tx_sched/outstanding[7]``               outstanding count from the sequence numbers
-func32  +89.3   ``u_tx_sched/tail_seq[0]``                  ``u_tx_sched/outstanding[6]``               the same count
-func16  +314.4  ``u_clk_root/u_rst32_sync/sync``            ``u_clk_root/en32_meta``                    half-period path of the falling-edge chain
-func16  +644.2  ``pcs_rate16``                              ``u_clk_root/sel16_meta``                   one-lclk32-period bound on the rate select
-func16  +644.6  ``pcs_rate16``                              ``u_clk_root/sel32_meta``                   the same bound
-func16  +724.3  ``u_clk_root/en16_q``                       ``u_clk_root/rate16_sel``                   lclk16 to link register, one-period bound
-func16  +729.5  ``emu_s2m_hdr_data[0]``                     ``u_emu_s2m/drop_hdr[14]``                  1.8 ns port budget and the drop counter
-shift   +644.2  ``pcs_rate16``                              ``u_clk_root/sel16_meta``                   one-lclk32-period bound on the rate select
-shift   +644.6  ``pcs_rate16``                              ``u_clk_root/sel32_meta``                   the same bound
-shift   +827.4  ``u_clk_root/u_rst32_sync/meta``            ``u_clk_root/u_rst32_sync/sync``            reset synchronizer on lclk32
-shift   +829.3  ``u_clk_root/sel32_q``                      ``u_clk_root/en32_meta``                    falling-edge chain on lclk32
-shift   +845.3  ``u_clk_root/en32_q``                       ``u_clk_root/en16_meta``                    one-period bound between the enable chains
-======  ======  ==========================================  ==========================================  ==============================================
+======  ======  ============================================  ==========================================  ==============================================
+Mode    Slack   Start                                         End                                         What dominates
+======  ======  ============================================  ==========================================  ==============================================
+func32  +75.5   ``u_tx_sched/stage_drs[1]``                   ``u_ll_ctrl/ndr_credits[7]``                credit count: decode, OR4 and a five-stage
+                                                                                                          carry chain (FAx1)
+func32  +82.5   ``u_tx_sched/tail_seq[0]``                    ``u_tx_sched/tail_seq[6]``                  sequence number increment
+func32  +83.8   ``u_q_req/g_sync[7].u_rgray_sync/stage[2]``   ``u_q_req/wready_q``                         Gray decode of the read pointer
+func32  +87.2   ``u_tx_sched/tail_seq[0]``                    ``u_tx_sched/outstanding[7]``               outstanding count from the sequence numbers
+func32  +89.3   ``u_tx_sched/tail_seq[0]``                    ``u_tx_sched/outstanding[6]``               the same count
+func16  +314.4  ``u_clk_root/u_rst32_sync/sync``              ``u_clk_root/en32_meta``                    half-period path of the falling-edge chain
+func16  +644.2  ``pcs_rate16``                                ``u_clk_root/sel16_meta``                   one-lclk32-period bound on the rate select
+func16  +644.6  ``pcs_rate16``                                ``u_clk_root/sel32_meta``                   the same bound
+func16  +724.3  ``u_clk_root/en16_q``                         ``u_clk_root/rate16_sel``                   lclk16 to link register, one-period bound
+func16  +729.5  ``emu_s2m_hdr_data[0]``                       ``u_emu_s2m/drop_hdr[14]``                  1.8 ns port budget and the drop counter
+shift   +644.2  ``pcs_rate16``                                ``u_clk_root/sel16_meta``                   one-lclk32-period bound on the rate select
+shift   +644.6  ``pcs_rate16``                                ``u_clk_root/sel32_meta``                   the same bound
+shift   +827.4  ``u_clk_root/u_rst32_sync/meta``              ``u_clk_root/u_rst32_sync/sync``            reset synchronizer on lclk32
+shift   +829.3  ``u_clk_root/sel32_q``                        ``u_clk_root/en32_meta``                    falling-edge chain on lclk32
+shift   +845.3  ``u_clk_root/en32_q``                         ``u_clk_root/en16_meta``                    one-period bound between the enable chains
+======  ======  ============================================  ==========================================  ==============================================
 
 The worst hold paths at the fast corner were, in func32, from
 ``u_tx_pack/skid_flit[31]`` to ``u_tx_pack/tx_flit[5]`` at +5.8 ps, a direct

@@ -2,9 +2,9 @@
 .. 17_netlist_rate_change.rst  Rate changes on the routed netlist with delays
 .. ============================================================================
 
-===================================================
+==========================================
 Run 17: rate changes on the routed netlist
-===================================================
+==========================================
 
 The rate change was simulated on the routed netlist of the whole block with
 the layout's delays, at the slow and the fast corner, by
@@ -157,3 +157,27 @@ Open and unchecked
   typical-only views.
 * The register port is only read at the end, and scan and the emulator
   reset are not exercised here.
+
+Release layout
+==============
+
+``make signoff`` ran the same target on the release layout (run 15, commit
+c9cd54c), seed 1, as part of run 18. Annotation was complete at both corners
+(56,269 of 56,269 cells, every IOPATH, INTERCONNECT and TIMINGCHECK entry,
+14 of 14 macros).
+
+* At the fast corner the run went through: 8,164 flits toward the block and
+  8,163 toward the host, ten stops of the root and one link reset, and no
+  edge counted twice. The shortest low phases were 0.499 ns at the root
+  multiplexer output and 0.493 ns at ``r0_flit[0]``, under the 0.5 ns limit
+  in every 32 GT/s cycle, as before. The run took 38 s.
+* At the slow corner the clock pin of ``u_tx_pack/tx_flit[0]`` turned unknown
+  at 84.8 ns, behind its clock gate, and the link never came up from the
+  random start state of seed 1 (``lnk_ll_up`` unknown), so no flit moved.
+  The same seed did the same on the first release candidate (run 14), and
+  seed 2 on that layout carried 9,285 flits each way at both corners and
+  failed on the duty limit alone. The cause of the unknown state was not
+  traced; the RTL four-state runs show no unknown control output after reset.
+
+Both corners fail the check, and ``make signoff`` ends with it failing.
+

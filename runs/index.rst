@@ -32,6 +32,9 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 13      ``13_route_capacity``       GRT        +55.9     0      +5.4      1         n/a    10,896 um2 cells
 14      ``14_release_candidate``    sign-off   +75.0     0      +3.3      1         0      die 352.08 x 176.04 um
 15      ``15_final_layout``         GDS        +75.5     0      +4.4      29        0      die 352.08 x 176.04 um
+16      ``16_link_tree``            views      n/a       n/a    n/a       n/a       n/a    die 352.08 x 176.04 um
+17      ``17_netlist_rate_change``  netlist    n/a       n/a    n/a       n/a       n/a    fail at SS and FF
+18      ``18_release``              sign-off   +82.1     0      +0.09     29        0      die 352.08 x 176.04 um
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Every
