@@ -105,6 +105,9 @@ export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW_DIR)/scripts/route_layers.tcl
+# With the stock 30 rounds the first route stopped with one edge over while
+# it was still clearing edges.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW_DIR)/scripts/route_repair.tcl
 

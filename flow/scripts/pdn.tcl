@@ -25,12 +25,14 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 21.60 -of
 
 # Default via arrays above M6 break the deck's cut spacing, so the cut pitch is
 # set on every connection that crosses V6 or V8. The stack from M5 to M8 is cut
-# to six rows, because its M6 landing pads otherwise take the full height of the
-# M8 strap and break the 0.64 um width limit of M6 (502 markers at 15 rows).
+# to three rows. At 15 its M6 landing pads broke the 0.64 um width limit of M6,
+# and at six they closed most M6 tracks of the gcells under each M8 strap where
+# an M5 strap crosses it, so global routing overflowed there beside the macros.
+# Three rows left the drop at 1.29%, as with six.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------

@@ -56,6 +56,12 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# The update above reroutes only the nets that repair touched, with a few
+# rounds of rip-up around them, and left edges over capacity that a whole
+# route of the same placement clears. The block is routed again whole.
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
 estimate_parasitics -global_routing
 report_modes "after repair"
 
