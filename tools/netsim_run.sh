@@ -12,6 +12,11 @@ limit=${NETSIM_TIMEOUT:-1800}
 mtm=max
 [ "$NETSIM_CORNER" = fast ] && mtm=min
 
+# The bench holds the nets on the clock pins at 0 until its clocks start,
+# by a list written here for this netlist
+python3 "$(dirname "$NETSIM_BENCH")/clock_nets.py" --netlist "$NETSIM_NETLIST" \
+  --out "$out/clock_nets.svh" > "$out/clock_nets.log" 2>&1 || { cat "$out/clock_nets.log"; exit 2; }
+
 # Registers start random, since four-state X from power-up never clears in
 # the netlist. Timing checks only report, and the verdict reads the report.
 # Output port wires are annotated too, which poppy leaves out by default,
@@ -19,7 +24,7 @@ mtm=max
 # to nothing. The slow corner takes the SDF's maximum delays, the fast one
 # its minimum.
 start=$(date +%s)
-timeout "$limit" poppy sim -f "$NETSIM_CELL_LIST" "$NETSIM_NETLIST" -F "$NETSIM_BENCH" \
+timeout "$limit" poppy sim -f "$NETSIM_CELL_LIST" "$NETSIM_NETLIST" -F "$NETSIM_BENCH" +incdir+"$out" \
   --top netlist_tb --seed "$seed" --threads "$threads" -initreg "random:$seed" \
   --timescale-override 1ns/100fs -sdf "$mtm:netlist_tb.dut=$out/$NETSIM_DESIGN.sdf" -sdf_mtm "$mtm" \
   -sdf_port_wires -tchk_report "$out/tchk.tsv" "+seed=$seed" ${NETSIM_EXTRA:-} \
