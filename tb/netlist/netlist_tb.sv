@@ -13,6 +13,7 @@ module netlist_tb;
   // ==========================================================================
   // Clocks, resets and ports
   // ==========================================================================
+  localparam real START_NS       = 2.0;
   localparam real PERIOD_NS      = 1.0;
   localparam real OFFSET16_NS    = 0.25;
   localparam real ECLK_NS        = 4.0;
@@ -127,7 +128,7 @@ module netlist_tb;
   // lclk16 rises a quarter period after lclk32, so that every edge at the
   // root belongs to exactly one source edge
   initial begin
-    #(PERIOD_NS / 2);
+    #(START_NS + PERIOD_NS / 2);
     forever begin
       lclk32 = 1;
       #(PERIOD_NS / 2) lclk32 = 0;
@@ -136,7 +137,7 @@ module netlist_tb;
   end
 
   initial begin
-    #(PERIOD_NS / 2 + OFFSET16_NS);
+    #(START_NS + PERIOD_NS / 2 + OFFSET16_NS);
     forever begin
       lclk16 = 1;
       #(PERIOD_NS) lclk16 = 0;
@@ -145,7 +146,7 @@ module netlist_tb;
   end
 
   initial begin
-    #1.7;
+    #(START_NS + 1.7);
     forever begin
       eclk = 1;
       #(ECLK_NS / 2) eclk = 0;
@@ -154,12 +155,34 @@ module netlist_tb;
   end
 
   initial begin
-    #3.3;
+    #(START_NS + 3.3);
     forever begin
       rclk = 1;
       #(RCLK_NS / 2) rclk = 0;
       #(RCLK_NS / 2);
     end
+  end
+
+  // ==========================================================================
+  // Clock pins at power-up
+  // ==========================================================================
+  // The nets on the clock pins are held at 0 until the clocks start, and must
+  // read 0 once released. Left alone they stay X for the insertion delay of
+  // the tree, and the kit's flop tables turn a register X on any data change
+  // under an X clock, which undid half the random start at the slow corner.
+  `include "clock_nets.svh"
+
+  initial begin
+    int unsettled;
+    clock_nets_hold();
+    #(START_NS);
+    clock_nets_release();
+    #0;
+    unsettled = clock_nets_unsettled();
+    $display("clock pin nets held at 0 until %0.3f ns: %0d, %0d of them not at 0 when released",
+             START_NS, CLOCK_NETS, unsettled);
+    if (unsettled != 0)
+      bench_fail($sformatf("%0d clock pin nets not at 0 when released", unsettled));
   end
 
   // ==========================================================================
