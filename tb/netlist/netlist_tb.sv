@@ -244,12 +244,14 @@ module netlist_tb;
   always @(posedge lclk16) lclk16_rise_ns = $realtime;
   always @(posedge eclk)   eclk_rise_ns   = $realtime;
 
+  // lnk_rate16_sel is undefined until the link is up, and may still hold its
+  // start value at the first edges, so the clock is the one pcs_rate16 selects
   task automatic measure_link_arrival();
     real sum;
     sum = 0.0;
     repeat (8) begin
       @(posedge dut.\u_lnk_rx/r0_valid$_SDFF_PP0_ .CLK);
-      sum += $realtime - (lnk_rate16_sel === 1'b1 ? lclk16_rise_ns : lclk32_rise_ns);
+      sum += $realtime - (pcs_rate16 ? lclk16_rise_ns : lclk32_rise_ns);
     end
     link_arrival_ns = sum / 8;
     if (link_arrival_ns < SKEW_NS || link_arrival_ns > PERIOD_NS / 2 - 2 * SKEW_NS)
