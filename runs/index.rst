@@ -36,6 +36,7 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 17      ``17_netlist_rate_change``  netlist    n/a       n/a    n/a       n/a       n/a    fail at SS and FF
 18      ``18_release``              sign-off   +82.1     0      +0.09     29        0      die 352.08 x 176.04 um
 19      ``19_netlist_x_trace``      netlist    n/a       n/a    n/a       n/a       n/a    link up at SS and FF, 3 seeds
+20      ``20_route_overflow``       GDS        +29.9     0      +3.2      0         0      die 352.08 x 176.04 um
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Every
