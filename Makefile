@@ -353,12 +353,14 @@ equivalence: $(EQ_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The hand-off views come first, since the sign-off compares the committed
-# pin order with the one just built. The project's own scripts and the
+# pin order with the one just built. The run holds the release bars, so only
+# the design's own bench counts for coverage and mutants, and the slow
+# [[fault]] entries are planted too. The project's own scripts and the
 # netlist run go on even when the command fails, and the run renews
 # runs/signoff.csv.
 signoff: views
 	status=0; \
-	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP).toml --release --record --out $(BUILD)/signoff || status=1; \
 	OWN_RESULTS=$(RESULTS) signoff/scripts/run_own.sh || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
