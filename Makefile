@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth depths floorplan place cts route final timing views view-files picture \
-        tree-report bench netlist-rate-change signoff equivalence early ci clean FORCE
+        tree-report bench netlist-rate-change signoff signoff-record equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -353,14 +353,18 @@ equivalence: $(EQ_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The hand-off views come first, since the sign-off compares the committed
-# pin order with the one just built. The run holds the release bars, so only
-# the design's own bench counts for coverage and mutants, and the slow
-# [[fault]] entries are planted too. The project's own scripts and the
-# netlist run go on even when the command fails, and the run renews
-# runs/signoff.csv.
+# pin order with the one just built. A release run compares its figures with
+# runs/signoff.csv, so signoff-record writes that file from a run of its own
+# on the same layout, and it is committed before the release run. The release
+# run holds the release bars: only the design's own bench counts for coverage
+# and mutants, and the slow [[fault]] entries are planted too. The project's
+# own scripts and the netlist run go on even when the command fails.
+signoff-record: views
+	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff
+
 signoff: views
 	status=0; \
-	signoff run signoff/$(TOP).toml --release --record --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP).toml --release --out $(BUILD)/signoff || status=1; \
 	OWN_RESULTS=$(RESULTS) signoff/scripts/run_own.sh || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
