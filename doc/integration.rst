@@ -206,17 +206,17 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 edge. The arrivals below place that edge against the clock at the pins.
 
 The link tree was measured by ``make tree-report`` on the routed block of
-release 1.0 (run record "Run 15: final layout of release 1.0"). Arrivals are
-late, with the mode's derates, from the clock pin to each clock pin of the
-tree. Insertion and skew are given in the following table.
+release 1.1 (run record "Run 20: global routing with no edge over capacity").
+Arrivals are late, with the mode's derates, from the clock pin to each clock
+pin of the tree. Insertion and skew are given in the following table.
 
 ======  ======  ==========  ==============  =============  =========
 Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
 ======  ======  ==========  ==============  =============  =========
-slow    func32  16,467      323.2           249.7          73.5
-slow    func16  16,467      323.4           250.0          73.4
-fast    func32  16,467      210.9           164.1          46.8
-fast    func16  16,467      210.8           164.0          46.8
+slow    func32  16,467      335.3           267.2          68.1
+slow    func16  16,467      335.3           267.2          68.1
+fast    func32  16,467      221.7           170.8          51.0
+fast    func16  16,467      221.5           170.6          50.9
 ======  ======  ==========  ==============  =============  =========
 
 The specification's limits are 350 ps of insertion and 80 ps of skew in each
@@ -226,14 +226,14 @@ table. R0 registers take ``lnk_rx_*`` and T3 registers drive ``lnk_tx_*``.
 ======  =========  =====  ================  ================  ===============
 Corner  Registers  Count  func32 mean (ps)  func16 mean (ps)  Difference (ps)
 ======  =========  =====  ================  ================  ===============
-slow    R0         528    303.5             303.7             -0.2
-slow    T3         528    303.3             303.6             -0.2
-fast    R0         528    198.3             198.3             +0.1
-fast    T3         528    198.7             198.6             +0.1
+slow    R0         528    308.8             308.9             -0.1
+slow    T3         528    316.2             316.3             -0.1
+fast    R0         528    200.9             200.7             +0.2
+fast    T3         528    206.1             205.9             +0.2
 ======  =========  =====  ================  ================  ===============
 
-No host port register differs between the rates by more than 0.2 ps at the
-slow corner and 0.1 ps at the fast corner, against the limit of 25 ps, so the
+No host port register differs between the rates by more than 0.1 ps at the
+slow corner and 0.2 ps at the fast corner, against the limit of 25 ps, so the
 PCS can keep one fixed budget for both rates. The earliest clock pins are
 those of the SRAM macros, which are scheduled ahead of the registers that
 write into them to meet the macros' hold without delay cells.
