@@ -102,7 +102,7 @@
       "+test=emu_stall",
       "+test=reset_link",
       "+test=reset_emu",
-      "+test=reset_cfg",
+      "+test=reset_cfg +then=test_mode",
       "+test=poison_viral",
       "+test=random +seed=1",
       "+test=random2 +seed=2"

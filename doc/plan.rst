@@ -805,7 +805,8 @@ host's messages, and the host-bound sequence from the emulator's. The
 self-checking testbench is written from the interface specification by someone
 other than the RTL's author. It has twelve runs, selected by ``+test=NAME``, as
 listed in the following table. Every run starts from reset, and its PCS model
-moves flits only while ``lnk_ll_up`` is high.
+moves flits only while ``lnk_ll_up`` is high. The reset_cfg run is given
+``+then=test_mode`` and goes on into test mode once its traffic has drained.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +839,12 @@ moves flits only while ``lnk_ll_up`` is high.
      - ``rst_emu_n`` alone in mid-traffic, the link up, viral to the host, no
        half messages
    * - reset_cfg
-     - ``rst_cfg_n`` alone during register traffic, the register map
+     - ``rst_cfg_n`` alone during register traffic, the register map. Then
+       test mode: all three resets held while ``test_mode`` rises, sclk on
+       the link root and the eclk and rclk test multiplexers with the
+       functional clocks running, outputs moving only on sclk, input or
+       reset edges, traffic and register accesses on sclk, sclk stopped in
+       mid-traffic, reset pulses around the synchronizers with sclk stopped
    * - poison_viral
      - poison on every path end to end, viral both ways
    * - random

@@ -19,6 +19,7 @@ module cxlsa_tb;
   localparam real SCLK_NS   = 10.0;
 
   real    period_ns = 1.0;
+  bit     test_phase = 0;
 
   logic         lclk32 = 0;
   logic         lclk16 = 0;
@@ -154,9 +155,10 @@ module cxlsa_tb;
     end
   end
 
-  initial forever begin
-    #(SCLK_NS / 2) sclk = ~sclk;
-  end
+  // The test-mode phase drives sclk itself once it starts
+  initial
+    while (!test_phase)
+      #(SCLK_NS / 2) sclk = ~sclk;
 
   // ==========================================================================
   // Bench state
@@ -167,6 +169,7 @@ module cxlsa_tb;
   emulator     emu;
 
   string  test_name;
+  string  then_name;
   bit     trace = 0;
   longint most_unacked = 0;
   int     seed = 0;
@@ -593,7 +596,7 @@ module cxlsa_tb;
     wait (sb != null);
     #(period_ns / 2 - SKEW);
     k = 0;
-    forever begin
+    while (!test_phase) begin
       if (lnk_rate16_sel !== 1'b1 || k % 2 == 0) begin
         link_step();
         #(2 * SKEW);
@@ -627,7 +630,7 @@ module cxlsa_tb;
   initial begin
     wait (emu != null);
     #(1.7 - 0.1);
-    forever begin
+    while (!test_phase) begin
       eclk_cycle++;
       if (rst_lnk_n !== 1'b1)
         lnk_flush_cycles++;
@@ -915,12 +918,17 @@ module cxlsa_tb;
   // Runs
   // ==========================================================================
   `include "cxlsa_tb_runs.svh"
+  `include "cxlsa_tb_test_mode.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    if (then_name != "" && then_name != "test_mode")
+      bench_fail($sformatf("unknown follow-on run %s", then_name));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
 
@@ -955,7 +963,8 @@ module cxlsa_tb;
     fork
       begin
         #(test_name == "workload" ? 60000 : 40000);
-        bench_fail($sformatf("watchdog: run %s did not finish", test_name));
+        if (!test_phase)
+          bench_fail($sformatf("watchdog: run %s did not finish", test_name));
       end
     join_none
 
@@ -1004,6 +1013,10 @@ module cxlsa_tb;
              host.acks_discarded, held_acks_sent);
     $display("emulator: %0d Req and %0d RwD taken, %0d lines, %0d answers given, %0d link and %0d emulator resets",
              emu.taken_req, emu.taken_rwd, emu.lines_taken, emu.given, lnk_resets, emu_resets);
+
+    if (then_name == "test_mode")
+      run_test_mode();
+
     if (!failed)
       $display("BENCH PASS");
     $finish;
