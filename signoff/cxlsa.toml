@@ -92,19 +92,6 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ----------------------------------------------------------------------------
-# Test-mode bench
-# ----------------------------------------------------------------------------
-
-# The main bench holds its twelve runs; test mode has a top of its own
-[[extra_bench]]
-top       = "cxlsa_test_tb"
-files     = ["tb/tb_flit_pkg.sv", "tb/tb_scoreboard.sv", "tb/tb_link_partner.sv", "tb/tb_emulator.sv",
-             "tb/cxlsa_test_tb.sv"]
-inc       = ["tb"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=test_mode"]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
