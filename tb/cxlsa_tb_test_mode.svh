@@ -1,186 +1,18 @@
 // ============================================================================
-// cxlsa_test_tb.sv  Test-mode testbench with sclk on every tree
+// cxlsa_tb_test_mode.svh  Test-mode phase with sclk on every tree
 // ============================================================================
-`timescale 1ns/1ps
 
-module cxlsa_test_tb;
-  import tb_flit_pkg::*;
-  import tb_score_pkg::*;
-  import tb_partner_pkg::*;
-  import tb_emu_pkg::*;
-
-  // ==========================================================================
-  // Clocks, resets and ports
-  // ==========================================================================
-  localparam real ECLK_NS   = 4.0;
-  localparam real RCLK_NS   = 10.0;
-  localparam real SCLK_NS   = 10.0;
   localparam real SAMPLE_NS = 1.0;
   localparam real DRIVE_NS  = 1.0;
 
-  real    period_ns = 1.0;
-
-  logic         lclk32 = 0;
-  logic         lclk16 = 0;
-  logic         eclk   = 0;
-  logic         rclk   = 0;
-  logic         sclk   = 0;
-  logic         pcs_rate16 = 0;
-  logic         rst_lnk_n  = 0;
-  logic         rst_emu_n  = 0;
-  logic         rst_cfg_n  = 0;
-
-  logic         lnk_rx_valid = 0;
-  logic [527:0] lnk_rx_flit  = '0;
-  logic         lnk_tx_valid;
-  logic [527:0] lnk_tx_flit;
-  logic         lnk_tx_ready = 0;
-  logic         lnk_retrain  = 0;
-  logic         lnk_rate16_sel;
-  logic         lnk_ll_up;
-  logic         lnk_retrain_req;
-
-  logic         emu_m2s_hdr_valid;
-  logic         emu_m2s_hdr_ready = 0;
-  logic [95:0]  emu_m2s_hdr_data;
-  logic         emu_m2s_hdr_poison;
-  logic         emu_m2s_dat_valid;
-  logic         emu_m2s_dat_ready = 0;
-  logic [127:0] emu_m2s_dat_data;
-  logic         emu_m2s_dat_poison;
-  logic         emu_s2m_hdr_valid  = 0;
-  logic         emu_s2m_hdr_ready;
-  logic [95:0]  emu_s2m_hdr_data   = '0;
-  logic         emu_s2m_hdr_poison = 0;
-  logic         emu_s2m_dat_valid  = 0;
-  logic         emu_s2m_dat_ready;
-  logic [127:0] emu_s2m_dat_data   = '0;
-  logic         emu_s2m_dat_poison = 0;
-  logic         emu_m2s_viral;
-  logic         emu_s2m_viral = 0;
-
-  logic         cfg_req   = 0;
-  logic         cfg_write = 0;
-  logic [11:0]  cfg_addr  = '0;
-  logic [31:0]  cfg_wdata = '0;
-  logic         cfg_ack;
-  logic [31:0]  cfg_rdata;
-
-  logic         scan_en   = 0;
-  logic         test_mode = 1;
-  logic [15:0]  scan_in   = '0;
-  logic [15:0]  scan_out;
-
-  cxlsa dut (
-    .lclk32             (lclk32),
-    .lclk16             (lclk16),
-    .pcs_rate16         (pcs_rate16),
-    .eclk               (eclk),
-    .rclk               (rclk),
-    .sclk               (sclk),
-    .rst_lnk_n          (rst_lnk_n),
-    .rst_emu_n          (rst_emu_n),
-    .rst_cfg_n          (rst_cfg_n),
-    .lnk_rx_valid       (lnk_rx_valid),
-    .lnk_rx_flit        (lnk_rx_flit),
-    .lnk_tx_valid       (lnk_tx_valid),
-    .lnk_tx_flit        (lnk_tx_flit),
-    .lnk_tx_ready       (lnk_tx_ready),
-    .lnk_retrain        (lnk_retrain),
-    .lnk_rate16_sel     (lnk_rate16_sel),
-    .lnk_ll_up          (lnk_ll_up),
-    .lnk_retrain_req    (lnk_retrain_req),
-    .emu_m2s_hdr_valid  (emu_m2s_hdr_valid),
-    .emu_m2s_hdr_ready  (emu_m2s_hdr_ready),
-    .emu_m2s_hdr_data   (emu_m2s_hdr_data),
-    .emu_m2s_hdr_poison (emu_m2s_hdr_poison),
-    .emu_m2s_dat_valid  (emu_m2s_dat_valid),
-    .emu_m2s_dat_ready  (emu_m2s_dat_ready),
-    .emu_m2s_dat_data   (emu_m2s_dat_data),
-    .emu_m2s_dat_poison (emu_m2s_dat_poison),
-    .emu_s2m_hdr_valid  (emu_s2m_hdr_valid),
-    .emu_s2m_hdr_ready  (emu_s2m_hdr_ready),
-    .emu_s2m_hdr_data   (emu_s2m_hdr_data),
-    .emu_s2m_hdr_poison (emu_s2m_hdr_poison),
-    .emu_s2m_dat_valid  (emu_s2m_dat_valid),
-    .emu_s2m_dat_ready  (emu_s2m_dat_ready),
-    .emu_s2m_dat_data   (emu_s2m_dat_data),
-    .emu_s2m_dat_poison (emu_s2m_dat_poison),
-    .emu_m2s_viral      (emu_m2s_viral),
-    .emu_s2m_viral      (emu_s2m_viral),
-    .cfg_req            (cfg_req),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
-    .cfg_ack            (cfg_ack),
-    .cfg_rdata          (cfg_rdata),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode),
-    .scan_in            (scan_in),
-    .scan_out           (scan_out)
-  );
-
-  // The functional clocks keep running in test mode, so that any of them
-  // that leaks past a test multiplexer moves an output off an sclk edge
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
-    #(period_ns / 2);
-    forever begin
-      lclk32 = 1;
-      lclk16 = 1;
-      #(period_ns / 2) lclk32 = 0;
-      #(period_ns / 2) lclk32 = 1;
-      lclk16 = 0;
-      #(period_ns / 2) lclk32 = 0;
-      #(period_ns / 2);
-    end
-  end
-
-  initial begin
-    #1.7;
-    forever begin
-      eclk = 1;
-      #(ECLK_NS / 2) eclk = 0;
-      #(ECLK_NS / 2);
-    end
-  end
-
-  initial begin
-    #3.3;
-    forever begin
-      rclk = 1;
-      #(RCLK_NS / 2) rclk = 0;
-      #(RCLK_NS / 2);
-    end
-  end
-
-  // ==========================================================================
-  // Bench state
-  // ==========================================================================
-  scoreboard   sb;
-  link_partner host;
-  emulator     emu;
-
-  string  test_name;
-  int     seed = 0;
-  int     tag_next = 1;
-  longint sclk_cycles = 0;
-  longint flits_taken = 0;
-
   // sclk edges and input changes, the only instants at which an output may move
-  bit     sclk_run = 1;
   bit     watch = 0;
+  bit     sclk_run = 1;
   real    sclk_rise_ns = -1.0;
   real    drive_ns = -1.0;
   real    reset_ns = -1.0;
-
-  // PCS model
-  bit           tx_ready_q = 0;
-  bit           ll_up_q = 0;
-  logic         next_rx_valid = 0;
-  logic [527:0] next_rx_flit = '0;
-  logic         next_tx_ready = 0;
+  longint sclk_cycles = 0;
+  longint flits_taken = 0;
 
   // ==========================================================================
   // Output timing
@@ -193,30 +25,9 @@ module cxlsa_test_tb;
                            $realtime - sclk_rise_ns));
 
   // ==========================================================================
-  // Link and emulator sides, one step per sclk cycle
+  // Tester: link and emulator sides, one step per sclk cycle
   // ==========================================================================
-  function automatic msg_t new_msg(input int cls);
-    msg_t m;
-    m.hdr         = make_hdr(cls, 0, tag_next);
-    m.line        = cls == CLS_RWD ? random_line() : '0;
-    m.beat_poison = 4'b0;
-    m.pin_poison  = 0;
-    m.sent_ns     = 0.0;
-    m.id          = tag_next;
-    m.epoch       = 0;
-    m.lossable    = 0;
-    tag_next++;
-    return m;
-  endfunction
-
-  function automatic void queue_msgs(input int nreq, input int nrwd);
-    repeat (nreq)
-      host.txq0.push_back(new_msg(CLS_REQ));
-    repeat (nrwd)
-      host.txq1.push_back(new_msg(CLS_RWD));
-  endfunction
-
-  function automatic void link_step();
+  function automatic void tester_link_step();
     logic [527:0] f;
 
     if (tx_ready_q && lnk_tx_valid === 1'b1 && lnk_ll_up === 1'b1) begin
@@ -253,14 +64,14 @@ module cxlsa_test_tb;
     end
   endfunction
 
-  function automatic void emu_step();
+  function automatic void tester_emu_step();
     if (rst_emu_n === 1'b1)
       emu.step(emu_m2s_hdr_valid === 1'b1, emu_m2s_hdr_data, emu_m2s_hdr_poison === 1'b1,
                emu_m2s_dat_valid === 1'b1, emu_m2s_dat_data, emu_m2s_dat_poison === 1'b1,
                emu_s2m_hdr_ready === 1'b1, emu_s2m_dat_ready === 1'b1);
   endfunction
 
-  function automatic void drive_inputs();
+  function automatic void tester_drive();
     drive_ns           = $realtime;
     tx_ready_q         = next_tx_ready;
     lnk_tx_ready       = next_tx_ready;
@@ -276,44 +87,39 @@ module cxlsa_test_tb;
     emu_s2m_dat_poison = emu.o_s2m_dat_poison;
   endfunction
 
-  // The tester makes sclk itself, so it knows each edge ahead: outputs are
+  // The tester makes sclk itself, so it knows each edge ahead. Outputs are
   // read SAMPLE_NS before the rising edge and inputs change DRIVE_NS after it.
   // A stopped sclk stays low.
-  initial begin
-    wait (emu != null);
+  task automatic tester_clock();
     #(SCLK_NS / 2 - SAMPLE_NS);
     forever begin
       if (sclk_run) begin
-        link_step();
-        emu_step();
+        tester_link_step();
+        tester_emu_step();
         #(SAMPLE_NS);
         sclk         = 1;
         sclk_rise_ns = $realtime;
         sclk_cycles++;
         #(DRIVE_NS);
-        drive_inputs();
+        tester_drive();
         #(SCLK_NS / 2 - DRIVE_NS);
         sclk = 0;
         #(SCLK_NS / 2 - SAMPLE_NS);
       end else
         #(SCLK_NS);
     end
-  end
+  endtask
 
   // ==========================================================================
-  // Register port, driven like the other inputs
+  // Tester: register port, driven like the other inputs
   // ==========================================================================
-  localparam logic [11:0] REG_ID          = 12'h000;
-  localparam logic [11:0] REG_LINK_STATUS = 12'h008;
-  localparam logic [11:0] REG_SCRATCH     = 12'h024;
-
   task automatic after_edge();
     @(posedge sclk);
     #(DRIVE_NS);
   endtask
 
-  task automatic cfg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata);
+  task automatic tester_cfg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                   output logic [31:0] rdata);
     int n;
     after_edge();
     cfg_req   = 1;
@@ -338,29 +144,23 @@ module cxlsa_test_tb;
     end while (cfg_ack !== 1'b0);
   endtask
 
-  task automatic cfg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] want,
-                            input string what);
+  task automatic tester_cfg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] want,
+                                   input string what);
     logic [31:0] v;
-    cfg_access(0, addr, '0, v);
+    tester_cfg_access(0, addr, '0, v);
     if ((v & mask) !== (want & mask))
       bench_fail($sformatf("%s: register 0x%03h reads %08h, expected %08h under mask %08h",
                            what, addr, v, want, mask));
   endtask
 
   // ==========================================================================
-  // Steps
+  // Tester: waits, sclk control and reset pulses
   // ==========================================================================
-  function automatic bit drained();
-    return host.txq0.size() == 0 && host.txq1.size() == 0 && host.data_q.size() == 0 &&
-           sb.all_owed() == 0 && emu.pend.size() == 0 && emu.hdr_seq.size() == 0 &&
-           emu.line_seq.size() == 0 && emu.line_wait.size() == 0;
-  endfunction
-
   task automatic wait_sclk(input int n);
     repeat (n) @(posedge sclk);
   endtask
 
-  task automatic wait_drained(input string what);
+  task automatic tester_wait_drained(input string what);
     int n;
     n = 0;
     while (!drained() || host.unacked_protocol() != 0 || host.crd_tx0 != host.window0 ||
@@ -374,7 +174,7 @@ module cxlsa_test_tb;
     end
   endtask
 
-  task automatic wait_up(input string what);
+  task automatic tester_wait_up(input string what);
     int n;
     n = 0;
     while (!(lnk_ll_up === 1'b1 && host.up)) begin
@@ -439,33 +239,68 @@ module cxlsa_test_tb;
   endfunction
 
   // ==========================================================================
-  // Run
+  // Test-mode phase, after a functional run has drained
   // ==========================================================================
-  initial begin
+  task automatic run_test_mode();
     logic [527:0] held_flit;
     logic [95:0]  held_hdr;
     logic [31:0]  v;
     int           n;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "test_mode";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
+    // Functional processes stop
+    test_phase = 1;
+    checks_on  = 0;
+    traffic_on = 0;
+    #20;
 
-    sb   = new();
-    host = new("host", 0);
-    emu  = new(sb);
+    // Every reset held with the functional clocks running, inputs idle
+    rst_lnk_n          = 0;
+    rst_emu_n          = 0;
+    rst_cfg_n          = 0;
+    sclk               = 0;
+    lnk_rx_valid       = 0;
+    lnk_rx_flit        = '0;
+    lnk_tx_ready       = 0;
+    lnk_retrain        = 0;
+    emu_m2s_hdr_ready  = 0;
+    emu_m2s_dat_ready  = 0;
+    emu_s2m_hdr_valid  = 0;
+    emu_s2m_hdr_data   = '0;
+    emu_s2m_hdr_poison = 0;
+    emu_s2m_dat_valid  = 0;
+    emu_s2m_dat_data   = '0;
+    emu_s2m_dat_poison = 0;
+    emu_s2m_viral      = 0;
+    cfg_req            = 0;
+    cfg_write          = 0;
+    cfg_addr           = '0;
+    cfg_wdata          = '0;
+    tx_ready_q         = 0;
+    ll_up_q            = 0;
+    next_tx_ready      = 0;
+    next_rx_valid      = 0;
+    next_rx_flit       = '0;
+    #50;
+
+    // test_mode rises only while every domain is held in reset, because it
+    // is static in operation and the tree clocks may glitch as it changes
+    test_mode = 1;
+    sb        = new();
+    host      = new("host", 0);
+    emu       = new(sb);
     host.spread_slots = 1;
-
+    tag_next  = 1;
+    fork
+      tester_clock();
+    join_none
     fork
       begin
         #60000;
-        bench_fail($sformatf("watchdog: run %s did not finish", test_name));
+        bench_fail("watchdog: the test-mode phase did not finish");
       end
     join_none
 
-    // Power-up in test mode: the synchronous resets act on sclk edges
+    // Resets released on sclk, the synchronizers bypassed
     #50;
     watch = 1;
     wait_sclk(8);
@@ -484,24 +319,24 @@ module cxlsa_test_tb;
     $display("test_mode: lnk_ll_up %0d sclk cycles after the resets", n);
     emu.enabled = 1;
     emu.clear();
-    wait_up("power-up");
+    tester_wait_up("test-mode power-up");
 
     // Register port on sclk
-    cfg_expect(REG_ID, 32'hFFFF_FFFF, 32'hC51A_0001, "ID in test mode");
-    cfg_access(1, REG_SCRATCH, 32'h5A5A_0F0F, v);
-    cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h5A5A_0F0F, "SCRATCH in test mode");
-    cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS in test mode");
+    tester_cfg_expect(REG_ID, 32'hFFFF_FFFF, 32'hC51A_0001, "ID in test mode");
+    tester_cfg_access(1, REG_SCRATCH, 32'h5A5A_0F0F, v);
+    tester_cfg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h5A5A_0F0F, "SCRATCH in test mode");
+    tester_cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS in test mode");
 
     // Traffic both ways at one flit per sclk cycle
     emu.delay_max    = 4;
     emu.random_order = 1;
-    queue_msgs(24, 16);
-    wait_drained("traffic in test mode");
+    queue_msgs(24, 16, 0);
+    tester_wait_drained("traffic in test mode");
 
-    // sclk stopped in mid-traffic, with every functional clock running:
-    // no domain may move, and the messages must still arrive whole
+    // sclk stopped in mid-traffic with every functional clock running. No
+    // domain may move, and the messages must still arrive whole.
     emu.hdr_ready_pct = 50;
-    queue_msgs(24, 16);
+    queue_msgs(24, 16, 0);
     n = 0;
     while (emu.taken_req + emu.taken_rwd < 8) begin
       wait_sclk(1);
@@ -517,7 +352,7 @@ module cxlsa_test_tb;
       bench_fail("an output moved while sclk was stopped");
     start_sclk();
     emu.hdr_ready_pct = 100;
-    wait_drained("traffic across a stopped sclk");
+    tester_wait_drained("traffic across a stopped sclk");
 
     // The register port waits for sclk, not rclk
     stop_sclk();
@@ -548,8 +383,8 @@ module cxlsa_test_tb;
     cfg_req = 0;
     while (cfg_ack !== 1'b0)
       after_edge();
-    queue_msgs(8, 8);
-    wait_drained("traffic after the reset pulses");
+    queue_msgs(8, 8, 0);
+    tester_wait_drained("traffic after the reset pulses");
     if (host.resets != 0)
       bench_fail("the host link layer restarted after reset pulses with sclk stopped");
 
@@ -564,19 +399,14 @@ module cxlsa_test_tb;
     after_edge();
     rst_lnk_n = 1;
     reset_ns  = $realtime;
-    wait_up("link reset in test mode");
+    tester_wait_up("link reset in test mode");
     if (host.resets != 1)
       bench_fail($sformatf("the host saw %0d link restarts, one expected", host.resets));
-    cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS after the link reset");
-    queue_msgs(8, 8);
-    wait_drained("traffic after the link reset");
+    tester_cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS after the link reset");
+    queue_msgs(8, 8, 0);
+    tester_wait_drained("traffic after the link reset");
 
-    $display("scoreboard: %s", sb.summary());
+    $display("test_mode scoreboard: %s", sb.summary());
     $display("test_mode: %0d sclk cycles, %0d flits from the block, %0d Req and %0d RwD taken by the emulator, %0d answers",
              sclk_cycles, flits_taken, emu.taken_req, emu.taken_rwd, emu.given);
-    if (!failed)
-      $display("BENCH PASS");
-    $finish;
-  end
-
-endmodule
+  endtask
