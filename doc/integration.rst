@@ -206,7 +206,7 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 edge. The arrivals below place that edge against the clock at the pins.
 
 The link tree was measured by ``make tree-report`` on the routed block of
-release 1.1 (run record "Run 20: global routing with no edge over capacity").
+release 1.2 (run record "Run 20: global routing with no edge over capacity").
 Arrivals are late, with the mode's derates, from the clock pin to each clock
 pin of the tree. Insertion and skew are given in the following table.
 
@@ -419,8 +419,8 @@ resets during shift.
 
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
 netlist of the run record "Run 16: hand-off views and link tree per rate",
-and the scan shift script gave the same lengths on the layout of release 1.1
-(run record "Run 21: release 1.1, make signoff from a fresh clone"). They are
+and the scan shift script gave the same lengths on the layout of release 1.2
+(run record "Run 23: release 1.2, make signoff from a fresh clone"). They are
 given in the following table.
 
 =========  =====  =====  ==========
@@ -444,7 +444,7 @@ was shifted in, which the test program must allow for.
 ---------
 
 Sign-off estimated 86.4 mW for the block at the typical corner, with the
-activity of the testbench's workload run (run record "Run 21: release 1.1,
+activity of the testbench's workload run (run record "Run 23: release 1.2,
 make signoff from a fresh clone"). Sign-off gives 73.3 mW of it to the
 macros and 4.5 mW to the clock nets. The specification sets 3.0 mW for each
 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro as the analysis
@@ -457,7 +457,7 @@ The block is fed through its M9 straps. The specification holds static IR
 drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
 measured from those pins with the power of section 8.1. Sign-off measured
 1.29% (9.0 mV) on VDD and 1.10% (7.7 mV) on VSS, both at the response queue
-macro ``u_q_rsp/u_mem_hi`` (run record "Run 21: release 1.1, make signoff
+macro ``u_q_rsp/u_mem_hi`` (run record "Run 23: release 1.2, make signoff
 from a fresh clone"). The block is flat and spends the whole 2% itself. In
 the chip the drops of the levels add, so the chip's grid up to the block's M9
 pins needs a share of its own on top of the block's.
@@ -473,7 +473,7 @@ The following figures are estimates and must be read as such.
   not on a model of the macros, and so does its share of the IR drop.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
-* The figures of sections 4.3, 7 and 8 come from the layout of release 1.1
+* The figures of sections 4.3, 7 and 8 come from the layout of release 1.2
   (run records "Run 20: global routing with no edge over capacity" and "Run
-  21: release 1.1, make signoff from a fresh clone"). They are renewed with
+  23: release 1.2, make signoff from a fresh clone"). They are renewed with
   every new layout.

@@ -39,6 +39,7 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 20      ``20_route_overflow``       GDS        +29.9     0      +3.2      0         0      die 352.08 x 176.04 um
 21      ``21_release``              sign-off   +37.6     0      +1.0      0         0      die 352.08 x 176.04 um
 22      ``22_test_mode_in_bench``   bench      n/a       n/a    n/a       n/a       n/a    mutants 28 of 30, 19 of 20
+23      ``23_release``              sign-off   +37.6     0      +1.0      0         0      die 352.08 x 176.04 um
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Every
