@@ -97,9 +97,9 @@ eq_run = cd $(1) && $(EQCHECK_EXE) --config job.yaml > $(2) 2>&1; status=$$?; \
 # $(call simulate,file list,top,seed,log)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); false; }
 
-# $(call netlist_run,corner folder,corner,netlist,cell list,seed,plusargs):
+# $(call netlist_run,corner folder,corner,netlist,cell list,seed,plusargs,bench folder):
 # the routed netlist with the folder's SDF, judged by netsim_check.py
 netlist_run = NETSIM_OUT=$(1) NETSIM_CORNER=$(2) NETSIM_NETLIST=$(3) NETSIM_CELL_LIST=$(4) \
               NETSIM_SEED=$(5) NETSIM_EXTRA='$(6)' NETSIM_DESIGN=$(TOP) \
-              NETSIM_BENCH=tb/netlist/netlist_tb.f NETSIM_WAIVERS=tb/netlist/async_checks.txt \
+              NETSIM_BENCH=$(7)/netlist_tb.f NETSIM_WAIVERS=$(7)/async_checks.txt \
               tools/netsim_run.sh
