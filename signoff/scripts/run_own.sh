@@ -88,6 +88,7 @@ run own_clock_tree openroad -no_init -no_splash -threads "$TREE_THREADS" -exit $
 run own_area_vt python3 $scripts/area_vt.py --def "$placed_def" --lef $area_lefs
 run own_scan_shift python3 $scripts/scan_shift.py --netlist "$netlist" --macros tb/macros/*.sv --work "$out/scan"
 run own_four_state python3 $scripts/four_state.py --work "$out/four_state"
+run own_root_edges openroad -no_init -no_splash -threads 1 -exit $scripts/root_edges.tcl
 
 # ----------------------------------------------------------------------------
 # Pending list
@@ -96,7 +97,7 @@ run own_four_state python3 $scripts/four_state.py --work "$out/four_state"
 # Only this script's own rows are replaced; rows of other checks stay.
 if [ -z "$only" ] && { [ -f "$pending" ] || [ $failed -gt 0 ]; }; then
   touch "$pending"
-  grep -v -E '^own_(clock_tree|area_vt|scan_shift|four_state)[[:space:]]' "$pending" > "$pending.new"
+  grep -v -E '^own_(clock_tree|area_vt|scan_shift|four_state|root_edges)[[:space:]]' "$pending" > "$pending.new"
   for row in "${failures[@]}"; do
     echo "$row" >> "$pending.new"
   done
