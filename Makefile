@@ -18,7 +18,7 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final timing views view-files picture \
+.PHONY: all synth depths floorplan place cts route final eco timing views view-files picture \
         tree-report bench netlist-rate-change signoff signoff-record equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -130,19 +130,97 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb
 
 final: route
 	$(FLOW_MAKE) finish
-	$(MAKE) --no-print-directory timing
+	$(MAKE) --no-print-directory timing VARIANT=base
 	python3 flow/scripts/hold_groups.py $(RESULTS)/6_final.v > $(REPORTS)/hold_groups.txt
 	@cat $(REPORTS)/hold_groups.txt
+
+# ----------------------------------------------------------------------------
+# Link clock root ECO
+# ----------------------------------------------------------------------------
+
+# The release 1.2 layout above is built as it was. The root change is a patch
+# on a copy of the RTL, synthesized again for the equivalence check, and a
+# script on a copy of the routed database, which the stock flow then extracts
+# and streams out as it did the first.
+ECO           := $(BUILD)/eco
+BASE_RTL      := $(RTL_FILES)
+ECO_RTL       := $(addprefix $(ECO)/,$(RTL_FILES))
+ECO_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+ECO_LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/eco
+ECO_REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/eco
+ECO_FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+                 WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 SDC_FILE=$(abspath $(SYNTH_SDC)) \
+                 $(flow_tool)
+
+eco_rtl_inputs   := $(RTL_FILES) design.json eco/clk_root_nand.patch
+eco_rtl_settings := $(synth_settings)
+eco_tb_inputs    := $(wildcard tb/*.sv tb/macros/*.sv tb/netlist/*) eco/netlist_register_phases.patch
+eco_tb_settings  :=
+
+$(ECO)/design.json: $(STAMPS)/eco_rtl.sha
+	rm -rf $(ECO)/rtl
+	@mkdir -p $(ECO)/rtl
+	cp $(BASE_RTL) $(ECO)/rtl/
+	patch -p1 -d $(ECO) < eco/clk_root_nand.patch
+	sed 's|"rtl/|"$(ECO)/rtl/|' design.json > $@
+
+# The netlist bench, with the change that the ECO brings to its clock checks
+$(ECO)/tb/netlist/netlist_tb.f: $(STAMPS)/eco_tb.sha
+	rm -rf $(ECO)/tb
+	@mkdir -p $(ECO)
+	cp -r tb $(ECO)/tb
+	patch -p1 -d $(ECO) < eco/netlist_register_phases.patch
+
+# Synthesis reads RTL_FILES, which here names the patched copy
+$(ECO)/synth/$(TOP).v: RTL_FILES = $(ECO_RTL)
+$(ECO)/synth/$(TOP).v: $(ECO)/design.json tools/synth.tcl tools/tools.mk $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(call synthesize,$@,$(@D)/stages,$(XFIFO_DEPTH),$(@D)/synth.log)
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+eco_inputs   := $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/root_eco.tcl eco/root_edit.tcl \
+                eco/root_cells.tcl flow/config.mk flow/scripts/route_layers.tcl flow/scripts/grid_rc.tcl \
+                tools/tools.mk
+eco_settings := $(synth_settings)
+
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds $(ECO)/synth/$(TOP).v
+	$(MAKE) --no-print-directory timing
+
+# The run target pipes the log through tee, so the log and the new database
+# decide the outcome.
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/root_eco.tcl) RUN_LOG_NAME_STEM=5_5_root_eco \
+	  > $(ECO_LOGS)/5_5_root_eco_make.log 2>&1
+	@if grep -E '^(\[ERROR|Error)' $(ECO_LOGS)/5_5_root_eco.log; then false; fi
+	test -s $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(ECO_LOGS)/6_finish_make.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_finish_make.log; false; }
+	$(ECO_FLOW_MAKE) do-gds > $(ECO_LOGS)/6_gds_make.log 2>&1 || { tail -20 $(ECO_LOGS)/6_gds_make.log; false; }
+	test -s $@
 
 # ----------------------------------------------------------------------------
 # Routed timing by mode and corner
 # ----------------------------------------------------------------------------
 
+# The routed database that is handed over, and that the timing, views, tree
+# report, picture and netlist run below read: the root ECO's, unless VARIANT
+# names another
+VARIANT        ?= eco
+ROUTED_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(VARIANT)
+ROUTED_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(VARIANT)
+ROUTED_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(VARIANT)
+
 MODES        := func32 func16 shift
 CORNERS      := slow fast
 VIEW_CORNERS := slow typical fast
-TIMING       := $(REPORTS)/timing
-ROUTED       := $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+TIMING       := $(ROUTED_REPORTS)/timing
+ROUTED       := $(ROUTED_RESULTS)/6_final.odb $(ROUTED_RESULTS)/6_final.spef
 corner_libs   = $(foreach vt,LVT RVT SLVT,\
                   $(lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -172,8 +250,8 @@ timing: $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(TIMING)/$(mode)_$(
 
 $(TIMING)/%.summary: $(ROUTED) $(SDC_FILES) flow/scripts/mode_timing.tcl
 	@mkdir -p $(@D)
-	TIMING_LIBS='$($(call stem_corner,$*)_libs)' TIMING_ODB=$(RESULTS)/6_final.odb \
-	  TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_SDC=flow/sdc/$(call stem_mode,$*).sdc \
+	TIMING_LIBS='$($(call stem_corner,$*)_libs)' TIMING_ODB=$(ROUTED_RESULTS)/6_final.odb \
+	  TIMING_SPEF=$(ROUTED_RESULTS)/6_final.spef TIMING_SDC=flow/sdc/$(call stem_mode,$*).sdc \
 	  TIMING_MODE=$(call stem_mode,$*) TIMING_CORNER=$(call stem_corner,$*) \
 	  TIMING_REPORT=$(TIMING)/$* TIMING_SDC_OUT=$(TIMING)/$*.sdc \
 	  $(call layout_script,flow/scripts/mode_timing.tcl,$(TIMING)/$*.log)
@@ -183,7 +261,7 @@ $(TIMING)/%.summary: $(ROUTED) $(SDC_FILES) flow/scripts/mode_timing.tcl
 # ----------------------------------------------------------------------------
 
 VIEWS     := $(BUILD)/views
-VIEW_LOGS := $(LOGS)/views
+VIEW_LOGS := $(ROUTED_LOGS)/views
 
 view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(VIEWS)/lib/$(TOP)_$(mode)_$(corner).lib)) \
@@ -191,23 +269,23 @@ view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(foreach mode,$(MODES),$(VIEWS)/sdc/$(TOP)_$(mode).sdc) \
               $(VIEWS)/pcs_pin_order.csv
 
-views: final
+views: eco
 	$(MAKE) --no-print-directory view-files
 
 view-files: $(view_files)
 	@ls -l $(VIEWS) $(VIEWS)/*/
 
-$(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP).%: $(RESULTS)/6_final.%
+$(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP).%: $(ROUTED_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ASAP7 has one set of extraction rules, so every corner gets the same
 # parasitics under its own name.
-$(VIEWS)/spef/$(TOP)_%.spef: $(RESULTS)/6_final.spef
+$(VIEWS)/spef/$(TOP)_%.spef: $(ROUTED_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/scripts/abstract.tcl flow/scripts/abstract_outline.py
+$(VIEWS)/$(TOP).lef: $(ROUTED_RESULTS)/6_final.odb flow/scripts/abstract.tcl flow/scripts/abstract_outline.py
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	VIEW_ODB=$< VIEW_LEF=$(VIEW_LOGS)/$(TOP)_box.lef \
 	  $(call layout_script,flow/scripts/abstract.tcl,$(VIEW_LOGS)/abstract.log)
@@ -219,8 +297,8 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/scripts/abstract.tcl flow/scrip
 # must show none.
 $(VIEWS)/lib/$(TOP)_%.lib: $(ROUTED) $(SDC_FILES) flow/scripts/timing_view.tcl
 	@mkdir -p $(@D) $(VIEW_LOGS)
-	VIEW_LIBS='$($(call stem_corner,$*)_libs)' VIEW_ODB=$(RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=flow/sdc/$(call stem_mode,$*).sdc \
+	VIEW_LIBS='$($(call stem_corner,$*)_libs)' VIEW_ODB=$(ROUTED_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(ROUTED_RESULTS)/6_final.spef VIEW_SDC=flow/sdc/$(call stem_mode,$*).sdc \
 	  VIEW_NAME=$(TOP)_$* VIEW_CELL=$(TOP) VIEW_LIB=$@ \
 	  $(call layout_script,flow/scripts/timing_view.tcl,$(VIEW_LOGS)/$*.log)
 	@if grep -n set_driving_cell $@.sdc; then echo "$@ was written with a driving cell"; rm -f $@; false; fi
@@ -233,14 +311,14 @@ $(VIEWS)/sdc/$(TOP)_%.sdc: $(TIMING)/%_slow.summary
 	@mkdir -p $(@D) $(VIEW_LOGS)/sdc_$*
 	@if grep -n -E '(^|[[:space:];[])source[[:space:]]|\.(sdc|tcl)\b' $(TIMING)/$*_slow.sdc; then \
 	  echo "$(TIMING)/$*_slow.sdc reads other files"; false; fi
-	cd $(VIEW_LOGS)/sdc_$* && TIMING_LIBS='$(slow_libs)' TIMING_ODB=$(RESULTS)/6_final.odb \
-	  TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_SDC=$(abspath $(TIMING)/$*_slow.sdc) \
+	cd $(VIEW_LOGS)/sdc_$* && TIMING_LIBS='$(slow_libs)' TIMING_ODB=$(ROUTED_RESULTS)/6_final.odb \
+	  TIMING_SPEF=$(ROUTED_RESULTS)/6_final.spef TIMING_SDC=$(abspath $(TIMING)/$*_slow.sdc) \
 	  TIMING_MODE=$* TIMING_CORNER=slow TIMING_REPORT=$(VIEW_LOGS)/sdc_$*/readback \
 	  $(call layout_script,$(abspath flow/scripts/mode_timing.tcl),$(VIEW_LOGS)/sdc_$*/readback.log)
 	cmp $(TIMING)/$*_slow.summary $(VIEW_LOGS)/sdc_$*/readback.summary
 	cp $(TIMING)/$*_slow.sdc $@
 
-$(VIEWS)/pcs_pin_order.csv: $(RESULTS)/6_final.odb flow/scripts/pcs_pin_order.tcl
+$(VIEWS)/pcs_pin_order.csv: $(ROUTED_RESULTS)/6_final.odb flow/scripts/pcs_pin_order.tcl
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	ORDER_ODB=$< ORDER_CSV=$@ $(call layout_script,flow/scripts/pcs_pin_order.tcl,$(VIEW_LOGS)/pcs_pin_order.log)
 
@@ -250,13 +328,13 @@ $(VIEWS)/pcs_pin_order.csv: $(RESULTS)/6_final.odb flow/scripts/pcs_pin_order.tc
 
 # The project's clock tree script, one session per rate and corner on the
 # routed DEF and its parasitics, as the sign-off scripts run it
-TREE      := $(REPORTS)/link_tree
+TREE      := $(ROUTED_REPORTS)/link_tree
 TREE_EXE  := openroad
 tree_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-tree-report: final
+tree-report: eco
 	$(MAKE) --no-print-directory $(VIEWS)/link_tree.rst
 
 $(VIEWS)/link_tree.rst: $(foreach corner,slow fast,$(foreach mode,func32 func16,$(TREE)/$(mode)_$(corner).tsv)) \
@@ -264,11 +342,11 @@ $(VIEWS)/link_tree.rst: $(foreach corner,slow fast,$(foreach mode,func32 func16,
 	@mkdir -p $(@D)
 	python3 flow/scripts/link_tree.py $@ $(filter %.tsv,$^)
 
-$(TREE)/%.tsv: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(SDC_FILES) signoff/scripts/clock_tree.tcl
+$(TREE)/%.tsv: $(ROUTED_RESULTS)/6_final.def $(ROUTED_RESULTS)/6_final.spef $(SDC_FILES) signoff/scripts/clock_tree.tcl
 	@mkdir -p $(@D)
 	TREE_MODE=$(call stem_mode,$*) TREE_CORNER=$(call stem_corner,$*) TREE_DEF=$< \
 	  TREE_LEFS='$(tree_lefs)' TREE_LIBS_SLOW='$(slow_libs)' TREE_LIBS_FAST='$(fast_libs)' \
-	  TREE_SPEF_SLOW=$(RESULTS)/6_final.spef TREE_SPEF_FAST=$(RESULTS)/6_final.spef \
+	  TREE_SPEF_SLOW=$(ROUTED_RESULTS)/6_final.spef TREE_SPEF_FAST=$(ROUTED_RESULTS)/6_final.spef \
 	  TREE_SDC_DIR=flow/sdc TREE_OUT=$(TREE) \
 	  $(TREE_EXE) -no_init -no_splash -threads 1 -exit signoff/scripts/clock_tree.tcl > $(TREE)/$*.log 2>&1 \
 	  || { tail -20 $(TREE)/$*.log; rm -f $@; false; }
@@ -284,10 +362,10 @@ $(TREE)/%.tsv: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(SDC_FILES) signo
 PICTURE_EXE   := openroad
 PICTURE_SCALE := convert
 
-picture: final
+picture: eco
 	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png
 
-$(VIEWS)/$(TOP).png: $(RESULTS)/6_final.def flow/scripts/picture.tcl
+$(VIEWS)/$(TOP).png: $(ROUTED_RESULTS)/6_final.def flow/scripts/picture.tcl
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(VIEW_LOGS)/$(TOP)_large.png \
 	  $(PICTURE_EXE) -gui -no_splash -threads 1 -exit flow/scripts/picture.tcl > $(VIEW_LOGS)/picture.log 2>&1 \
@@ -309,25 +387,33 @@ bench:
 # ----------------------------------------------------------------------------
 
 NETSIM       := $(BUILD)/netsim
-NETSIM_SEED  ?= 1
+NETSIM_SEEDS ?= 1 2 3
 NETSIM_ARGS  ?=
 NETSIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 
+# The ECO's bench holds the phases next to a stop at the register clock pins
+# to the steady ones there, and the 0.5 ns limit to the root output only
+NETSIM_BENCH := $(if $(filter eco,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
+
 # Each corner gets its SDF from the routed database and its extracted
 # parasitics in a timer session of its own, then runs the bench with those
-# delays. Both corners run, and the target fails unless both pass.
-netlist-rate-change:
+# delays from each random start. Every run goes on, and the target fails
+# unless all pass.
+netlist-rate-change: $(if $(filter eco,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
 	@mkdir -p $(NETSIM)
 	python3 tb/netlist/cell_models.py --cells $(NETSIM_CELLS) --out $(NETSIM)/cells --list $(NETSIM)/cells.f
 	@status=0; for corner in $(CORNERS); do \
-	  echo "---- $$corner"; \
 	  libs="$(slow_libs)"; [ $$corner = fast ] && libs="$(fast_libs)"; \
 	  out=$(NETSIM)/$$corner; rm -rf $$out; mkdir -p $$out; \
-	  SDF_LIBS="$$libs" SDF_ODB=$(RESULTS)/6_final.odb SDF_SPEF=$(RESULTS)/6_final.spef \
+	  SDF_LIBS="$$libs" SDF_ODB=$(ROUTED_RESULTS)/6_final.odb SDF_SPEF=$(ROUTED_RESULTS)/6_final.spef \
 	  SDF_SDC=flow/sdc/common.sdc SDF_OUT=$$out/$(TOP).sdf \
 	  $(call pnr_script,flow/scripts/write_sdf.tcl,$$out/sdf.log) || { status=1; continue; }; \
-	  $(call netlist_run,$$out,$$corner,$(RESULTS)/6_final.v,$(NETSIM)/cells.f,$(NETSIM_SEED),$(NETSIM_ARGS)) \
-	  || status=1; \
+	  for seed in $(NETSIM_SEEDS); do \
+	    echo "---- $$corner, seed $$seed"; \
+	    run=$$out/seed$$seed; mkdir -p $$run; ln -s ../$(TOP).sdf $$run/$(TOP).sdf; \
+	    $(call netlist_run,$$run,$$corner,$(ROUTED_RESULTS)/6_final.v,$(NETSIM)/cells.f,$$seed,$(NETSIM_ARGS),$(NETSIM_BENCH)) \
+	    || status=1; \
+	  done; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -353,19 +439,28 @@ equivalence: $(EQ_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The hand-off views come first, since the sign-off compares the committed
-# pin order with the one just built. A release run compares its figures with
-# runs/signoff.csv, so signoff-record writes that file from a run of its own
-# on the same layout, and it is committed before the release run. The release
-# run holds the release bars: only the design's own bench counts for coverage
-# and mutants, and the slow [[fault]] entries are planted too. The project's
-# own scripts and the netlist run go on even when the command fails.
+# pin order with the one just built. Both configurations are signed off: the
+# release 1.2 layout as built, and the root ECO on it, which is handed over.
+# A release run compares its figures with runs/signoff.csv, so signoff-record
+# writes that file from runs of its own on the same layouts, and it is
+# committed before the release run. The release run holds the release bars:
+# only the design's own bench counts for coverage and mutants, and the slow
+# [[fault]] entries are planted too. The project's own scripts and the netlist
+# run read the ECO database, and go on even when the command fails. The area
+# script reads the first global placement, which the ECO leaves as it was.
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco
+
 signoff-record: views
-	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --record --out $(BUILD)/signoff_$$config || status=1; \
+	done; exit $$status
 
 signoff: views
 	status=0; \
-	signoff run signoff/$(TOP).toml --release --out $(BUILD)/signoff || status=1; \
-	OWN_RESULTS=$(RESULTS) signoff/scripts/run_own.sh || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out $(BUILD)/signoff_$$config || status=1; \
+	done; \
+	OWN_RESULTS=$(ECO_RESULTS) AREA_DEF=$(RESULTS)/3_3_place_gp.def signoff/scripts/run_own.sh || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
 
@@ -425,6 +520,6 @@ ci-floorplan:
 	python3 flow/check_floorplan.py $(CI_DIR)/placed.def
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views $(BUILD)/equivalence $(BUILD)/netsim $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/eco $(BUILD)/views $(BUILD)/equivalence $(BUILD)/netsim $(STAMPS)
 
 FORCE:
