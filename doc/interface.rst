@@ -778,8 +778,12 @@ A rate change happens only in Recovery. The sequence is the following.
 1. The PCS raises ``lnk_retrain`` and moves no flit either way.
 2. The PCS changes ``pcs_rate16``, with both PCS clocks running.
 3. The root multiplexer stops the old clock low and starts the new one low.
-   ``lnk_rate16_sel`` equals ``pcs_rate16`` within 40 ns. No high or low pulse on
-   the link clock is shorter than 0.5 ns.
+   ``lnk_rate16_sel`` equals ``pcs_rate16`` within 40 ns. No high or low pulse at
+   the root multiplexer output is shorter than 0.5 ns. At the clock pins of the
+   host port registers, no phase next to a switch, a stop or a reset is shorter
+   than the shortest steady phase at the same pin and corner, and no edge is
+   counted twice. The steady phases there are held by the pulse-width slack of
+   sign-off.
 4. The PCS lowers ``lnk_retrain`` only after ``lnk_rate16_sel`` equals
    ``pcs_rate16``.
 5. At the falling edge of ``lnk_retrain`` both sides request a retry (section
