@@ -20,12 +20,13 @@ gds   = "build/pnr/results/asap7/cxlsa/eco/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The root cells change master or give way to new ones, and fill is removed
-# ahead of the ECO and placed again after it, so the fill next to the root
-# differs. Every other cell keeps its place, and the pins and outline stay.
+# The AO22 of the test mux, u_test_mux, gives way to the NAND2 output stage of
+# the same name one row above its place. The placement check counts no other
+# change: the gates and the merge change master in their places, and fill is
+# removed ahead of the ECO and placed again after it. The pins and outline
+# stay.
 [frozen]
-start  = "build/pnr/results/asap7/cxlsa/base/6_final.odb"
+start  = "build/pnr/results/asap7/cxlsa/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_clk_root/u_gate32", "u_clk_root/u_gate16", "u_clk_root/u_merge", "u_clk_root/u_test_mux",
-          "FILLER_*"]
-reason = "u_gate32, u_gate16 and u_merge become NAND2 cells in their places, the AO22 u_test_mux becomes the NAND2 output stage of the test mux in its place, and fill cells are placed again around the two new NAND2 cells"
+except = ["u_clk_root/u_test_mux"]
+reason = "u_test_mux, the AO22 of the test mux, is replaced by the NAND2 output stage of the same name, legalized one row above the AO22's place"
