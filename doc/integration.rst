@@ -33,7 +33,9 @@ by a ruler outside the cells.
 
 Every view is built from the one routed database by ``make views``, except
 the link tree report, which ``make tree-report`` builds from the same
-database. The views are listed in the following table.
+database. That database is release 1.2's layout with the link clock root
+ECO of section 4.4 applied to it. The views are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +174,10 @@ the left edge.
      - scan shift only, with ``test_mode`` high
 
 The root multiplexer stops the old clock low and starts the new one low, so it
-adds no pulse shorter than 0.5 ns. It passes the PCS clocks' own phases
-unchanged, so the PCS must keep their duty cycle.
+adds no pulse shorter than 0.5 ns. The rising and falling edges of lclk32
+leave the root 0.005 ps apart at the slow corner and 0.054 ps apart at the
+fast corner (section 4.4), so it passes the PCS clocks' own phases to that
+amount, and the PCS must keep their duty cycle.
 
 4.2 Rate select and Recovery
 ----------------------------
@@ -205,18 +209,18 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 350 ps in func32 and 700 ps in func16 start at the block's internal clock
 edge. The arrivals below place that edge against the clock at the pins.
 
-The link tree was measured by ``make tree-report`` on the routed block of
-release 1.2 (run record "Run 20: global routing with no edge over capacity").
+The link tree was measured by ``make tree-report`` on the ECO database of
+release 1.3 (run record "Run 24: NAND2 link clock root as an ECO").
 Arrivals are late, with the mode's derates, from the clock pin to each clock
 pin of the tree. Insertion and skew are given in the following table.
 
 ======  ======  ==========  ==============  =============  =========
 Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
 ======  ======  ==========  ==============  =============  =========
-slow    func32  16,467      335.3           267.2          68.1
-slow    func16  16,467      335.3           267.2          68.1
-fast    func32  16,467      221.7           170.8          51.0
-fast    func16  16,467      221.5           170.6          50.9
+slow    func32  16,467      347.4           279.2          68.2
+slow    func16  16,467      345.5           277.3          68.2
+fast    func32  16,467      224.0           173.1          50.9
+fast    func16  16,467      222.8           171.9          50.9
 ======  ======  ==========  ==============  =============  =========
 
 The specification's limits are 350 ps of insertion and 80 ps of skew in each
@@ -226,19 +230,47 @@ table. R0 registers take ``lnk_rx_*`` and T3 registers drive ``lnk_tx_*``.
 ======  =========  =====  ================  ================  ===============
 Corner  Registers  Count  func32 mean (ps)  func16 mean (ps)  Difference (ps)
 ======  =========  =====  ================  ================  ===============
-slow    R0         528    308.8             308.9             -0.1
-slow    T3         528    316.2             316.3             -0.1
-fast    R0         528    200.9             200.7             +0.2
-fast    T3         528    206.1             205.9             +0.2
+slow    R0         528    320.8             318.9             +1.9
+slow    T3         528    328.3             326.4             +1.9
+fast    R0         528    203.2             202.0             +1.2
+fast    T3         528    208.5             207.3             +1.2
 ======  =========  =====  ================  ================  ===============
 
-No host port register differs between the rates by more than 0.1 ps at the
-slow corner and 0.2 ps at the fast corner, against the limit of 25 ps, so the
-PCS can keep one fixed budget for both rates. The earliest clock pins are
+No host port register differs between the rates by more than 1.9 ps at the
+slow corner and 1.2 ps at the fast corner, against the limit of 25 ps, so the
+PCS can keep one fixed budget for both rates. The ECO added 12.1 ps of
+insertion in func32 at the slow corner and 2.3 ps at the fast corner, and
+the difference between the rates grew from 0.1 to 1.9 ps at the slow corner. The earliest clock pins are
 those of the SRAM macros, which are scheduled ahead of the registers that
 write into them to meet the macros' hold without delay cells.
 
-4.4 Other budgets
+4.4 Root ECO
+------------
+
+The root multiplexer of release 1.2 was built from an AND2 per clock, an OR2
+and an AO22 for the scan clock, and passed a rising edge of lclk32 up to
+11.6 ps sooner than a falling one. The ECO of release 1.3 replaces these by
+NAND2 stages in pairs on the routed 1.2 database (run record "Run 24: NAND2
+link clock root as an ECO"). The changed and added cells are given in the
+following table, all in the ``u_clk_root`` level of the netlist.
+
+=================  =========================  =========================================
+Instance           Release 1.2                Release 1.3
+=================  =========================  =========================================
+``u_gate32``       AND2x2, SLVT               NAND2x1, LVT, in the same place
+``u_gate16``       AND2x2, SLVT               NAND2x1, LVT, in the same place
+``u_merge``        OR2x2, SLVT                NAND2xp67, SLVT, in the same place
+``u_func_gate``    none                       NAND2x1, SLVT, two rows above the AO22
+``u_scan_gate``    none                       NAND2x2, SLVT, one row below the AO22
+``u_test_mux``     AO22x2, SLVT               NAND2x1, SLVT, one row above the AO22
+=================  =========================  =========================================
+
+The instance and pin names that the mode constraints use are kept. No other
+cell moved, and only the nets on the pins of these cells were routed again.
+The pins, their order and the outline are those of release 1.2. In shift,
+sclk passes two NAND2 stages where it passed the AO22.
+
+4.5 Other budgets
 -----------------
 
 The emulator port budget is 1.8 ns against eclk and the register port budget

@@ -15,3 +15,19 @@ cxlsa,setup_slack_ns,0.037633
 cxlsa,synth_cells,47186
 cxlsa,timed_endpoints,149785
 cxlsa,wire_length_um,669383
+cxlsa_eco,bench_ack_latency_cycles,6
+cxlsa_eco,bench_emu_beats_per_kcycle,1000
+cxlsa_eco,bench_link_flits_per_kcycle,1000
+cxlsa_eco,cell_area_um2,10860.6
+cxlsa_eco,core_area_um2,60844.1
+cxlsa_eco,die_area_um2,61980.2
+cxlsa_eco,excepted_endpoints,7260
+cxlsa_eco,exceptions,38
+cxlsa_eco,hold_slack_ns,0.000276
+cxlsa_eco,max_delays_ns,23.6
+cxlsa_eco,period_ns,1
+cxlsa_eco,power_mw,86.3668
+cxlsa_eco,setup_slack_ns,0.037625
+cxlsa_eco,synth_cells,47734
+cxlsa_eco,timed_endpoints,149785
+cxlsa_eco,wire_length_um,669385
