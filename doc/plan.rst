@@ -102,13 +102,17 @@ the limits use them.
 -------------------------
 
 The link tree has one root, the ``clk_root`` cell group at the notch corner.
-Each PCS clock passes an AND2 cell (``u_gate32``, ``u_gate16``) whose enable comes
-from a chain of three flops on the falling edge of that clock (last stage
-``en32_q``, ``en16_q``). An OR2 cell (``u_merge``) joins the two gated clocks, and
-the test multiplexer ``u_test_mux`` (AO22, with ``u_test_inv``) passes sclk in its
-place when ``test_mode`` is high. The cells are instantiated LVT kit cells with
-these instance names, so that the mode constraints can address their pins in
-the flat netlist.
+Each PCS clock passes a NAND2 cell (``u_gate32``, ``u_gate16``) whose enable
+comes from a chain of three flops on the falling edge of that clock (last
+stage ``en32_q``, ``en16_q``). A NAND2 cell (``u_merge``) joins the two inverted
+gated clocks, and the test multiplexer, three NAND2 cells (``u_func_gate``,
+``u_scan_gate`` and the output stage ``u_test_mux``, with ``u_test_inv``), passes
+sclk in its place when ``test_mode`` is high. The root is built from inverting
+stages in pairs, so that the rise and fall skew of each stage is undone by
+the next one and lclk keeps the duty cycle of its source. Release 1.2 had an
+AND2, an OR2 and an AO22 there, whose skews added. The cells are instantiated
+kit cells with these instance names, so that the mode constraints can address
+their pins in the flat netlist.
 
 The asynchronous ``pcs_rate16`` enters two-flop falling-edge synchronizers on
 each clock. An enable is set only after the other clock's enable has cleared,
