@@ -41,6 +41,7 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 22      ``22_test_mode_in_bench``   bench      n/a       n/a    n/a       n/a       n/a    mutants 28 of 30, 19 of 20
 23      ``23_release``              sign-off   +37.6     0      +1.0      0         0      die 352.08 x 176.04 um
 24      ``24_root_eco``             ECO        +37.6     0      +0.28     n/a       0      die 352.08 x 176.04 um
+25      ``25_release``              sign-off   +37.6     0      +0.28     0         0      die 352.08 x 176.04 um
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Run 24's
