@@ -352,6 +352,10 @@ The test port is listed in the following table. In the functional modes
      - sclk
      - chain outputs, defined in mode shift only
 
+While ``test_mode`` and ``scan_en`` are both high, the gated clock of every
+clock gate must follow its clock, whatever its functional enable, because each
+register behind a gate must shift on every sclk edge.
+
 3 Flits
 =======
 

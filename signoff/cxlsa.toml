@@ -26,6 +26,15 @@ command = "OWN_ONLY=own_scan_shift signoff/scripts/run_own.sh"
 says    = "broken FAIL"
 needs   = ["build/pnr/results/asap7/cxlsa/base/6_final.v"]
 
+# The clock gate of prefetch line 3 loses its test enable, so the line
+# shifts only on the cycles when its load enable happens to be high
+[[fault]]
+name    = "prefetch_gate_test_enable_low"
+build   = "python3 tests/faults/tie_gate_test_enable.py build/pnr/results/asap7/cxlsa/base/6_final.v"
+command = "OWN_ONLY=own_scan_shift signoff/scripts/run_own.sh"
+says    = "shift_cycles none"
+needs   = ["build/pnr/results/asap7/cxlsa/base/6_final.v"]
+
 # cfg_ack also takes a net that nothing drives
 [[fault]]
 name    = "cfg_ack_undriven"
