@@ -12,6 +12,12 @@ import sys
 FLAVORS = ("R", "L", "SL")
 PRIMITIVE = re.compile(r"\bprimitive\s+(\w+).*?\bendprimitive\b", re.S)
 
+# The kit's flops check reset and set removal as $hold of the clock against
+# the asynchronous pin, which the SDF's REMOVAL entries annotate. Written as
+# $removal, a late release reports as what it is.
+ASYNC_HOLD = re.compile(r"\$hold\s*\(\s*(posedge CLK(?:\s*&&&\s*\w+)?)\s*,\s*"
+                        r"(posedge (?:RESETN|SETN)(?:\s*&&&\s*\w+)?)\s*,")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the kit's RVT cell models renamed for each flavour")
@@ -38,6 +44,7 @@ def main():
         for match in PRIMITIVE.finditer(text):
             primitives.setdefault(match.group(1), match.group(0))
         text = PRIMITIVE.sub("", text)
+        text = ASYNC_HOLD.sub(r"$removal (\2, \1,", text)
         for flavor in FLAVORS:
             target = os.path.join(args.out, f"{flavor}_{os.path.basename(source)}")
             with open(target, "w") as stream:
