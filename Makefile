@@ -18,7 +18,7 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final eco timing views view-files picture \
+.PHONY: all synth depths floorplan place cts route final eco match timing views view-files picture \
         tree-report bench netlist-rate-change signoff signoff-record equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -186,7 +186,6 @@ eco_settings := $(synth_settings)
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds $(ECO)/synth/$(TOP).v
-	$(MAKE) --no-print-directory timing
 
 # The run target pipes the log through tee, so the log and the new database
 # decide the outcome.
@@ -205,13 +204,51 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Matched root and tree ECO
+# ----------------------------------------------------------------------------
+
+# The second ECO works on a copy of the root ECO's routed database, which
+# integration holds. It sets the root masters and places whose rounded edge
+# sums agree at both corners, speeds the branches that set the link tree's
+# insertion, and adds hold buffers. The root's logic does not change, so its
+# netlist is compared with the same patched RTL.
+MATCH_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/match
+MATCH_LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/match
+MATCH_REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/match
+MATCH_FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+                   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=match NUM_CORES=8 SDC_FILE=$(abspath $(SYNTH_SDC)) \
+                   $(flow_tool)
+
+match_inputs   := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc eco/match_eco.tcl eco/match_cells.tcl \
+                  flow/config.mk flow/scripts/route_layers.tcl flow/scripts/grid_rc.tcl tools/tools.mk
+match_settings := $(synth_settings)
+
+match: eco
+	$(MAKE) --no-print-directory $(MATCH_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory timing
+
+$(MATCH_RESULTS)/6_final.gds: $(STAMPS)/match.sha
+	rm -rf $(MATCH_RESULTS) $(MATCH_LOGS) $(MATCH_REPORTS)
+	@mkdir -p $(MATCH_RESULTS) $(MATCH_LOGS)
+	cp $(ECO_RESULTS)/6_final.odb $(MATCH_RESULTS)/5_4_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(MATCH_RESULTS)/5_route.sdc
+	$(MATCH_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/match_eco.tcl) RUN_LOG_NAME_STEM=5_5_match_eco \
+	  > $(MATCH_LOGS)/5_5_match_eco_make.log 2>&1
+	@if grep -E '^(\[ERROR|Error)' $(MATCH_LOGS)/5_5_match_eco.log; then false; fi
+	test -s $(MATCH_RESULTS)/5_route.odb
+	$(MATCH_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(MATCH_LOGS)/6_finish_make.log 2>&1 \
+	  || { tail -20 $(MATCH_LOGS)/6_finish_make.log; false; }
+	$(MATCH_FLOW_MAKE) do-gds > $(MATCH_LOGS)/6_gds_make.log 2>&1 || { tail -20 $(MATCH_LOGS)/6_gds_make.log; false; }
+	test -s $@
+
+# ----------------------------------------------------------------------------
 # Routed timing by mode and corner
 # ----------------------------------------------------------------------------
 
 # The routed database that is handed over, and that the timing, views, tree
-# report, picture and netlist run below read: the root ECO's, unless VARIANT
+# report, picture and netlist run below read: the matched ECO's, unless VARIANT
 # names another
-VARIANT        ?= eco
+VARIANT        ?= match
 ROUTED_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(VARIANT)
 ROUTED_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 ROUTED_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(VARIANT)
@@ -269,7 +306,7 @@ view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(foreach mode,$(MODES),$(VIEWS)/sdc/$(TOP)_$(mode).sdc) \
               $(VIEWS)/pcs_pin_order.csv
 
-views: eco
+views: match
 	$(MAKE) --no-print-directory view-files
 
 view-files: $(view_files)
@@ -334,7 +371,7 @@ tree_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-tree-report: eco
+tree-report: match
 	$(MAKE) --no-print-directory $(VIEWS)/link_tree.rst
 
 $(VIEWS)/link_tree.rst: $(foreach corner,slow fast,$(foreach mode,func32 func16,$(TREE)/$(mode)_$(corner).tsv)) \
@@ -362,7 +399,7 @@ $(TREE)/%.tsv: $(ROUTED_RESULTS)/6_final.def $(ROUTED_RESULTS)/6_final.spef $(SD
 PICTURE_EXE   := openroad
 PICTURE_SCALE := convert
 
-picture: eco
+picture: match
 	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png
 
 $(VIEWS)/$(TOP).png: $(ROUTED_RESULTS)/6_final.def flow/scripts/picture.tcl
@@ -393,13 +430,13 @@ NETSIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 
 # The ECO's bench holds the phases next to a stop at the register clock pins
 # to the steady ones there, and the 0.5 ns limit to the root output only
-NETSIM_BENCH := $(if $(filter eco,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
+NETSIM_BENCH := $(if $(filter eco match,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
 
 # Each corner gets its SDF from the routed database and its extracted
 # parasitics in a timer session of its own, then runs the bench with those
 # delays from each random start. Every run goes on, and the target fails
 # unless all pass.
-netlist-rate-change: $(if $(filter eco,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
+netlist-rate-change: $(if $(filter eco match,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
 	@mkdir -p $(NETSIM)
 	python3 tb/netlist/cell_models.py --cells $(NETSIM_CELLS) --out $(NETSIM)/cells --list $(NETSIM)/cells.f
 	@status=0; for corner in $(CORNERS); do \
@@ -439,16 +476,17 @@ equivalence: $(EQ_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The hand-off views come first, since the sign-off compares the committed
-# pin order with the one just built. Both configurations are signed off: the
-# release 1.2 layout as built, and the root ECO on it, which is handed over.
+# pin order with the one just built. Every configuration is signed off: the
+# release 1.2 layout as built, the root ECO on it, and the matched ECO on
+# that, which is handed over.
 # A release run compares its figures with runs/signoff.csv, so signoff-record
 # writes that file from runs of its own on the same layouts, and it is
 # committed before the release run. The release run holds the release bars:
 # only the design's own bench counts for coverage and mutants, and the slow
 # [[fault]] entries are planted too. The project's own scripts and the netlist
-# run read the ECO database, and go on even when the command fails. The area
-# script reads the first global placement, which the ECO leaves as it was.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco
+# run read the handed-over database, and go on even when the command fails.
+# The area script reads the first global placement, which no ECO changes.
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_match
 
 signoff-record: views
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
@@ -460,7 +498,7 @@ signoff: views
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --release --out $(BUILD)/signoff_$$config || status=1; \
 	done; \
-	OWN_RESULTS=$(ECO_RESULTS) AREA_DEF=$(RESULTS)/3_3_place_gp.def signoff/scripts/run_own.sh || status=1; \
+	OWN_RESULTS=$(ROUTED_RESULTS) AREA_DEF=$(RESULTS)/3_3_place_gp.def signoff/scripts/run_own.sh || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
 
