@@ -33,9 +33,9 @@ by a ruler outside the cells.
 
 Every view is built from the one routed database by ``make views``, except
 the link tree report, which ``make tree-report`` builds from the same
-database. That database is release 1.2's layout with the link clock root
-ECO of section 4.4 applied to it. The views are listed in the following
-table.
+database. That database is release 1.2's layout with the two ECOs of
+section 4.4 applied to it, the release 1.4 layout. The views are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +175,9 @@ the left edge.
 
 The root multiplexer stops the old clock low and starts the new one low, so it
 adds no pulse shorter than 0.5 ns. The rising and falling edges of lclk32
-leave the root 0.005 ps apart at the slow corner and 0.054 ps apart at the
-fast corner (section 4.4), so it passes the PCS clocks' own phases to that
-amount, and the PCS must keep their duty cycle.
+leave the root less than 0.1 ps apart at both corners (section 4.4), so it
+passes the PCS clocks' own phases to that amount, and the PCS must keep
+their duty cycle.
 
 4.2 Rate select and Recovery
 ----------------------------
@@ -209,18 +209,19 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 350 ps in func32 and 700 ps in func16 start at the block's internal clock
 edge. The arrivals below place that edge against the clock at the pins.
 
-The link tree was measured by ``make tree-report`` on the ECO database of
-release 1.3 (run record "Run 24: NAND2 link clock root as an ECO").
-Arrivals are late, with the mode's derates, from the clock pin to each clock
-pin of the tree. Insertion and skew are given in the following table.
+The link tree was measured by ``make tree-report`` on the matched ECO
+database of release 1.4 (run record "Run 26: matched root and tree ECO on
+the root ECO database"). Arrivals are late, with the mode's derates, from
+the clock pin to each clock pin of the tree. Insertion and skew are given in
+the following table.
 
 ======  ======  ==========  ==============  =============  =========
 Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
 ======  ======  ==========  ==============  =============  =========
-slow    func32  16,467      347.4           279.2          68.2
-slow    func16  16,467      345.5           277.3          68.2
-fast    func32  16,467      224.0           173.1          50.9
-fast    func16  16,467      222.8           171.9          50.9
+slow    func32  16,467      345.2           283.3          61.9
+slow    func16  16,467      346.1           284.2          61.9
+fast    func32  16,467      222.1           174.8          47.3
+fast    func16  16,467      222.4           175.1          47.3
 ======  ======  ==========  ==============  =============  =========
 
 The specification's limits are 350 ps of insertion and 80 ps of skew in each
@@ -230,45 +231,76 @@ table. R0 registers take ``lnk_rx_*`` and T3 registers drive ``lnk_tx_*``.
 ======  =========  =====  ================  ================  ===============
 Corner  Registers  Count  func32 mean (ps)  func16 mean (ps)  Difference (ps)
 ======  =========  =====  ================  ================  ===============
-slow    R0         528    320.8             318.9             +1.9
-slow    T3         528    328.3             326.4             +1.9
-fast    R0         528    203.2             202.0             +1.2
-fast    T3         528    208.5             207.3             +1.2
+slow    R0         528    324.9             325.8             -0.9
+slow    T3         528    330.6             331.5             -0.9
+fast    R0         528    204.9             205.2             -0.3
+fast    T3         528    207.7             208.0             -0.3
 ======  =========  =====  ================  ================  ===============
 
-No host port register differs between the rates by more than 1.9 ps at the
-slow corner and 1.2 ps at the fast corner, against the limit of 25 ps, so the
-PCS can keep one fixed budget for both rates. The ECO added 12.1 ps of
-insertion in func32 at the slow corner and 2.3 ps at the fast corner, and
-the difference between the rates grew from 0.1 to 1.9 ps at the slow corner. The earliest clock pins are
+No host port register differs between the rates by more than 0.9 ps at the
+slow corner and 0.3 ps at the fast corner, against the limit of 25 ps, so the
+PCS can keep one fixed budget for both rates. The earliest clock pins are
 those of the SRAM macros, which are scheduled ahead of the registers that
 write into them to meet the macros' hold without delay cells.
 
-4.4 Root ECO
-------------
+4.4 Root and tree ECOs
+----------------------
 
 The root multiplexer of release 1.2 was built from an AND2 per clock, an OR2
 and an AO22 for the scan clock, and passed a rising edge of lclk32 up to
-11.6 ps sooner than a falling one. The ECO of release 1.3 replaces these by
+11.6 ps sooner than a falling one. The ECO of release 1.3 replaced these by
 NAND2 stages in pairs on the routed 1.2 database (run record "Run 24: NAND2
-link clock root as an ECO"). The changed and added cells are given in the
-following table, all in the ``u_clk_root`` level of the netlist.
+link clock root as an ECO"). The ECO of release 1.4 works on the routed 1.3
+database (run record "Run 26: matched root and tree ECO on the root ECO
+database"). It gives the root the masters and places whose rounded edge
+delays sum to the same at both corners, speeds the latest link tree branches
+to bring the insertion back under 347.4 ps, and adds five hold buffers. The
+root cells are given in the following table, all in the ``u_clk_root``
+level of the netlist.
 
-=================  =========================  =========================================
-Instance           Release 1.2                Release 1.3
-=================  =========================  =========================================
-``u_gate32``       AND2x2, SLVT               NAND2x1, LVT, in the same place
-``u_gate16``       AND2x2, SLVT               NAND2x1, LVT, in the same place
-``u_merge``        OR2x2, SLVT                NAND2xp67, SLVT, in the same place
-``u_func_gate``    none                       NAND2x1, SLVT, two rows above the AO22
-``u_scan_gate``    none                       NAND2x2, SLVT, one row below the AO22
-``u_test_mux``     AO22x2, SLVT               NAND2x1, SLVT, one row above the AO22
-=================  =========================  =========================================
+=================  ===============  ===============================  ===================================
+Instance           Release 1.2      Release 1.3                      Release 1.4
+=================  ===============  ===============================  ===================================
+``u_gate32``       AND2x2, SLVT     NAND2x1, LVT, same place         NAND2xp67, LVT, same place
+``u_gate16``       AND2x2, SLVT     NAND2x1, LVT, same place         NAND2xp67, LVT, same place
+``u_merge``        OR2x2, SLVT      NAND2xp67, SLVT, same place      NAND2xp5, SLVT, same place
+``u_func_gate``    none             NAND2x1, SLVT, above the AO22    NAND2xp5, LVT, beside ``u_test_mux``
+``u_scan_gate``    none             NAND2x2, SLVT, below the AO22    NAND2x2, SLVT, two sites left
+``u_test_mux``     AO22x2, SLVT     NAND2x1, SLVT, above the AO22    unchanged, with its output net
+=================  ===============  ===============================  ===================================
 
-The instance and pin names that the mode constraints use are kept. No other
-cell moved, and only the nets on the pins of these cells were routed again.
-The pins, their order and the outline are those of release 1.2. In shift,
-sclk passes two NAND2 stages where it passed the AO22.
+The other cells that release 1.4 changes or adds are given in the following
+table.
+
+=================================  =================  ===================  ===========================
+Instance                           Release 1.3        Release 1.4          Reason
+=================================  =================  ===================  ===========================
+``clkbuf_2_0__f__022093_``         BUFx24, SLVT       BUFx16f, SLVT        faster at its load, over
+                                                                           11,430 link sinks
+``u_retry_buf/u_a_gate/u_icg``     ICGx1, SLVT        ICGx2, SLVT          latest link branch
+``u_retry_buf/u_w1_gate/u_icg``    ICGx1, SLVT        ICGx2, SLVT          latest link branch
+``u_retry_buf/u_w2_gate/u_icg``    ICGx1, SLVT        ICGx2, SLVT          latest link branch
+``match_hold_1`` to ``_5``         none               BUFx2, RVT           hold in shift at FF on
+                                                                           ``lnk_rx_flit[31]``,
+                                                                           ``lnk_rx_flit[72]``,
+                                                                           ``scan_in[4]`` and
+                                                                           ``emu_s2m_dat_data[51]``
+=================================  =================  ===================  ===========================
+
+The instance and pin names that the mode constraints use are kept. Only the
+changed cells were legalized (four of them moved a few sites), and only the
+nets on their pins were routed again. The pins, their order and the outline
+are those of release 1.2. In shift, sclk passes two NAND2 stages of the root
+where it passed the AO22.
+
+The timer puts the rising edge of lclk32 at the root output 0.086 ps ahead
+of the falling one at the slow corner and 0.066 ps ahead at the fast corner,
+and the delays of the SDF, each rounded to the netlist simulation's 0.1 ps
+step, add up to the same for both edges at both corners. Every phase at the
+root output is therefore 0.5000 ns in that simulation. The match has no
+margin, because the limit is exactly half the period and the bench's source
+has exactly 50% duty: a source that is not, another routing of the root nets
+or another time step gives phases a fraction of a picosecond shorter.
 
 4.5 Other budgets
 -----------------

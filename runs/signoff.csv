@@ -31,3 +31,19 @@ cxlsa_eco,setup_slack_ns,0.037625
 cxlsa_eco,synth_cells,47734
 cxlsa_eco,timed_endpoints,149785
 cxlsa_eco,wire_length_um,669385
+cxlsa_match,bench_ack_latency_cycles,6
+cxlsa_match,bench_emu_beats_per_kcycle,1000
+cxlsa_match,bench_link_flits_per_kcycle,1000
+cxlsa_match,cell_area_um2,10860.9
+cxlsa_match,core_area_um2,60844.1
+cxlsa_match,die_area_um2,61980.2
+cxlsa_match,excepted_endpoints,7260
+cxlsa_match,exceptions,38
+cxlsa_match,hold_slack_ns,0.002067
+cxlsa_match,max_delays_ns,23.6
+cxlsa_match,period_ns,1
+cxlsa_match,power_mw,86.3623
+cxlsa_match,setup_slack_ns,0.037511
+cxlsa_match,synth_cells,47734
+cxlsa_match,timed_endpoints,149785
+cxlsa_match,wire_length_um,669390
