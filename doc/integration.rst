@@ -483,8 +483,8 @@ resets during shift.
 
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
 netlist of the run record "Run 16: hand-off views and link tree per rate",
-and the scan shift script gave the same lengths on the layout of release 1.2
-(run record "Run 23: release 1.2, make signoff from a fresh clone"). They are
+and the scan shift script gave the same lengths on the layout of release 1.4
+(run record "Run 27: release 1.4, make signoff from a fresh clone"). They are
 given in the following table.
 
 =========  =====  =====  ==========
@@ -508,7 +508,7 @@ was shifted in, which the test program must allow for.
 ---------
 
 Sign-off estimated 86.4 mW for the block at the typical corner, with the
-activity of the testbench's workload run (run record "Run 23: release 1.2,
+activity of the testbench's workload run (run record "Run 27: release 1.4,
 make signoff from a fresh clone"). Sign-off gives 73.3 mW of it to the
 macros and 4.5 mW to the clock nets. The specification sets 3.0 mW for each
 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro as the analysis
@@ -521,7 +521,7 @@ The block is fed through its M9 straps. The specification holds static IR
 drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
 measured from those pins with the power of section 8.1. Sign-off measured
 1.29% (9.0 mV) on VDD and 1.10% (7.7 mV) on VSS, both at the response queue
-macro ``u_q_rsp/u_mem_hi`` (run record "Run 23: release 1.2, make signoff
+macro ``u_q_rsp/u_mem_hi`` (run record "Run 27: release 1.4, make signoff
 from a fresh clone"). The block is flat and spends the whole 2% itself. In
 the chip the drops of the levels add, so the chip's grid up to the block's M9
 pins needs a share of its own on top of the block's.
@@ -537,7 +537,8 @@ The following figures are estimates and must be read as such.
   not on a model of the macros, and so does its share of the IR drop.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
-* The figures of sections 4.3, 7 and 8 come from the layout of release 1.2
-  (run records "Run 20: global routing with no edge over capacity" and "Run
-  23: release 1.2, make signoff from a fresh clone"). They are renewed with
-  every new layout.
+* The figures of sections 4.3 and 8 come from the layout of release 1.4
+  (run records "Run 26: matched root and tree ECO on the root ECO database"
+  and "Run 27: release 1.4, make signoff from a fresh clone"), and the chain
+  lengths of section 7 from the scan shift script on that layout. They are
+  renewed with every new layout.
