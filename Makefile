@@ -89,7 +89,8 @@ after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
                  flow/scripts/abstract_outline.py flow/scripts/abstract.tcl \
                  flow/scripts/pcs_pin_order.tcl flow/scripts/link_tree.py \
                  flow/scripts/hold_groups.py flow/scripts/write_sdf.tcl \
-                 flow/scripts/stage_figures.tcl
+                 flow/scripts/stage_figures.tcl flow/scripts/boundary_sdc.tcl \
+                 flow/scripts/model_derate.py flow/scripts/gds_outline.py
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
                  $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk tools/eco.tcl
 flow_settings := $(synth_settings)
@@ -302,6 +303,7 @@ VIEW_LOGS := $(ROUTED_LOGS)/views
 
 view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(VIEWS)/lib/$(TOP)_$(mode)_$(corner).lib)) \
+              $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(VIEWS)/lib/$(TOP)_$(mode)_$(corner).sdc)) \
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(TOP)_$(corner).spef) \
               $(foreach mode,$(MODES),$(VIEWS)/sdc/$(TOP)_$(mode).sdc) \
               $(VIEWS)/pcs_pin_order.csv
@@ -312,9 +314,16 @@ views: match
 view-files: $(view_files)
 	@ls -l $(VIEWS) $(VIEWS)/*/
 
-$(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP).%: $(ROUTED_RESULTS)/6_final.%
+$(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP).%: $(ROUTED_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The streamed outline marker covers the whole bounding box and the placement
+# blockage lands on a layer that the kit does not name, so the hand-off GDS
+# gets the L as its outline and loses that layer.
+$(VIEWS)/$(TOP).gds: $(ROUTED_RESULTS)/6_final.gds flow/scripts/gds_outline.py
+	@mkdir -p $(@D)
+	python3 flow/scripts/gds_outline.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@
 
 # ASAP7 has one set of extraction rules, so every corner gets the same
 # parasitics under its own name.
@@ -322,17 +331,27 @@ $(VIEWS)/spef/$(TOP)_%.spef: $(ROUTED_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: $(ROUTED_RESULTS)/6_final.odb flow/scripts/abstract.tcl flow/scripts/abstract_outline.py
+# Obstructions are clipped to the L, except where routed metal reaches into
+# the notch, which the abstract must show
+$(VIEWS)/$(TOP).lef: $(ROUTED_RESULTS)/6_final.odb $(ROUTED_RESULTS)/6_final.def flow/scripts/abstract.tcl \
+                     flow/scripts/abstract_outline.py
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	VIEW_ODB=$< VIEW_LEF=$(VIEW_LOGS)/$(TOP)_box.lef \
 	  $(call layout_script,flow/scripts/abstract.tcl,$(VIEW_LOGS)/abstract.log)
-	python3 flow/scripts/abstract_outline.py $(VIEW_LOGS)/$(TOP)_box.lef $@
+	python3 flow/scripts/abstract_outline.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(VIEW_LOGS)/$(TOP)_box.lef $(ROUTED_RESULTS)/6_final.def $@
 
 # Each timing view is written in a session of its own, because with several
 # corners loaded every view gets the slow corner's clock-to-output. The
 # views leave the port drivers out, and the constraints that the model saw
-# must show none.
-$(VIEWS)/lib/$(TOP)_%.lib: $(ROUTED) $(SDC_FILES) flow/scripts/timing_view.tcl
+# must show none. The timer leaves the block's derates out of the output arcs
+# and clock tree paths, so they are put in afterwards, with a margin for the
+# difference between the router's timer and the sign-off timer (run record
+# "Run 28: hand-off timing models and abstract against the routed block").
+MODEL_DERATE := 0.95 1.05
+MODEL_MARGIN := 6
+
+$(VIEWS)/lib/$(TOP)_%.lib: $(ROUTED) $(SDC_FILES) flow/scripts/timing_view.tcl flow/scripts/model_derate.py
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	VIEW_LIBS='$($(call stem_corner,$*)_libs)' VIEW_ODB=$(ROUTED_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(ROUTED_RESULTS)/6_final.spef VIEW_SDC=flow/sdc/$(call stem_mode,$*).sdc \
@@ -340,6 +359,25 @@ $(VIEWS)/lib/$(TOP)_%.lib: $(ROUTED) $(SDC_FILES) flow/scripts/timing_view.tcl
 	  $(call layout_script,flow/scripts/timing_view.tcl,$(VIEW_LOGS)/$*.log)
 	@if grep -n set_driving_cell $@.sdc; then echo "$@ was written with a driving cell"; rm -f $@; false; fi
 	@mv $@.sdc $(VIEW_LOGS)/$*.sdc
+	python3 flow/scripts/model_derate.py $@ $(MODEL_DERATE) $(MODEL_MARGIN)
+
+# Beside each timing view, the mode's port constraints for a top that holds
+# the model: budgets against the clock at the port and bounds for single
+# ports, at that view's corner. The open timer resolves them as sign-off
+# does, because the router's timer puts the reference pins' arrivals 1 to
+# 3 ps apart from it.
+BOUNDARY_EXE := openroad
+
+$(VIEWS)/lib/$(TOP)_%.sdc: $(ROUTED_RESULTS)/6_final.def $(ROUTED_RESULTS)/6_final.spef $(SDC_FILES) \
+                           flow/scripts/boundary_sdc.tcl
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	VIEW_LEFS='$(tree_lefs)' VIEW_LIBS='$($(call stem_corner,$*)_libs)' VIEW_DEF=$< \
+	  VIEW_SPEF=$(ROUTED_RESULTS)/6_final.spef VIEW_SDC=flow/sdc/$(call stem_mode,$*).sdc \
+	  VIEW_NAME=$(TOP)_$* VIEW_BOUNDARY=$@ \
+	  $(BOUNDARY_EXE) -no_init -no_splash -threads 1 -exit flow/scripts/boundary_sdc.tcl \
+	  > $(VIEW_LOGS)/$*_boundary.log 2>&1 || { tail -20 $(VIEW_LOGS)/$*_boundary.log; rm -f $@; false; }
+	@mv $@.resolved $(VIEW_LOGS)/$*_boundary_resolved.sdc
+	@grep -h '^boundary:' $(VIEW_LOGS)/$*_boundary.log
 
 # The timer writes each mode's constraints once they are read. The copy must
 # source no other file, and read alone from a scratch folder it must give the

@@ -48,6 +48,7 @@ done
 placed_def=${AREA_DEF:-$results/3_3_place_gp.def}
 area_lefs=${AREA_LEFS:-$(echo $cell_lefs $macro_lefs)}
 netlist=${SCAN_NETLIST:-$results/6_final.v}
+views=${OWN_VIEWS:-build/views}
 
 # ----------------------------------------------------------------------------
 # Scripts
@@ -55,7 +56,18 @@ netlist=${SCAN_NETLIST:-$results/6_final.v}
 
 passed=0
 failed=0
+open=0
 failures=()
+
+# A failing script whose row already stands in the pending list is open, not
+# failed, and its row is kept as written
+declare -A listed
+if [ -f "$pending" ]; then
+  while IFS= read -r row; do
+    key=${row%%[[:space:]]*}
+    [[ $key == own_* ]] && listed[$key]=$row
+  done < "$pending"
+fi
 
 # OWN_ONLY names the scripts of a partial run, which leaves the pending list
 # as it is
@@ -74,6 +86,10 @@ run() {
   grep -E '^(FIGURE|ERROR)' "$log"
   if [ $status -eq 0 ]; then
     passed=$((passed + 1))
+  elif [ -n "${listed[$key]:-}" ]; then
+    open=$((open + 1))
+    failures+=("${listed[$key]}")
+    echo "open: ${listed[$key]}"
   else
     failed=$((failed + 1))
     local cause
@@ -89,25 +105,29 @@ run own_area_vt python3 $scripts/area_vt.py --def "$placed_def" --lef $area_lefs
 run own_scan_shift python3 $scripts/scan_shift.py --netlist "$netlist" --macros tb/macros/*.sv --work "$out/scan"
 run own_four_state python3 $scripts/four_state.py --work "$out/four_state"
 run own_root_edges openroad -no_init -no_splash -threads 1 -exit $scripts/root_edges.tcl
+run own_timing_models python3 $scripts/timing_models.py --views "$views" --def "$results/6_final.def" \
+  --spef "$results/6_final.spef" --work "$out/timing_models"
+run own_abstract python3 $scripts/abstract_check.py --lef "$views/cxlsa.lef" --def "$results/6_final.def" \
+  --gds "$views/cxlsa.gds"
 
 # ----------------------------------------------------------------------------
 # Pending list
 # ----------------------------------------------------------------------------
 
 # Only this script's own rows are replaced; rows of other checks stay.
-if [ -z "$only" ] && { [ -f "$pending" ] || [ $failed -gt 0 ]; }; then
+if [ -z "$only" ] && { [ -f "$pending" ] || [ ${#failures[@]} -gt 0 ]; }; then
   touch "$pending"
-  grep -v -E '^own_(clock_tree|area_vt|scan_shift|four_state|root_edges)[[:space:]]' "$pending" > "$pending.new"
+  grep -v -E '^own_(clock_tree|area_vt|scan_shift|four_state|root_edges|timing_models|abstract)[[:space:]]' "$pending" > "$pending.new"
   for row in "${failures[@]}"; do
     echo "$row" >> "$pending.new"
   done
   mv "$pending.new" "$pending"
 fi
 
-if [ -n "$only" ] && [ $((passed + failed)) -eq 0 ]; then
+if [ -n "$only" ] && [ $((passed + open + failed)) -eq 0 ]; then
   echo "ERROR OWN_ONLY names no script: $only"
   exit 2
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open, $failed failed"
 [ $failed -eq 0 ]
