@@ -15,8 +15,10 @@ bounding box is 352.08 um wide and 176.04 um high, and its top-right quarter,
 176.04 um x 88.02 um, is the notch for the PCS. The block has 1,647 signal
 pins. Both flit buses sit on the two inner edges of the notch, the emulator
 port on the bottom edge, and the register and scan ports on the left edge.
-Signals use M1 to M7, and the supply pins are the M9 straps. Nothing of the
-block is drawn in the notch.
+Signals use M1 to M7, and the supply pins are the M9 straps. No cell, pin or
+signal wire of the block lies in the notch, but the power grid reaches
+0.117 um over its lower edge (section 2.6), and the PCS must keep its M5 and
+M6 clear of that strip.
 
 The layout is shown below. Registers take the colour of their unit, the
 other cells are grey, the clock nets are blue, and each row of pins is marked
@@ -49,16 +51,23 @@ the following table.
      - routed block in the router's own database, and as DEF for other tools
    * - GDS
      - ``cxlsa.gds``
-     - layout merged with the kit cells and the macros
+     - layout merged with the kit cells and the macros, with the L as its
+       outline (layer 235/0)
    * - LEF
      - ``cxlsa.lef``
      - abstract with the L outline as an OVERLAP polygon inside the bounding
-       box, signal pins on M4 to M7 at the edges, supply pins on M9 and
-       obstructions over the L only
+       box, signal pins on M4 to M7 at the edges, supply pins on M9, and
+       obstructions over the L and over the grid metal in the notch
    * - Liberty
      - ``lib/cxlsa_MODE_CORNER.lib``
      - one timing model for each mode (func32, func16, shift) at each corner
-       (slow, typical, fast), with the block's clock tree in its arcs
+       (slow, typical, fast), with the block's clock tree and derates in its
+       arcs
+   * - boundary SDC
+     - ``lib/cxlsa_MODE_CORNER.sdc``
+     - port constraints of a top that holds that timing model: clocks,
+       drivers, loads, budgets against the clock at the port, and the bounds
+       of section 2.4
    * - netlist
      - ``cxlsa.v``
      - flat gate-level Verilog with the scan chains
@@ -89,6 +98,29 @@ threshold flavours. The session reads the mode's constraints with the
 ports would be counted into every arc. The build fails if the constraints
 that the model saw still hold a driving cell.
 
+The timer writes the setup and hold arcs of a model with the block's derates,
+but its clock-to-output arcs, input-to-output arcs and clock tree paths
+without them. The build therefore scales their delay tables by 0.95 (early)
+and 1.05 (late) after the model is written. Every arc then gets 6 ps of
+margin: the setup, hold, recovery and removal arcs 6 ps more, the late output
+arcs 6 ps more and the early ones 6 ps less. The margin covers two
+differences between a model and the routed block. The timer that writes the
+models puts the block's clock paths about 1.4 ps shorter than the sign-off
+timer, and a model's pin capacitance leaves out the resistance of the net
+behind the pin, so the driver at a clock or data port is faster at the top
+than in the block. Together they made the models up to 6.0 ps optimistic at
+the host flit ports before the margin (run record "Run 28: hand-off timing
+models and abstract against the routed block").
+
+The boundary SDC beside each model is written from the routed block at that
+model's corner by the timer of the sign-off command. It holds the mode's
+clocks, uncertainties, drivers, loads and port case analysis as the block's
+constraints give them. Each port budget counts in the block from the clock
+arrival at a reference register, which a model no longer has, so the file
+gives it against the clock at the port with that register's arrival added:
+the late arrival to a ``-max`` delay and the early one to a ``-min`` delay.
+An input delay grows by the arrival and an output delay shrinks by it.
+
 The SDC of each mode is written by the timer after it has read the mode's
 constraints in the slow session, so that every budget is resolved into plain
 numbers and reference pins. The build fails if the file sources another file,
@@ -114,12 +146,155 @@ keep or replace.
 * The Liberty models include the block's derates (5% on cells and nets, 10% on
   the macros). A chip flow that derates the block's arcs again counts them
   twice, which errs on the safe side.
-* The timer leaves out of the models the exceptions that name ``-through`` or
-  ``-to`` points, such as the bounds between the clocks, and warns of it when
-  it writes them. The models can therefore be tighter than the block's own
-  constraints.
+* The models hold no exception. The bounds that touch a port are carried by
+  the boundary SDC (section 2.4), which a chip flow must read with the
+  models or replace by its own.
+* A model holds one arc for each pin and clock, so a pin that reaches
+  registers with different clock arrivals is timed with some pessimism.
 * The ports are driven and loaded as section 6.2 gives. The Liberty models
   leave the driving cell out and take the load from the chip.
+
+2.4 Bounds at the ports
+-----------------------
+
+The block's constraints bound some port paths with ``set_max_delay
+-ignore_clock_latency`` and no hold check (section 6.1). Such a bound counts
+from the clock edge at the registers, while a model's arcs hold the clock
+tree, so a model under the bound as written is optimistic by the tree's
+insertion. The models therefore hold plain setup arcs for these pins, and
+the boundary SDC gives each covered port a bound of its own. At an input the
+bound is less the latest capture clock arrival among the port's registers.
+At an output it is less the reference register's arrival in the output delay
+and plus the earliest launch clock arrival. The bounds of the block's
+constraints that touch a port are listed in the following table, with their
+values for a model at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 30 32
+
+   * - Ports
+     - Mode
+     - Block's bound
+     - Bound for the model, slow corner
+   * - ``emu_s2m_viral``
+     - func32, func16
+     - 2.8 ns and 3.8 ns to the link clock
+     - 2,522.6 ps to lclk32 in func32
+   * - ``pcs_rate16``
+     - every mode
+     - 1 ns
+     - 702.9 ps to lclk32, 703.2 ps to lclk16
+   * - ``rst_lnk_n``, ``rst_emu_n``, ``rst_cfg_n``
+     - func32, func16
+     - 1, 4 and 10 ns
+     - 720.1 and 732.6 ps (lclk32, lclk16), 3,770.7 ps (eclk), 9,854.8 ps
+       (rclk) in func32
+   * - resets
+     - shift
+     - 10 ns
+     - 9,623.9 to 9,625.1 ps to sclk, and 9,580.7 ps to the seven outputs
+       that a reset clears in test mode
+   * - ``scan_in[13]`` to ``scan_in[15]``
+     - func32, func16
+     - 1 link period from the link clock to rclk or eclk
+     - 855.4, 770.0 and 773.8 ps in func32
+   * - ``scan_out[13]`` to ``scan_out[15]``
+     - func32, func16
+     - 1 link period from rclk or eclk to the link clock
+     - 837.7, 929.6 and 935.3 ps in func32
+
+The exact commands for every mode and corner are in the boundary SDC files.
+The false paths for hold from the same ports and between the clocks are kept
+there as written. A path that ends on a multiplexer input that the mode turns
+off, such as each reset's path to its synchronizer's bypass, is not in any
+model.
+
+2.5 How the views were checked
+------------------------------
+
+The project's script ``signoff/scripts/timing_models.py`` compares each of the
+nine timing models with the routed block. It times a top that holds one
+instance of the model under the model's boundary SDC, with no derate on the
+model. It times the routed netlist with its parasitics under the mode's own
+constraints, which hold the block's derates, at the same corner. Both
+sessions run in the timer of the sign-off command. The script then compares
+the worst setup and hold slack through every port, and a model passes when
+its slack exceeds the block's by at most 1.0 ps at every port. The
+differences per port group over the nine models, block slack less model
+slack, are given in the following table (run 28). A positive figure is
+pessimism of the model, and the least figure is negative where the model is
+optimistic.
+
+===============  =====  ======  ==========  ===========  ==========
+Ports            Check  Slacks  Worst (ps)  Median (ps)  Least (ps)
+===============  =====  ======  ==========  ===========  ==========
+``lnk_rx_*``     setup  4,761   6.7         4.9          3.6
+``lnk_rx_*``     hold   4,761   5.8         4.4          0.0
+``lnk_tx_*``     setup  4,770   6.4         4.6          2.0
+``lnk_tx_*``     hold   4,770   6.4         5.0          1.6
+other ``lnk_*``  setup  36      6.4         4.8          2.0
+other ``lnk_*``  hold   36      6.4         5.0          2.7
+``emu_m2s_*``    setup  2,079   110.7       5.8          1.2
+``emu_m2s_*``    hold   2,079   7.0         5.9          3.1
+``emu_s2m_*``    setup  2,079   92.7        5.7          5.4
+``emu_s2m_*``    hold   2,073   11.1        5.6          1.8
+``cfg_*``        setup  711     14.9        6.0          5.7
+``cfg_*``        hold   711     20.9        5.7          4.8
+scan             setup  306     14.4        5.7          0.0
+scan             hold   270     6.5         3.8          -7.8
+resets           setup  27      14.6        8.1          5.9
+``pcs_rate16``   setup  9       11.5        10.0         9.1
+===============  =====  ======  ==========  ===========  ==========
+
+Every group is pessimistic by about the 6 ps margin. The groups that are
+more than 10 ps pessimistic at their worst have the following causes.
+
+* ``emu_m2s``, ``emu_s2m`` and ``cfg``: the pin reaches many registers and
+  the model keeps one arc for it. In shift the 454 registers behind
+  ``emu_m2s_hdr_ready`` differ by up to 77 ps in capture clock arrival and
+  the 57 behind ``emu_s2m_dat_valid`` by 64 ps. In func32 the 40 registers
+  behind ``cfg_req`` differ by 57 ps in capture clock and by 191 ps in data
+  arrival.
+* ``resets`` and ``pcs_rate16``: the bounds of section 2.4 take the latest
+  capture clock among a port's registers.
+* ``scan`` setup: the long nets of the scan inputs, below.
+
+The models are optimistic beyond the 1.0 ps bound at the scan inputs
+``scan_in[2]`` to ``scan_in[11]`` and at ``scan_en``, in hold only, by up to
+7.8 ps (``scan_in[8]``, shift, slow corner). The nets from these pins to
+their first cells are the longest of the block's inputs (7 to 22 fF, and
+117 um to the first cell of ``scan_in[8]``), and a model's lumped pin
+capacitance can't carry the delay of the port's driver into such a net. The chip must allow this much hold at those
+ports, or time them flat. The host flit ports, whose nets are 7.6 fF at
+most, are covered by the margin.
+
+The latency that a model gives at a clock port is the port driver's delay
+plus its clock tree path tables at that driver's slew. For the clock of the
+mode's link tree, eclk and rclk, the latest such latency is within 2.4 ps of
+the latest arrival at the block's registers and the earliest within 2.3 ps
+of the earliest, and at the slow corner the link clock's latest is 343.8 ps
+in func32 and 343.7 ps in func16, against 345.2 and 346.1 ps in the link tree
+report of section 4.3 (run 28). For the other link clock, which reaches only
+its rate select chains in that mode, the earliest differs by up to 6.8 ps.
+
+The script ``signoff/scripts/abstract_check.py`` compares the LEF with the
+routed DEF and the GDS. Every pin's name, direction, use, layer and
+rectangles, the size and the L outline agree, and the obstructions on M1 to
+M9 together with the pins cover every shape that the GDS draws on each of
+those layers. The PCS pin order equals the routed pins, which sign-off
+checks.
+
+2.6 Grid metal in the notch
+---------------------------
+
+The GDS holds 81 shapes inside the notch, all on the power grid: the VSS M6
+strap at y = 87.849 to 88.137 um, from x = 176.04 to 347.04 um, and the ends
+of 16 VSS M5 straps with their M5 to M6 vias, 20.3 um2 in all. The grid was
+built with its keep-out 0.20 um inside the notch edge, to leave room for the
+pins there, and the strap on the line below that keep-out stayed. The LEF
+obstructs these shapes on M5, V5 and M6. The layout of this release is kept,
+and a later layout starts the grid's keep-out at the notch edge.
 
 3 PCS pin order
 ===============
