@@ -308,8 +308,9 @@ view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(foreach mode,$(MODES),$(VIEWS)/sdc/$(TOP)_$(mode).sdc) \
               $(VIEWS)/pcs_pin_order.csv
 
+# The view sessions take one thread each, so they run side by side
 views: match
-	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory -j9 view-files
 
 view-files: $(view_files)
 	@ls -l $(VIEWS) $(VIEWS)/*/

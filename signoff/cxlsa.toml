@@ -74,7 +74,7 @@ name    = "model_arc_faster"
 build   = "python3 tests/faults/speed_model_arc.py build/views/lib/cxlsa_func32_slow.lib 'lnk_tx_flit[7]' 20"
 command = "MODELS_ONLY=func32_slow MODELS_PORTS='lnk_tx_*' OWN_PENDING=/dev/null OWN_ONLY=own_timing_models OWN_RESULTS=build/pnr/results/asap7/cxlsa/match signoff/scripts/run_own.sh"
 says    = "1.0 FAIL  lnk_tx_flit[7] setup"
-needs   = ["build/views/lib/cxlsa_func32_slow.lib", "build/views/lib/cxlsa_func32_slow.sdc", "build/views/link_tree.rst",
+needs   = ["build/views/lib/cxlsa_func32_slow.lib", "build/views/lib/cxlsa_func32_slow.sdc",
            "build/pnr/results/asap7/cxlsa/match/6_final.def", "build/pnr/results/asap7/cxlsa/match/6_final.spef"]
 
 # One signal pin of the abstract moves by a routing track along its edge. The

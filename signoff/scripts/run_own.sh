@@ -59,8 +59,9 @@ failed=0
 open=0
 failures=()
 
-# A failing script whose row already stands in the pending list is open, not
-# failed, and its row is kept as written
+# A script that fails on its figures, not on an error, and whose row already
+# stands in the pending list is open, not failed, and its row is kept as
+# written
 declare -A listed
 if [ -f "$pending" ]; then
   while IFS= read -r row; do
@@ -86,7 +87,7 @@ run() {
   grep -E '^(FIGURE|ERROR)' "$log"
   if [ $status -eq 0 ]; then
     passed=$((passed + 1))
-  elif [ -n "${listed[$key]:-}" ]; then
+  elif [ $status -eq 1 ] && [ -n "${listed[$key]:-}" ] && ! grep -q '^ERROR' "$log"; then
     open=$((open + 1))
     failures+=("${listed[$key]}")
     echo "open: ${listed[$key]}"

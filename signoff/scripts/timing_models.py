@@ -319,8 +319,12 @@ def main():
             print(f"INFO pessimism {group:10s} {check:5s} worst {worst[0]:8.2f} median {median:7.2f} ps "
                   f"over {len(rows)} slacks, worst at {worst[2]} in {worst[1]}{note}")
 
-    # Clock latency at the clock ports
-    tree = read_tree_report(os.path.join(args.views, "link_tree.rst"))
+    # Clock latency at the clock ports. The link tree report, when it has been
+    # built, gives the same latest arrival as the block's registers.
+    tree_path = os.path.join(args.views, "link_tree.rst")
+    tree = read_tree_report(tree_path) if os.path.exists(tree_path) else {}
+    if not tree:
+        print(f"INFO no link tree report at {tree_path}, so the latency is compared with the block's registers only")
     for view in views:
         mode, corner = view.split("_")
         tables = clock_tree_tables(os.path.join(args.views, "lib", f"cxlsa_{view}.lib"))
