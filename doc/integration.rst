@@ -222,7 +222,8 @@ sessions run in the timer of the sign-off command. The script then compares
 the worst setup and hold slack through every port, and a model passes when
 its slack exceeds the block's by at most 1.0 ps at every port. The
 differences per port group over the nine models, block slack less model
-slack, are given in the following table (run 28). A positive figure is
+slack, are given in the following table (run 28, and the same in the
+release run, run 29). A positive figure is
 pessimism of the model, and the least figure is negative where the model is
 optimistic.
 

@@ -22,7 +22,7 @@ the same corner and in the timer of the sign-off command. It compares the
 worst setup and hold slack through every port, 3,273 slacks in func32 and
 func16 and 3,280 in shift, and fails where a model's slack exceeds the
 block's by more than 1.0 ps. The nine models with nine block sessions took
-2 min 54 s on 9 of 15 cores.
+under 3 minutes on 9 of 15 cores.
 
 The first comparison used the release 1.4 models with a boundary SDC that
 held the block's exceptions as written. The models were optimistic by up to
@@ -31,15 +31,15 @@ held the block's exceptions as written. The models were optimistic by up to
 * The model writer puts the block's derates into the setup and hold arcs
   but not into the clock-to-output, input-to-output and clock tree path
   arcs. At ``lnk_tx_flit[0]`` (func32, slow) the model's late arc was
-  495.9 ps and the block's path from the clock pin 520.6 ps, a ratio of
-  1.050. ``flow/scripts/model_derate.py`` now scales those tables by 0.95
+  495.9 ps and the block's path from the clock port, past the port's driver,
+  520.6 ps, a ratio of 1.050. ``flow/scripts/model_derate.py`` now scales those tables by 0.95
   and 1.05.
 * The bounds with ``-ignore_clock_latency`` on ``pcs_rate16``, the resets,
   ``emu_s2m_viral`` and the scan ports of rclk and eclk chains count from the
   clock edge at the registers, while the model's arcs hold the tree. The
-  model was optimistic by the capture clock's insertion (291.3 ps at
-  ``pcs_rate16`` in func32, 452.3 ps at ``rst_emu_n`` in shift, through its
-  input-to-output arcs). ``flow/scripts/boundary_sdc.tcl`` now writes a bound
+  model was optimistic by about the tree's insertion (291.3 ps at
+  ``pcs_rate16`` in func32 and 452.3 ps at ``rst_emu_n`` in shift, both at
+  the slow corner). ``flow/scripts/boundary_sdc.tcl`` now writes a bound
   for each covered port, less the latest capture clock arrival at an input,
   and at an output less the reference register's arrival and plus the
   earliest launch clock arrival. The timer drops an output delay's
@@ -56,8 +56,8 @@ at inputs whose nets to the first cell are long (``lnk_rx_flit[475]``
 driver's delay into such a net at 32.2 ps at ``scan_in[8]`` (hold, func32,
 slow), and the top with the model's lumped 20.1 fF pin at 24.8 ps. The model
 writer's timer also puts the clock path to the reference register
-``u_retry_buf/a_data[426]$_DFF_P_/CLK`` 1.4 ps shorter than the sign-off
-timer (328.9 against 330.3 ps). The views now carry 6 ps of margin on every
+``u_retry_buf/a_data[426]$_DFF_P_/CLK`` 1.4 ps shorter than the open timer
+does from the routed netlist (328.9 against 330.3 ps). The views now carry 6 ps of margin on every
 arc, which covers the 6.0 ps found at the host flit ports. The
 boundary SDC is written by the sign-off timer, because the model writer's
 timer resolves an output delay's reference pin with the early arrival and a
