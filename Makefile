@@ -18,7 +18,7 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final eco match timing views view-files picture \
+.PHONY: all synth depths floorplan place cts route final eco match notch eco-equivalence timing views view-files picture \
         tree-report bench netlist-rate-change signoff signoff-record equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -90,7 +90,8 @@ after_layout  := flow/scripts/mode_timing.tcl flow/scripts/timing_view.tcl \
                  flow/scripts/pcs_pin_order.tcl flow/scripts/link_tree.py \
                  flow/scripts/hold_groups.py flow/scripts/write_sdf.tcl \
                  flow/scripts/stage_figures.tcl flow/scripts/boundary_sdc.tcl \
-                 flow/scripts/model_derate.py flow/scripts/gds_outline.py
+                 flow/scripts/model_derate.py flow/scripts/gds_outline.py \
+                 flow/scripts/notch_picture.tcl
 flow_inputs   := $(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk \
                  $(filter-out $(after_layout),$(wildcard flow/scripts/*)) tools/tools.mk tools/eco.tcl
 flow_settings := $(synth_settings)
@@ -226,7 +227,7 @@ match_settings := $(synth_settings)
 
 match: eco
 	$(MAKE) --no-print-directory $(MATCH_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory timing
+	$(MAKE) --no-print-directory timing VARIANT=match
 
 $(MATCH_RESULTS)/6_final.gds: $(STAMPS)/match.sha
 	rm -rf $(MATCH_RESULTS) $(MATCH_LOGS) $(MATCH_REPORTS)
@@ -243,13 +244,63 @@ $(MATCH_RESULTS)/6_final.gds: $(STAMPS)/match.sha
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Notch clearance and scan pin buffer ECO
+# ----------------------------------------------------------------------------
+
+# The third ECO works on a copy of the matched ECO's routed database. It cuts
+# the supply straps back from the notch and puts a buffer at each scan input
+# pin, and leaves the clock nets and every placed cell as they were.
+NOTCH_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/notch
+NOTCH_LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/notch
+NOTCH_REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/notch
+NOTCH_FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+                   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=notch NUM_CORES=8 SDC_FILE=$(abspath $(SYNTH_SDC)) \
+                   $(flow_tool)
+
+notch_inputs   := $(MATCH_RESULTS)/6_final.odb $(MATCH_RESULTS)/6_final.sdc eco/notch_eco.tcl eco/notch_cells.tcl \
+                  flow/config.mk flow/scripts/route_layers.tcl flow/scripts/grid_rc.tcl tools/tools.mk
+notch_settings := $(synth_settings)
+
+notch: match
+	$(MAKE) --no-print-directory $(NOTCH_RESULTS)/6_final.gds $(NOTCH_REPORTS)/untouched.txt
+	$(MAKE) --no-print-directory timing VARIANT=notch
+
+# Against the start, no placed cell may move or change master and no clock
+# net or net of a root cell may change its wires. The port nets of the
+# buffered pins are routed again, and other nets only where the router had to.
+NOTCH_PORTS := scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] \
+               scan_in[9] scan_in[10] scan_in[11] scan_en
+
+$(NOTCH_REPORTS)/untouched.txt: $(NOTCH_RESULTS)/6_final.gds $(MATCH_RESULTS)/6_final.def eco/untouched.py
+	@mkdir -p $(@D)
+	python3 eco/untouched.py --start $(MATCH_RESULTS)/6_final.def --eco $(NOTCH_RESULTS)/6_final.def \
+	  --new-cells 'pin_buffer_*' --new-nets 'pin_buffer_net_*' --rerouted $(NOTCH_PORTS) > $@.new \
+	  || { cat $@.new; false; }
+	mv $@.new $@
+	@cat $@
+
+$(NOTCH_RESULTS)/6_final.gds: $(STAMPS)/notch.sha
+	rm -rf $(NOTCH_RESULTS) $(NOTCH_LOGS) $(NOTCH_REPORTS)
+	@mkdir -p $(NOTCH_RESULTS) $(NOTCH_LOGS)
+	cp $(MATCH_RESULTS)/6_final.odb $(NOTCH_RESULTS)/5_4_start.odb
+	cp $(MATCH_RESULTS)/6_final.sdc $(NOTCH_RESULTS)/5_route.sdc
+	$(NOTCH_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/notch_eco.tcl) RUN_LOG_NAME_STEM=5_5_notch_eco \
+	  > $(NOTCH_LOGS)/5_5_notch_eco_make.log 2>&1
+	@if grep -E '^(\[ERROR|Error)' $(NOTCH_LOGS)/5_5_notch_eco.log; then false; fi
+	test -s $(NOTCH_RESULTS)/5_route.odb
+	$(NOTCH_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(NOTCH_LOGS)/6_finish_make.log 2>&1 \
+	  || { tail -20 $(NOTCH_LOGS)/6_finish_make.log; false; }
+	$(NOTCH_FLOW_MAKE) do-gds > $(NOTCH_LOGS)/6_gds_make.log 2>&1 || { tail -20 $(NOTCH_LOGS)/6_gds_make.log; false; }
+	test -s $@
+
+# ----------------------------------------------------------------------------
 # Routed timing by mode and corner
 # ----------------------------------------------------------------------------
 
 # The routed database that is handed over, and that the timing, views, tree
-# report, picture and netlist run below read: the matched ECO's, unless VARIANT
+# report, picture and netlist run below read: the notch ECO's, unless VARIANT
 # names another
-VARIANT        ?= match
+VARIANT        ?= notch
 ROUTED_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(VARIANT)
 ROUTED_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 ROUTED_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(VARIANT)
@@ -309,7 +360,7 @@ view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(VIEWS)/pcs_pin_order.csv
 
 # The view sessions take one thread each, so they run side by side
-views: match
+views: notch
 	$(MAKE) --no-print-directory -j9 view-files
 
 view-files: $(view_files)
@@ -410,7 +461,7 @@ tree_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-tree-report: match
+tree-report: notch
 	$(MAKE) --no-print-directory $(VIEWS)/link_tree.rst
 
 $(VIEWS)/link_tree.rst: $(foreach corner,slow fast,$(foreach mode,func32 func16,$(TREE)/$(mode)_$(corner).tsv)) \
@@ -438,8 +489,8 @@ $(TREE)/%.tsv: $(ROUTED_RESULTS)/6_final.def $(ROUTED_RESULTS)/6_final.spef $(SD
 PICTURE_EXE   := openroad
 PICTURE_SCALE := convert
 
-picture: match
-	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png
+picture: notch
+	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png $(VIEWS)/notch_before.png $(VIEWS)/notch_after.png
 
 $(VIEWS)/$(TOP).png: $(ROUTED_RESULTS)/6_final.def flow/scripts/picture.tcl
 	@mkdir -p $(@D) $(VIEW_LOGS)
@@ -448,6 +499,16 @@ $(VIEWS)/$(TOP).png: $(ROUTED_RESULTS)/6_final.def flow/scripts/picture.tcl
 	  || { tail -20 $(VIEW_LOGS)/picture.log; false; }
 	$(PICTURE_SCALE) $(VIEW_LOGS)/$(TOP)_large.png -filter Box -resize 1200x -colors 128 png8:$@
 	@ls -l $@
+
+# The notch's lower edge on the matched ECO's layout and on the notch ECO's
+$(VIEWS)/notch_before.png: $(MATCH_RESULTS)/6_final.def flow/scripts/notch_picture.tcl
+$(VIEWS)/notch_after.png: $(NOTCH_RESULTS)/6_final.def flow/scripts/notch_picture.tcl
+$(VIEWS)/notch_before.png $(VIEWS)/notch_after.png:
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(VIEW_LOGS)/$(@F) \
+	  $(PICTURE_EXE) -gui -no_splash -threads 1 -exit flow/scripts/notch_picture.tcl > $(VIEW_LOGS)/$(@F).log 2>&1 \
+	  || { tail -20 $(VIEW_LOGS)/$(@F).log; false; }
+	$(PICTURE_SCALE) $(VIEW_LOGS)/$(@F) -colors 64 png8:$@
 
 # ----------------------------------------------------------------------------
 # Models and testbench
@@ -469,13 +530,13 @@ NETSIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 
 # The ECO's bench holds the phases next to a stop at the register clock pins
 # to the steady ones there, and the 0.5 ns limit to the root output only
-NETSIM_BENCH := $(if $(filter eco match,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
+NETSIM_BENCH := $(if $(filter eco match notch,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
 
 # Each corner gets its SDF from the routed database and its extracted
 # parasitics in a timer session of its own, then runs the bench with those
 # delays from each random start. Every run goes on, and the target fails
 # unless all pass.
-netlist-rate-change: $(if $(filter eco match,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
+netlist-rate-change: $(if $(filter eco match notch,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
 	@mkdir -p $(NETSIM)
 	python3 tb/netlist/cell_models.py --cells $(NETSIM_CELLS) --out $(NETSIM)/cells --list $(NETSIM)/cells.f
 	@status=0; for corner in $(CORNERS); do \
@@ -510,6 +571,17 @@ equivalence: $(EQ_NETLIST)
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(eq_libs)|" $(eq_job_template) > $(EQ_DIR)/job.yaml
 	$(call eq_run,$(EQ_DIR),$(EQ_DIR)/equivalence.log)
 
+# The notch ECO's netlist against the matched ECO's, register by register.
+# Every register keeps its name, and the pin buffers are the only new cells.
+ECO_EQ_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eco_equivalence
+
+eco-equivalence: $(NOTCH_RESULTS)/6_final.gds
+	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+	cp $(MATCH_RESULTS)/6_final.v $(ECO_EQ_DIR)/in/start.v
+	cp $(NOTCH_RESULTS)/6_final.v $(ECO_EQ_DIR)/in/eco.v
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(eq_libs)|" tools/eqcheck_netlists.yaml > $(ECO_EQ_DIR)/job.yaml
+	$(call eq_run,$(ECO_EQ_DIR),$(ECO_EQ_DIR)/equivalence.log)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -525,7 +597,7 @@ equivalence: $(EQ_NETLIST)
 # [[fault]] entries are planted too. The project's own scripts and the netlist
 # run read the handed-over database, and go on even when the command fails.
 # The area script reads the first global placement, which no ECO changes.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_match
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_match $(TOP)_notch
 
 signoff-record: views
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
@@ -538,6 +610,7 @@ signoff: views
 	  signoff run signoff/$$config.toml --release --out $(BUILD)/signoff_$$config || status=1; \
 	done; \
 	OWN_RESULTS=$(ROUTED_RESULTS) AREA_DEF=$(RESULTS)/3_3_place_gp.def signoff/scripts/run_own.sh || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
 

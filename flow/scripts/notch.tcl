@@ -42,7 +42,9 @@ foreach row [$block getRows] {
 # Blockages
 # ------------------------------------------------------------------------------
 # The obstructions start a small gap beyond the notch line, so that the pins
-# standing on that line keep their spacing to them.
+# standing on that line keep their spacing to them. The supply grid reached
+# into that gap, and release 1.6 trims it by ECO. A new layout must start the
+# grid's keep-out at the notch line and buffer the scan inputs at their pins.
 set gap 0.20
 create_blockage -region [list [expr { $notch_x - $margin }] [expr { $notch_y - $margin }] $width $height]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
