@@ -599,6 +599,12 @@ eco-equivalence: $(NOTCH_RESULTS)/6_final.gds
 # The area script reads the first global placement, which no ECO changes.
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_match $(TOP)_notch
 
+# The project's own scripts read the layout's libraries from these, also
+# where a [[fault]] of the sign-off command runs them
+signoff signoff-record own: export OWN_LIBS_SLOW    = $(slow_libs)
+signoff signoff-record own: export OWN_LIBS_TYPICAL = $(typical_libs)
+signoff signoff-record own: export OWN_LIBS_FAST    = $(fast_libs)
+
 signoff-record: views
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --record --out $(BUILD)/signoff_$$config || status=1; \
@@ -613,6 +619,11 @@ signoff: views
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
+
+# The project's own scripts alone, on the layouts as they stand
+.PHONY: own
+own:
+	OWN_RESULTS=$(ROUTED_RESULTS) AREA_DEF=$(RESULTS)/3_3_place_gp.def signoff/scripts/run_own.sh
 
 early: $(BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $(BUILD)/synth/$(TOP).v --out $(BUILD)/signoff_early_synth

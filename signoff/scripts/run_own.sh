@@ -24,17 +24,17 @@ macros="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64"
 cell_lefs="$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef"
 cell_lefs="$cell_lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 macro_lefs=$(for name in $macros; do echo "$platform/lef/$name.lef"; done)
-macro_libs=$(for name in $macros; do echo "$platform/lib/NLDM/$name.lib"; done)
 
-corner_libs() {
-  ls "$platform"/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_"$1"_nldm_*.lib* | grep -v FAKE
-  echo "$macro_libs"
-}
+# Libraries
+# The Makefile states the layout's libraries for each corner, and every script
+# here reads exactly those. A run without them, or with a file that is missing
+# or repeats a library or a cell, stops before any script.
+python3 $scripts/libraries.py slow typical fast || exit 2
 
 export TREE_DEF=${TREE_DEF:-$results/6_final.def}
 export TREE_LEFS=${TREE_LEFS:-$(echo "$platform/lef/asap7_tech_1x_201209.lef" $cell_lefs $macro_lefs)}
-export TREE_LIBS_SLOW=${TREE_LIBS_SLOW:-$(echo $(corner_libs SS))}
-export TREE_LIBS_FAST=${TREE_LIBS_FAST:-$(echo $(corner_libs FF))}
+export TREE_LIBS_SLOW=$OWN_LIBS_SLOW
+export TREE_LIBS_FAST=$OWN_LIBS_FAST
 export TREE_SDC_DIR=${TREE_SDC_DIR:-flow/sdc}
 export TREE_OUT=${TREE_OUT:-$out/clock_tree}
 export TREE_THREADS=${TREE_THREADS:-1}

@@ -12,11 +12,17 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import libraries
+
 OPTIMISM_LIMIT_PS = 1.0
 PESSIMISM_NOTE_PS = 10.0
+
+# The latency bound is the 6 ps margin of every model arc, which covers the
+# same two differences between model and block as a clock tree path does
+LATENCY_LIMIT_PS = 6.0
+
 MODES = ("func32", "func16", "shift")
 CORNERS = ("slow", "typical", "fast")
-CORNER_LIBS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MACROS = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64")
 CLOCK_PORTS = {"lclk32", "lclk16", "eclk", "rclk", "sclk"}
 SUPPLY_PORTS = {"VDD", "VSS"}
@@ -58,22 +64,10 @@ def slack(text, where):
 # Sessions
 # ----------------------------------------------------------------------------
 
-# The cell libraries that the layout and its views were timed with
-CELL_LIBS = ("AO_{flavor}_{corner}_nldm_211120.lib.gz", "INVBUF_{flavor}_{corner}_nldm_220122.lib.gz",
-             "OA_{flavor}_{corner}_nldm_211120.lib.gz", "SIMPLE_{flavor}_{corner}_nldm_211120.lib.gz",
-             "SEQ_{flavor}_{corner}_nldm_220123.lib")
-
-
-def corner_libs(platform, corner, with_macros):
-    folder = os.path.join(platform, "lib", "NLDM")
-    libs = [os.path.join(folder, "asap7sc7p5t_" + name.format(flavor=flavor, corner=CORNER_LIBS[corner]))
-            for flavor in ("LVT", "RVT", "SLVT") for name in CELL_LIBS]
-    if with_macros:
-        libs += [os.path.join(folder, f"{macro}.lib") for macro in MACROS]
-    for path in libs:
-        if not os.path.exists(path):
-            fail(f"missing {path}")
-    return libs
+# The model's top holds no macro, so its session reads the cell libraries
+def cell_libs(libs):
+    macro_files = {f"{macro}.lib" for macro in MACROS}
+    return [path for path in libs if os.path.basename(path) not in macro_files]
 
 
 def top_netlist(lib_path, top_path):
@@ -126,6 +120,13 @@ def run_session(tool, role, view, work, environment):
 # ----------------------------------------------------------------------------
 # Reading results
 # ----------------------------------------------------------------------------
+
+def read_lines(path):
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    with open(path) as stream:
+        return [line.rstrip("\n") for line in stream]
+
 
 def read_ports(path):
     if not os.path.exists(path):
@@ -251,6 +252,7 @@ def main():
         views = [view for view in views if view in args.only.split()]
         if not views:
             fail(f"--only names no view: {args.only}")
+    libs = libraries.corner_sets(sorted({view.split("_")[1] for view in views}))
 
     # Sessions, the block and the model of each view side by side
     jobs = []
@@ -267,10 +269,10 @@ def main():
         tops[view] = top_netlist(lib, top_path)
         base = dict(os.environ, MODELS_OUT=os.path.join(args.work, view))
         flat = dict(base, MODELS_ROLE="flat", MODELS_LEFS=" ".join(lefs),
-                    MODELS_LIBS=" ".join(corner_libs(platform, corner, True)),
+                    MODELS_LIBS=" ".join(libs[corner]),
                     MODELS_DEF=args.def_file, MODELS_SPEF=args.spef.format(corner=corner), MODELS_SDC=sdc)
         flat["MODELS_OUT"] += "_flat"
-        model = dict(base, MODELS_ROLE="model", MODELS_LIBS=" ".join(corner_libs(platform, corner, False)),
+        model = dict(base, MODELS_ROLE="model", MODELS_LIBS=" ".join(cell_libs(libs[corner])),
                      MODELS_LIB=lib, MODELS_TOP=top_path, MODELS_TOP_NAME=tops[view], MODELS_BOUNDARY=boundary)
         model["MODELS_OUT"] += "_model"
         jobs.append(("openroad", "flat", view, flat))
@@ -319,8 +321,11 @@ def main():
             print(f"INFO pessimism {group:10s} {check:5s} worst {worst[0]:8.2f} median {median:7.2f} ps "
                   f"over {len(rows)} slacks, worst at {worst[2]} in {worst[1]}{note}")
 
-    # Clock latency at the clock ports. The link tree report, when it has been
-    # built, gives the same latest arrival as the block's registers.
+    # Clock latency at the clock ports
+    # The top balances its clock tree to the latency that a model gives, so
+    # the earliest and latest latency must each stand within the bound of the
+    # block's register arrivals. The link tree report, when it has been built,
+    # gives the same latest arrival as the block's registers.
     tree_path = os.path.join(args.views, "link_tree.rst")
     tree = read_tree_report(tree_path) if os.path.exists(tree_path) else {}
     if not tree:
@@ -329,33 +334,47 @@ def main():
         mode, corner = view.split("_")
         tables = clock_tree_tables(os.path.join(args.views, "lib", f"cxlsa_{view}.lib"))
         registers = {}
-        for line in open(os.path.join(args.work, f"{view}_flat.clocks.tsv")):
-            fields = line.rstrip("\n").split("\t")
+        for line in read_lines(os.path.join(args.work, f"{view}_flat.clocks.tsv")):
+            fields = line.split("\t")
             if len(fields) != 4:
-                fail(f"unparsed clock line in {view}: {line.strip()}")
+                fail(f"unparsed clock line in {view}: {line}")
             registers[fields[0]] = (float(fields[2]), float(fields[3]))
-        for line in open(os.path.join(args.work, f"{view}_model.clocks.tsv")):
-            fields = line.rstrip("\n").split("\t")
+        compared = set()
+        for line in read_lines(os.path.join(args.work, f"{view}_model.clocks.tsv")):
+            fields = line.split("\t")
             if len(fields) != 7:
-                fail(f"unparsed clock line in {view}: {line.strip()}")
+                fail(f"unparsed clock line in {view}: {line}")
             clock, _, pin, early, late, slew_early, slew_late = fields
             if clock not in registers:
+                print(f"INFO latency {view} {clock}: the block has no register on this clock")
                 continue
             if pin not in tables or len(tables[pin]) != 2:
                 fail(f"{view}: the model has no clock tree path for {pin}, whose registers the block clocks")
             model_min = float(early) + interpolate(*tables[pin]["min_clock_tree_path"], float(slew_early))
             model_max = float(late) + interpolate(*tables[pin]["max_clock_tree_path"], float(slew_late))
             block_min, block_max = registers[clock]
-            text = (f"INFO latency {view} {clock}: model {model_min:.1f} to {model_max:.1f}, "
-                    f"block registers {block_min:.1f} to {block_max:.1f} ps")
+            difference = max(abs(model_min - block_min), abs(model_max - block_max))
+            verdict = "PASS" if round(difference, 1) <= LATENCY_LIMIT_PS else "FAIL"
+            failed |= verdict == "FAIL"
+            text = (f"FIGURE models_{view}_{clock}_latency_ps {difference:.1f} {LATENCY_LIMIT_PS} {verdict}  "
+                    f"model {model_min:.1f} to {model_max:.1f}, block registers {block_min:.1f} to {block_max:.1f} ps")
             link = {"func32": "lclk32", "func16": "lclk16"}.get(mode)
             if clock == link and (corner, mode) in tree:
                 text += f", tree report insertion {tree[(corner, mode)][0]:.1f}"
             print(text)
+            compared.add(clock)
+        missing = sorted(set(registers) - compared)
+        if missing:
+            fail(f"{view}: the model gives no latency for {' '.join(missing)}, which clocks the block's registers")
 
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # An uncaught exception would exit with status 1, which run_own.sh takes
+    # for figures out of bounds, so it ends the run as an error instead.
+    try:
+        sys.exit(main())
+    except Exception as error:
+        fail(f"{type(error).__name__}: {error}")

@@ -119,9 +119,12 @@ close $unclocked
 # Clock latency
 # ----------------------------------------------------------------------------
 
-# The block gives the earliest and latest rising arrival at its register
-# clock pins; the model gives the arrival and slew at its clock pins, to
-# which its clock tree path tables are added.
+# The block gives the earliest and latest arrival of the clock's rising edge
+# at its register clock pins; the model gives the arrival and slew at its
+# clock pins, to which its clock tree path tables are added. Registers of
+# both edges count, as in the model's tables, because the falling-edge enable
+# chains of the root multiplexer are the earliest pins of the link clock that
+# a mode does not select.
 set stream [open $out.clocks.tsv w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -129,7 +132,7 @@ foreach clock [all_clocks] {
   if {$role eq "flat"} {
     set earliest ""
     set latest ""
-    foreach pin [all_registers -rise_clock $name -clock_pins] {
+    foreach pin [all_registers -clock $name -clock_pins] {
       sta::redirect_string_begin
       report_arrival -digits 4 $pin
       set text [sta::redirect_string_end]
