@@ -72,25 +72,23 @@ says    = "CLK_ROOT FAIL"
 [[fault]]
 name    = "model_arc_faster"
 build   = "python3 tests/faults/speed_model_arc.py build/views/lib/cxlsa_func32_slow.lib 'lnk_tx_flit[7]' 20"
-command = "MODELS_ONLY=func32_slow MODELS_PORTS='lnk_tx_*' OWN_PENDING=/dev/null OWN_ONLY=own_timing_models OWN_RESULTS=build/pnr/results/asap7/cxlsa/match signoff/scripts/run_own.sh"
+command = "MODELS_ONLY=func32_slow MODELS_PORTS='lnk_tx_*' OWN_PENDING=/dev/null OWN_ONLY=own_timing_models OWN_RESULTS=build/pnr/results/asap7/cxlsa/notch signoff/scripts/run_own.sh"
 says    = "1.0 FAIL  lnk_tx_flit[7] setup"
 needs   = ["build/views/lib/cxlsa_func32_slow.lib", "build/views/lib/cxlsa_func32_slow.sdc",
-           "build/pnr/results/asap7/cxlsa/match/6_final.def", "build/pnr/results/asap7/cxlsa/match/6_final.spef"]
+           "build/pnr/results/asap7/cxlsa/notch/6_final.def", "build/pnr/results/asap7/cxlsa/notch/6_final.spef"]
 
-# One signal pin of the abstract moves by a routing track along its edge. The
-# check looks for notch shapes on M4 alone, the layer of the next fault,
-# because the power grid's M5 and M6 reach over the notch edge in this layout.
+# One signal pin of the abstract moves by a routing track along its edge
 [[fault]]
 name    = "lef_pin_moved"
 build   = "python3 tests/faults/move_lef_pin.py build/views/cxlsa.lef"
-command = "python3 signoff/scripts/abstract_check.py --lef build/views/cxlsa.lef --def build/pnr/results/asap7/cxlsa/match/6_final.def --gds build/views/cxlsa.gds --notch-layers M4"
+command = "python3 signoff/scripts/abstract_check.py --lef build/views/cxlsa.lef --def build/pnr/results/asap7/cxlsa/notch/6_final.def --gds build/views/cxlsa.gds"
 says    = "abstract_pin_rect_mismatches 1 0 FAIL"
-needs   = ["build/views/cxlsa.lef", "build/views/cxlsa.gds", "build/pnr/results/asap7/cxlsa/match/6_final.def"]
+needs   = ["build/views/cxlsa.lef", "build/views/cxlsa.gds", "build/pnr/results/asap7/cxlsa/notch/6_final.def"]
 
 # One M4 rectangle drawn inside the notch of the hand-off GDS
 [[fault]]
 name    = "notch_shape_drawn"
 build   = "python3 tests/faults/draw_in_notch.py build/views/cxlsa.gds"
-command = "python3 signoff/scripts/abstract_check.py --lef build/views/cxlsa.lef --def build/pnr/results/asap7/cxlsa/match/6_final.def --gds build/views/cxlsa.gds --notch-layers M4"
+command = "python3 signoff/scripts/abstract_check.py --lef build/views/cxlsa.lef --def build/pnr/results/asap7/cxlsa/notch/6_final.def --gds build/views/cxlsa.gds"
 says    = "gds_notch_shapes 1 0 FAIL"
-needs   = ["build/views/cxlsa.lef", "build/views/cxlsa.gds", "build/pnr/results/asap7/cxlsa/match/6_final.def"]
+needs   = ["build/views/cxlsa.lef", "build/views/cxlsa.gds", "build/pnr/results/asap7/cxlsa/notch/6_final.def"]

@@ -611,16 +611,13 @@ def check_gds_pins(layout, top, mapping, lef_shapes, pin_regions, args):
 # Notch
 # ----------------------------------------------------------------------------
 
-def check_notch(layout, top, notch_box, mapping, obstructions, only):
+def check_notch(layout, top, notch_box, mapping, obstructions):
     dbu = layout.dbu
     notch = db.Region(notch_box)
     groups = {}
     layers = {}
-    wanted = {mapping[name][0] for name in only} if only else None
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if wanted is not None and info.layer not in wanted:
-            continue
         iterator = top.begin_shapes_rec_overlapping(index, notch_box)
         while not iterator.at_end():
             shape = iterator.shape()
@@ -672,6 +669,46 @@ def check_notch(layout, top, notch_box, mapping, obstructions, only):
     ]
 
 
+# Clearance of the block's drawing from the notch edges, for the integration
+# notes. Shapes that end on an edge are the pins there and their wires.
+CLEARANCE_WINDOW_UM = 10.0
+
+
+def report_clearance(layout, top, notch_box, mapping):
+    dbu = layout.dbu
+    window = round(CLEARANCE_WINDOW_UM / dbu)
+    edges = (
+        ("lower", db.Box(notch_box.left, notch_box.bottom - window, notch_box.right, notch_box.bottom)),
+        ("left", db.Box(notch_box.left - window, notch_box.bottom, notch_box.left, notch_box.top)),
+    )
+    drawn = sorted((value, name) for name, value in mapping.items() if re.fullmatch(r"[MV]\d", name))
+    print(f"INFO notch clearance: {'layer':<6}{'edge':<7}{'on edge':>8}{'least gap um':>14}")
+    for (layer, datatype), name in drawn:
+        index = layout.find_layer(layer, datatype)
+        for edge, window_box in edges:
+            on_edge = 0
+            gap = None
+            if index is not None:
+                iterator = top.begin_shapes_rec_overlapping(index, window_box)
+                while not iterator.at_end():
+                    box = iterator.shape().bbox().transformed(iterator.trans())
+                    iterator.next()
+                    if edge == "lower":
+                        if box.right <= notch_box.left:
+                            continue
+                        distance = notch_box.bottom - box.top
+                    else:
+                        if box.top <= notch_box.bottom:
+                            continue
+                        distance = notch_box.left - box.right
+                    if distance <= 0:
+                        on_edge += 1
+                    elif gap is None or distance < gap:
+                        gap = distance
+            text = f"{gap * dbu:.3f}" if gap is not None else f"over {CLEARANCE_WINDOW_UM:g}"
+            print(f"INFO notch clearance: {name:<6}{edge:<7}{on_edge:>8}{text:>14}")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -684,7 +721,6 @@ def main():
     parser.add_argument("--tech-lef", default=PLATFORM and str(PLATFORM / "lef" / "asap7_tech_1x_201209.lef"))
     parser.add_argument("--layer-map", default=PLATFORM and str(PLATFORM / "KLayout" / "asap7.lyt"))
     parser.add_argument("--examples", type=int, default=5)
-    parser.add_argument("--notch-layers", default="", help="only these layers are looked for in the notch, such as M4")
     args = parser.parse_args()
     if not args.tech_lef or not args.layer_map:
         fail("FLOW_HOME is not set, so --tech-lef and --layer-map must be given")
@@ -770,11 +806,8 @@ def main():
     used = used_layers(layout, top, routing, mapping, design["layers"], args)
     figures += check_obstructions(layout, top, used, obstructions, pin_regions, world, args.examples)
     figures += check_gds_pins(layout, top, mapping, lef_shapes, pin_regions, args)
-    only = args.notch_layers.split()
-    for layer_name in only:
-        if layer_name not in mapping:
-            fail(f"--notch-layers names {layer_name}, which the layer map does not hold")
-    figures += check_notch(layout, top, notch_box, mapping, obstructions, only)
+    figures += check_notch(layout, top, notch_box, mapping, obstructions)
+    report_clearance(layout, top, notch_box, mapping)
 
     failed = 0
     for figure, value, bound, passed, detail in figures:
