@@ -15,10 +15,9 @@ bounding box is 352.08 um wide and 176.04 um high, and its top-right quarter,
 176.04 um x 88.02 um, is the notch for the PCS. The block has 1,647 signal
 pins. Both flit buses sit on the two inner edges of the notch, the emulator
 port on the bottom edge, and the register and scan ports on the left edge.
-Signals use M1 to M7, and the supply pins are the M9 straps. No cell, pin or
-signal wire of the block lies in the notch, but the power grid reaches
-0.117 um over its lower edge (section 2.6), and the PCS must keep its M5 and
-M6 clear of that strip.
+Signals use M1 to M7, and the supply pins are the M9 straps. Nothing of the
+block lies in the notch. The flit pins end on its two edges, and section 2.6
+gives how far the block's other metal stays from each edge on each layer.
 
 The layout is shown below. Registers take the colour of their unit, the
 other cells are grey, the clock nets are blue, and each row of pins is marked
@@ -36,8 +35,8 @@ by a ruler outside the cells.
 Every view is built from the one routed database by ``make views``, except
 the link tree report, which ``make tree-report`` builds from the same
 database. That database is release 1.2's layout with the two ECOs of
-section 4.4 applied to it, the release 1.4 layout. The views are listed in
-the following table.
+section 4.4 and the notch ECO of section 2.6 applied to it in turn, the
+release 1.6 layout. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +56,7 @@ the following table.
      - ``cxlsa.lef``
      - abstract with the L outline as an OVERLAP polygon inside the bounding
        box, signal pins on M4 to M7 at the edges, supply pins on M9, and
-       obstructions over the L and over the grid metal in the notch
+       obstructions over the L
    * - Liberty
      - ``lib/cxlsa_MODE_CORNER.lib``
      - one timing model for each mode (func32, func16, shift) at each corner
@@ -222,8 +221,8 @@ sessions run in the timer of the sign-off command. The script then compares
 the worst setup and hold slack through every port, and a model passes when
 its slack exceeds the block's by at most 1.0 ps at every port. The
 differences per port group over the nine models, block slack less model
-slack, are given in the following table (run 28, and the same in the
-release run, run 29). A positive figure is
+slack, are given in the following table (run record "Run 30: notch
+clearance and scan pin buffer ECO"). A positive figure is
 pessimism of the model, and the least figure is negative where the model is
 optimistic.
 
@@ -241,11 +240,11 @@ other ``lnk_*``  hold   36      6.4         5.0          2.7
 ``emu_s2m_*``    setup  2,079   92.7        5.7          5.4
 ``emu_s2m_*``    hold   2,073   11.1        5.6          1.8
 ``cfg_*``        setup  711     14.9        6.0          5.7
-``cfg_*``        hold   711     20.9        5.7          4.8
-scan             setup  306     14.4        5.7          0.0
-scan             hold   270     6.5         3.8          -7.8
-resets           setup  27      14.6        8.1          5.9
-``pcs_rate16``   setup  9       11.5        10.0         9.1
+``cfg_*``        hold   711     21.0        5.7          4.8
+scan             setup  306     10.4        4.9          0.0
+scan             hold   270     6.5         4.6          -0.6
+resets           setup  27      14.5        8.1          5.9
+``pcs_rate16``   setup  9       11.5        10.0         9.0
 ===============  =====  ======  ==========  ===========  ==========
 
 Every group is pessimistic by about the 6 ps margin. The groups that are
@@ -259,43 +258,86 @@ more than 10 ps pessimistic at their worst have the following causes.
   arrival.
 * ``resets`` and ``pcs_rate16``: the bounds of section 2.4 take the latest
   capture clock among a port's registers.
-* ``scan`` setup: the long nets of the scan inputs, below.
+* ``scan`` setup: the unbuffered scan inputs ``scan_in[13]`` to
+  ``scan_in[15]``, whose bounds of section 2.4 take the latest capture clock.
 
-The models are optimistic beyond the 1.0 ps bound at the scan inputs
-``scan_in[2]`` to ``scan_in[11]`` and at ``scan_en``, in hold only, by up to
-7.8 ps (``scan_in[8]``, shift, slow corner). The nets from these pins to
-their first cells are the longest of the block's inputs (7 to 22 fF, and
-117 um to the first cell of ``scan_in[8]``), and a model's lumped pin
-capacitance can't carry the delay of the port's driver into such a net. The chip must allow this much hold at those
-ports, or time them flat. The host flit ports, whose nets are 7.6 fF at
+Every port is within the 1.0 ps bound in every model. The most optimistic
+figure is 0.62 ps, in hold at ``scan_in[1]`` in shift at the slow corner.
+Up to release 1.5 the models were up to 7.8 ps optimistic in hold at
+``scan_in[2]`` to ``scan_in[11]`` and ``scan_en``, whose nets ran up to
+117 um (7 to 22 fF) from the pin to the first cell, a delay of the port's
+driver that a model's lumped pin capacitance can't carry. Each of these
+ports now has a buffer at the pin (section 2.6), and the models are up to
+1.7 ps pessimistic there. The host flit ports, whose nets are 7.6 fF at
 most, are covered by the margin.
 
 The latency that a model gives at a clock port is the port driver's delay
-plus its clock tree path tables at that driver's slew. For the clock of the
-mode's link tree, eclk and rclk, the latest such latency is within 2.4 ps of
-the latest arrival at the block's registers and the earliest within 2.3 ps
-of the earliest, and at the slow corner the link clock's latest is 343.8 ps
-in func32 and 343.7 ps in func16, against 345.2 and 346.1 ps in the link tree
-report of section 4.3 (run 28). For the other link clock, which reaches only
-its rate select chains in that mode, the earliest differs by up to 6.8 ps.
+plus its clock tree path tables at that driver's slew. A chip balances its
+clock tree to that latency, so the earliest and the latest latency of each
+clock must each lie within 6 ps of the block's earliest and latest register
+arrival, the margin that every arc of the model already carries. Registers of
+both clock edges count, as in the model's tables. The worst difference is
+2.4 ps, for lclk16 in func16 at the slow corner, and the link clock's latest
+is 343.7 ps in func32 and 343.6 ps in func16, against 345.2 and 346.1 ps at
+the block's registers (run record "Run 30: notch clearance and scan pin
+buffer ECO").
 
 The script ``signoff/scripts/abstract_check.py`` compares the LEF with the
 routed DEF and the GDS. Every pin's name, direction, use, layer and
 rectangles, the size and the L outline agree, and the obstructions on M1 to
 M9 together with the pins cover every shape that the GDS draws on each of
-those layers. The PCS pin order equals the routed pins, which sign-off
-checks.
+those layers. No shape of the GDS, on any layer or datatype, lies inside
+the notch. The PCS pin order equals the routed pins, which sign-off checks.
 
-2.6 Grid metal in the notch
----------------------------
+2.6 Notch clearance and scan pin buffers
+----------------------------------------
 
-The GDS holds 81 shapes inside the notch, all on the power grid: the VSS M6
-strap at y = 87.849 to 88.137 um, from x = 176.04 to 347.04 um, and the ends
-of 16 VSS M5 straps with their M5 to M6 vias, 20.3 um2 in all. The grid was
-built with its keep-out 0.20 um inside the notch edge, to leave room for the
-pins there, and the strap on the line below that keep-out stayed. The LEF
-obstructs these shapes on M5, V5 and M6. The layout of this release is kept,
-and a later layout starts the grid's keep-out at the notch edge.
+The PCS hard block stands in the notch, so no metal of the block may lie
+inside it. Up to release 1.5 the VSS grid reached 0.117 um over the notch's
+lower edge (81 shapes, 20.3 um2: the M6 strap at y = 87.849 to 88.137 um
+and the ends of 16 M5 straps with their vias), because the grid's keep-out
+started 0.20 um inside the notch to leave room for the pins on its edges.
+The notch ECO of release 1.6 (run record "Run 30: notch clearance and scan
+pin buffer ECO") cut that strap back to x = 175.84 um and the M5 straps to
+y = 87.82 um, so every supply shape keeps 0.20 um from both edges, and
+removed the vias under the strap's removed part. The static IR drop stayed
+as it was (section 8.2). The same ECO put one BUFx4f buffer at each of
+``scan_in[2]`` to ``scan_in[11]`` and ``scan_en``, 0.8 to 6.9 um from the
+pin, and moved no other cell.
+
+The least distance of the block's drawing from each notch edge, measured on
+the hand-off GDS by the abstract check, is given in the following table.
+The pins of the two flit buses end on the edges (the lower edge holds the
+``lnk_rx`` pins on M5 and M7, the left edge the ``lnk_tx`` pins on M4 and
+M6), and the wires into them come within 0.049 um of the lower edge on M3
+to M5. The PCS must keep its own metal on each layer at least the layer's
+spacing minus that gap from the edge, or abut pin to pin.
+
+=====  ===============  ==============  ===============  ==============
+Layer  Lower edge,      Lower edge,     Left edge,       Left edge,
+       shapes on it     least gap (um)  shapes on it     least gap (um)
+=====  ===============  ==============  ===============  ==============
+M1     none             1.071           none             1.080
+V1     none             1.071           none             1.089
+M2     none             0.846           none             0.337
+V2     none             0.846           none             0.342
+M3     none             0.055           none             0.342
+V3     none             0.060           none             0.342
+M4     none             0.060           269              0.181
+V4     none             0.060           none             0.192
+M5     268              0.049           none             0.192
+V5     none             0.308           none             0.192
+M6     none             0.308           266              0.181
+V6     none             0.308           none             0.328
+M7     264              0.297           none             0.328
+V7     none             6.844           none             1.652
+M8     none             6.340           none             1.608
+V8     none             6.407           none             over 10
+M9     none             0.800           none             over 10
+=====  ===============  ==============  ===============  ==============
+
+A new layout must start the grid's keep-out at the notch edge and buffer the
+scan inputs at their pins, so that the ECO is not needed again.
 
 3 PCS pin order
 ===============
@@ -385,19 +427,19 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 350 ps in func32 and 700 ps in func16 start at the block's internal clock
 edge. The arrivals below place that edge against the clock at the pins.
 
-The link tree was measured by ``make tree-report`` on the matched ECO
-database of release 1.4 (run record "Run 26: matched root and tree ECO on
-the root ECO database"). Arrivals are late, with the mode's derates, from
+The link tree was measured by ``make tree-report`` on the notch ECO
+database of release 1.6 (run record "Run 30: notch clearance and scan pin
+buffer ECO"). Arrivals are late, with the mode's derates, from
 the clock pin to each clock pin of the tree. Insertion and skew are given in
 the following table.
 
 ======  ======  ==========  ==============  =============  =========
 Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
 ======  ======  ==========  ==============  =============  =========
-slow    func32  16,467      345.2           283.3          61.9
-slow    func16  16,467      346.1           284.2          61.9
+slow    func32  16,467      345.2           283.2          61.9
+slow    func16  16,467      346.1           284.1          61.9
 fast    func32  16,467      222.1           174.8          47.3
-fast    func16  16,467      222.4           175.1          47.3
+fast    func16  16,467      222.3           175.0          47.3
 ======  ======  ==========  ==============  =============  =========
 
 The specification's limits are 350 ps of insertion and 80 ps of skew in each
@@ -659,8 +701,8 @@ resets during shift.
 
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
 netlist of the run record "Run 16: hand-off views and link tree per rate",
-and the scan shift script gave the same lengths on the layout of release 1.4
-(run record "Run 27: release 1.4, make signoff from a fresh clone"). They are
+and the scan shift script gave the same lengths on the layout of release 1.6
+(run record "Run 30: notch clearance and scan pin buffer ECO"). They are
 given in the following table.
 
 =========  =====  =====  ==========
@@ -684,8 +726,8 @@ was shifted in, which the test program must allow for.
 ---------
 
 Sign-off estimated 86.4 mW for the block at the typical corner, with the
-activity of the testbench's workload run (run record "Run 27: release 1.4,
-make signoff from a fresh clone"). Sign-off gives 73.3 mW of it to the
+activity of the testbench's workload run (run record "Run 30: notch
+clearance and scan pin buffer ECO"). Sign-off gives 73.3 mW of it to the
 macros and 4.5 mW to the clock nets. The specification sets 3.0 mW for each
 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro as the analysis
 input.
@@ -697,8 +739,9 @@ The block is fed through its M9 straps. The specification holds static IR
 drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
 measured from those pins with the power of section 8.1. Sign-off measured
 1.29% (9.0 mV) on VDD and 1.10% (7.7 mV) on VSS, both at the response queue
-macro ``u_q_rsp/u_mem_hi`` (run record "Run 27: release 1.4, make signoff
-from a fresh clone"). The block is flat and spends the whole 2% itself. In
+macro ``u_q_rsp/u_mem_hi``, on the release 1.6 layout as on release 1.4's
+(run record "Run 30: notch clearance and scan pin buffer ECO"). The ECO's
+cut of the VSS straps at the notch left both figures as they were. The block is flat and spends the whole 2% itself. In
 the chip the drops of the levels add, so the chip's grid up to the block's M9
 pins needs a share of its own on top of the block's.
 
@@ -713,8 +756,6 @@ The following figures are estimates and must be read as such.
   not on a model of the macros, and so does its share of the IR drop.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
-* The figures of sections 4.3 and 8 come from the layout of release 1.4
-  (run records "Run 26: matched root and tree ECO on the root ECO database"
-  and "Run 27: release 1.4, make signoff from a fresh clone"), and the chain
-  lengths of section 7 from the scan shift script on that layout. They are
+* The figures of sections 4.3, 7 and 8 come from the layout of release 1.6
+  (run record "Run 30: notch clearance and scan pin buffer ECO"). They are
   renewed with every new layout.
