@@ -248,8 +248,10 @@ $(MATCH_RESULTS)/6_final.gds: $(STAMPS)/match.sha
 # ----------------------------------------------------------------------------
 
 # The third ECO works on a copy of the matched ECO's routed database. It cuts
-# the supply straps back from the notch and puts a buffer at each scan input
-# pin, and leaves the clock nets and every placed cell as they were.
+# the supply straps back from the notch, puts a buffer at each scan input
+# pin, and moves the lclk32 tree's first buffer, whose input net the cut
+# changed, so that the root's rounded edge delays agree again. Every other
+# placed cell and clock net stays as it was.
 NOTCH_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/notch
 NOTCH_LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/notch
 NOTCH_REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/notch
@@ -265,16 +267,19 @@ notch: match
 	$(MAKE) --no-print-directory $(NOTCH_RESULTS)/6_final.gds $(NOTCH_REPORTS)/untouched.txt
 	$(MAKE) --no-print-directory timing VARIANT=notch
 
-# Against the start, no placed cell may move or change master and no clock
-# net or net of a root cell may change its wires. The port nets of the
-# buffered pins are routed again, and other nets only where the router had to.
+# Against the start, no placed cell but the moved clock cells of
+# eco/notch_cells.tcl may move, none may change master, and no clock net or
+# net of a root cell may change its wires, except the nets of the moved
+# cells. The port nets of the buffered pins are routed again, and other nets
+# only where the router had to.
 NOTCH_PORTS := scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] \
                scan_in[9] scan_in[10] scan_in[11] scan_en
+NOTCH_MOVED := clkbuf_0_lclk32
 
 $(NOTCH_REPORTS)/untouched.txt: $(NOTCH_RESULTS)/6_final.gds $(MATCH_RESULTS)/6_final.def eco/untouched.py
 	@mkdir -p $(@D)
 	python3 eco/untouched.py --start $(MATCH_RESULTS)/6_final.def --eco $(NOTCH_RESULTS)/6_final.def \
-	  --new-cells 'pin_buffer_*' --new-nets 'pin_buffer_net_*' --rerouted $(NOTCH_PORTS) > $@.new \
+	  --new-cells 'pin_buffer_*' --new-nets 'pin_buffer_net_*' --rerouted $(NOTCH_PORTS) --moved $(NOTCH_MOVED) > $@.new \
 	  || { cat $@.new; false; }
 	mv $@.new $@
 	@cat $@

@@ -221,8 +221,8 @@ sessions run in the timer of the sign-off command. The script then compares
 the worst setup and hold slack through every port, and a model passes when
 its slack exceeds the block's by at most 1.0 ps at every port. The
 differences per port group over the nine models, block slack less model
-slack, are given in the following table (run record "Run 30: notch
-clearance and scan pin buffer ECO"). A positive figure is
+slack, are given in the following table (run record "Run 32: root edge
+match restored in the notch ECO"). A positive figure is
 pessimism of the model, and the least figure is negative where the model is
 optimistic.
 
@@ -230,8 +230,8 @@ optimistic.
 Ports            Check  Slacks  Worst (ps)  Median (ps)  Least (ps)
 ===============  =====  ======  ==========  ===========  ==========
 ``lnk_rx_*``     setup  4,761   6.7         4.9          3.6
-``lnk_rx_*``     hold   4,761   5.8         4.4          0.0
-``lnk_tx_*``     setup  4,770   6.4         4.6          2.0
+``lnk_rx_*``     hold   4,761   5.8         4.5          0.0
+``lnk_tx_*``     setup  4,770   6.4         4.7          2.0
 ``lnk_tx_*``     hold   4,770   6.4         5.0          1.6
 other ``lnk_*``  setup  36      6.4         4.8          2.0
 other ``lnk_*``  hold   36      6.4         5.0          2.7
@@ -278,9 +278,9 @@ clock must each lie within 6 ps of the block's earliest and latest register
 arrival, the margin that every arc of the model already carries. Registers of
 both clock edges count, as in the model's tables. The worst difference is
 2.4 ps, for lclk16 in func16 at the slow corner, and the link clock's latest
-is 343.7 ps in func32 and 343.6 ps in func16, against 345.2 and 346.1 ps at
-the block's registers (run record "Run 30: notch clearance and scan pin
-buffer ECO").
+is 344.1 ps in func32 and 343.6 ps in func16, against 345.5 and 346.1 ps at
+the block's registers (run record "Run 32: root edge match restored in the
+notch ECO").
 
 The script ``signoff/scripts/abstract_check.py`` compares the LEF with the
 routed DEF and the GDS. Every pin's name, direction, use, layer and
@@ -303,7 +303,8 @@ y = 87.82 um, so every supply shape keeps 0.20 um from both edges, and
 removed the vias under the strap's removed part. The static IR drop stayed
 as it was (section 8.2). The same ECO put one BUFx4f buffer at each of
 ``scan_in[2]`` to ``scan_in[11]`` and ``scan_en``, 0.8 to 6.9 um from the
-pin, and moved no other cell.
+pin. The only placed cell it moved is the lclk32 tree's first buffer, which
+restores the root's edge match (section 4.4).
 
 The least distance of the block's drawing from each notch edge, measured on
 the hand-off GDS by the abstract check, is given in the following table.
@@ -428,17 +429,17 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 edge. The arrivals below place that edge against the clock at the pins.
 
 The link tree was measured by ``make tree-report`` on the notch ECO
-database of release 1.6 (run record "Run 30: notch clearance and scan pin
-buffer ECO"). Arrivals are late, with the mode's derates, from
+database of release 1.6 (run record "Run 32: root edge match restored in
+the notch ECO"). Arrivals are late, with the mode's derates, from
 the clock pin to each clock pin of the tree. Insertion and skew are given in
 the following table.
 
 ======  ======  ==========  ==============  =============  =========
 Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
 ======  ======  ==========  ==============  =============  =========
-slow    func32  16,467      345.2           283.2          61.9
+slow    func32  16,467      345.5           283.6          61.9
 slow    func16  16,467      346.1           284.1          61.9
-fast    func32  16,467      222.1           174.8          47.3
+fast    func32  16,467      222.4           175.1          47.3
 fast    func16  16,467      222.3           175.0          47.3
 ======  ======  ==========  ==============  =============  =========
 
@@ -449,15 +450,16 @@ table. R0 registers take ``lnk_rx_*`` and T3 registers drive ``lnk_tx_*``.
 ======  =========  =====  ================  ================  ===============
 Corner  Registers  Count  func32 mean (ps)  func16 mean (ps)  Difference (ps)
 ======  =========  =====  ================  ================  ===============
-slow    R0         528    324.9             325.8             -0.9
-slow    T3         528    330.6             331.5             -0.9
-fast    R0         528    204.9             205.2             -0.3
-fast    T3         528    207.7             208.0             -0.3
+slow    R0         528    325.2             325.8             -0.6
+slow    T3         528    330.9             331.5             -0.6
+fast    R0         528    205.2             205.2             +0.0
+fast    T3         528    208.0             208.0             +0.0
 ======  =========  =====  ================  ================  ===============
 
-No host port register differs between the rates by more than 0.9 ps at the
-slow corner and 0.3 ps at the fast corner, against the limit of 25 ps, so the
-PCS can keep one fixed budget for both rates. The earliest clock pins are
+No host port register differs between the rates by more than 0.6 ps at the
+slow corner, and every difference rounds to 0.0 ps at the fast corner,
+against the limit of 25 ps, so the PCS can keep one fixed budget for both
+rates. The earliest clock pins are
 those of the SRAM macros, which are scheduled ahead of the registers that
 write into them to meet the macros' hold without delay cells.
 
@@ -511,14 +513,32 @@ nets on their pins were routed again. The pins, their order and the outline
 are those of release 1.2. In shift, sclk passes two NAND2 stages of the root
 where it passed the AO22.
 
-The timer puts the rising edge of lclk32 at the root output 0.086 ps ahead
-of the falling one at the slow corner and 0.066 ps ahead at the fast corner,
-and the delays of the SDF, each rounded to the netlist simulation's 0.1 ps
-step, add up to the same for both edges at both corners. Every phase at the
-root output is therefore 0.5000 ns in that simulation. The match has no
-margin, because the limit is exactly half the period and the bench's source
-has exactly 50% duty: a source that is not, another routing of the root nets
-or another time step gives phases a fraction of a picosecond shorter.
+In release 1.4 the timer put the rising edge of lclk32 at the root output
+0.086 ps ahead of the falling one at the slow corner and 0.066 ps ahead at
+the fast corner, and the delays of the SDF, each rounded to the netlist
+simulation's 0.1 ps step, added up to the same for both edges at both
+corners, so every phase at the root output was 0.5000 ns in that
+simulation.
+
+The notch ECO of release 1.6 cut the supply grid 0.9 um from the lclk32
+pin. That took 0.015 fF off the lclk32 input net, and the rounded sums came
+one step apart at both corners (run record "Run 31: release 1.6, make
+signoff from a fresh clone"). The same ECO therefore moves the lclk32 tree's
+first buffer ``clkbuf_0_lclk32`` 22 sites (1.188 um) left in its row, which
+routes the lclk32 input net and the net from that buffer to ``u_gate32``
+again. Of 26 places routed and measured, three gave equal rounded sums at
+both corners, and this one keeps each delay of the path farthest from a
+rounding boundary (run record "Run 32: root edge match restored in the notch
+ECO"). The root cells keep the masters and places of release 1.4. The timer
+now puts the rising edge 0.099 ps ahead at the slow corner and 0.075 ps
+ahead at the fast corner, and every phase at the root output is again
+0.5000 ns in the netlist simulation.
+
+The match has no margin, because the limit is exactly half the period and
+the bench's source has exactly 50% duty: a source that is not, another
+routing of the root nets or another time step gives phases a fraction of a
+picosecond shorter. A delay of the path that moves by 0.003 ps can already
+change the rounded sums.
 
 4.5 Other budgets
 -----------------
@@ -702,7 +722,7 @@ resets during shift.
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
 netlist of the run record "Run 16: hand-off views and link tree per rate",
 and the scan shift script gave the same lengths on the layout of release 1.6
-(run record "Run 30: notch clearance and scan pin buffer ECO"). They are
+(run record "Run 32: root edge match restored in the notch ECO"). They are
 given in the following table.
 
 =========  =====  =====  ==========
@@ -726,8 +746,8 @@ was shifted in, which the test program must allow for.
 ---------
 
 Sign-off estimated 86.4 mW for the block at the typical corner, with the
-activity of the testbench's workload run (run record "Run 30: notch
-clearance and scan pin buffer ECO"). Sign-off gives 73.3 mW of it to the
+activity of the testbench's workload run (run record "Run 32: root edge
+match restored in the notch ECO"). Sign-off gives 73.3 mW of it to the
 macros and 4.5 mW to the clock nets. The specification sets 3.0 mW for each
 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro as the analysis
 input.
@@ -740,7 +760,8 @@ drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
 measured from those pins with the power of section 8.1. Sign-off measured
 1.29% (9.0 mV) on VDD and 1.10% (7.7 mV) on VSS, both at the response queue
 macro ``u_q_rsp/u_mem_hi``, on the release 1.6 layout as on release 1.4's
-(run record "Run 30: notch clearance and scan pin buffer ECO"). The ECO's
+(run records "Run 30: notch clearance and scan pin buffer ECO" and "Run 32:
+root edge match restored in the notch ECO"). The ECO's
 cut of the VSS straps at the notch left both figures as they were. The block is flat and spends the whole 2% itself. In
 the chip the drops of the levels add, so the chip's grid up to the block's M9
 pins needs a share of its own on top of the block's.
@@ -757,5 +778,5 @@ The following figures are estimates and must be read as such.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
 * The figures of sections 4.3, 7 and 8 come from the layout of release 1.6
-  (run record "Run 30: notch clearance and scan pin buffer ECO"). They are
+  (run record "Run 32: root edge match restored in the notch ECO"). They are
   renewed with every new layout.

@@ -1,5 +1,5 @@
 # ============================================================================
-# notch_cells.tcl  Notch clearance and pin buffers of the notch ECO
+# notch_cells.tcl  Notch clearance, pin buffers and clock moves of the notch ECO
 # ============================================================================
 
 # Supply metal is cut back this far from the notch edges, as far as the
@@ -20,3 +20,17 @@ set pin_buffer_ports {
 # 71.9 um), so their nearest free sites lie in the rows under it, up to 7 um
 # away.
 set pin_buffer_reach 8.0
+
+# The supply cut at the notch's inner corner took 0.015 fF off the lclk32
+# input net, and the rounded SDF sums of the root's two edges, which the rate
+# change on the routed netlist compares at the simulator's 0.1 ps step, came
+# one step apart at both corners (0.4999 ns phases at the root output). The
+# first buffer of the lclk32 tree moves 22 sites (1.188 um) left, into fill
+# of its own row, so that its input net and the tree's first net are routed
+# again. 26 placements were routed and measured (this buffer 1 to 26 sites
+# left, the lclk32 gate u_gate32 one site right or one or two left, and
+# both); three gave equal rounded sums at both corners, and this one keeps
+# every delay of the path farthest from a rounding boundary (0.003 ps).
+set clock_places [dict create \
+  clkbuf_0_lclk32 {158.706 86.130} \
+]

@@ -4,8 +4,10 @@
 
 # Run inside the flow's settings on a copy of the matched ECO's routed
 # database. Supply shapes that reach into the notch are cut back or removed,
-# and the scan inputs get a buffer at the pin. Only the new buffers are
-# legalized, and only the nets on their pins are routed again.
+# the scan inputs get a buffer at the pin, and the clock cells named in
+# notch_cells.tcl move to restore the link clock root's edge match. Only the
+# new buffers and the moved cells are legalized, and only the nets on their
+# pins are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_start.odb 5_route.sdc
 source $::env(PROJECT_FLOW_DIR)/scripts/route_layers.tcl
@@ -187,12 +189,65 @@ foreach port $pin_buffer_ports {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Link clock edge match
+# ----------------------------------------------------------------------------
+
+# The cells of notch_cells.tcl's clock_places move to their given places
+# (lower left corners in microns), with their masters, so that the rounded
+# rise and fall delays of the link clock root agree again. Their nets lose
+# their wires and are routed again; held cells and nets are freed for that
+# and held again at the end.
+set moved_insts {}
+set moved_nets  {}
+set held_insts  {}
+set held_nets   {}
+if { ![info exists clock_places] } {
+  set clock_places [dict create]
+}
+dict for {name place} $clock_places {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 990 "No instance $name"
+  }
+  lassign $place x y
+  set location [list [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]]
+  if { $location eq [$inst getLocation] } {
+    utl::error FLW 991 "$name stands at $place already"
+  }
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held_insts $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    if { [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+    lappend moved_nets $net
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$location
+  lappend moved_insts [list $inst $location $status]
+}
+set held_nets  [lsort -unique $held_nets]
+set moved_nets [lsort -unique $moved_nets]
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 
-# Every other cell is locked, so that only the new buffers move
+# Every other cell is locked, so that only the new buffers and the moved
+# clock cells move
 set new_insts {}
 foreach entry $buffers {
+  lappend new_insts [lindex $entry 0]
+}
+foreach entry $moved_insts {
   lappend new_insts [lindex $entry 0]
 }
 set statuses [dict create]
@@ -222,6 +277,17 @@ foreach entry $buffers {
   }
 }
 
+# A moved clock cell must stand exactly where it was sent, and keeps its
+# placement status
+foreach entry $moved_insts {
+  lassign $entry inst location status
+  $inst setPlacementStatus $status
+  if { [$inst getLocation] ne $location } {
+    utl::error FLW 992 "[$inst getName] was legalized to [$inst getLocation], not $location"
+  }
+  puts "Notch ECO: [$inst getName] [[$inst getMaster] getName] moved to $location"
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -232,6 +298,12 @@ foreach net $port_nets {
     odb::dbWire_destroy [$net getWire]
   }
   puts "Notch ECO: net [$net getName] routed again"
+}
+foreach net $moved_nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Notch ECO: net [$net getName] of a moved clock cell routed again"
 }
 global_route -end_incremental
 
@@ -258,8 +330,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-foreach load $held_loads {
+foreach load [concat $held_loads $held_insts] {
   $load setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb

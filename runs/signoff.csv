@@ -55,11 +55,11 @@ cxlsa_notch,core_area_um2,60844.1
 cxlsa_notch,die_area_um2,61980.2
 cxlsa_notch,excepted_endpoints,7260
 cxlsa_notch,exceptions,38
-cxlsa_notch,hold_slack_ns,0.002652
+cxlsa_notch,hold_slack_ns,0.002642
 cxlsa_notch,max_delays_ns,23.6
 cxlsa_notch,period_ns,1
-cxlsa_notch,power_mw,86.3622
-cxlsa_notch,setup_slack_ns,0.037511
+cxlsa_notch,power_mw,86.3623
+cxlsa_notch,setup_slack_ns,0.037505
 cxlsa_notch,synth_cells,47734
 cxlsa_notch,timed_endpoints,149785
-cxlsa_notch,wire_length_um,669404
+cxlsa_notch,wire_length_um,669402
