@@ -216,3 +216,5 @@ Not checked
 * The move changes two clock nets, one of which reaches a root cell's pin,
   where release 1.6 set out to leave every clock net and root cell as
   release 1.4 had them.
+* The sign-off run of this database from a fresh clone is recorded in
+  run 33.

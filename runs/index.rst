@@ -49,6 +49,7 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 30      ``30_notch_eco``            ECO        +37.5     0      +2.65     n/a       0      nothing in the notch
 31      ``31_release``              sign-off   +37.5     0      +2.65     0         0      rate change fails by 0.1 ps
 32      ``32_notch_root_match``     ECO        +37.5     0      +2.64     n/a       0      root edges match again
+33      ``33_release``              sign-off   +37.5     0      +2.64     0         0      release 1.6, all passed
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Run 24's
