@@ -60,8 +60,17 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# A later netlist of a changed RTL builds its operators as an earlier run
+# chose them, so that an ECO on that run's layout finds them again
 file mkdir $::env(SYNTH_STAGES)
-synthesize -stages $::env(SYNTH_STAGES)
+if { [info exists ::env(SYNTH_LIKE)] } {
+    synthesize -stages $::env(SYNTH_STAGES) -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $::env(SYNTH_STAGES)
+}
+if { [info exists ::env(SYNTH_CHOICES)] } {
+    report_choices > $::env(SYNTH_CHOICES)
+}
 
 report_results
 report_cell_usage -flat
