@@ -5,7 +5,10 @@
 # update_layout pairs registers, blocks and ports by name, keeps the cells
 # and wires that still serve, places and repairs the new cells and routes
 # them globally.
+# High effort places the new logic again after a first repair, which took
+# the func32 setup slack after the ECO from +5.0 to +21.6 ps.
 proc link_netlist_update { netlist } {
+  set_effort high
   update_layout -setup_margin $::env(SETUP_SLACK_MARGIN) $netlist
 }
 
