@@ -95,15 +95,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=retry_replay",
-      "+test=retry_lost",
-      "+test=ack_latency",
+      "+test=retry_replay,retry_answer_race",
+      "+test=retry_timer_send,retry_lost",
+      "+test=ack_latency,retry_number_wrap",
       "+test=rate_change",
-      "+test=emu_stall",
-      "+test=reset_link",
-      "+test=reset_emu",
+      "+test=emu_stall,window_room",
+      "+test=ctrl_short_reset,reset_link",
+      "+test=reset_emu,viral_after_emu_reset",
       "+test=reset_cfg +then=test_mode",
-      "+test=poison_viral",
+      "+test=poison_viral,idle_viral",
       "+test=random +seed=1",
       "+test=random2 +seed=2"
     ]

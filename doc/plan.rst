@@ -807,10 +807,15 @@ results. Every run ended without error, each under five minutes.
 A reference model predicts the emulator-port sequence of each class from the
 host's messages, and the host-bound sequence from the emulator's. The
 self-checking testbench is written from the interface specification by someone
-other than the RTL's author. It has twelve runs, selected by ``+test=NAME``, as
-listed in the following table. Every run starts from reset, and its PCS model
-moves flits only while ``lnk_ll_up`` is high. The reset_cfg run is given
-``+then=test_mode`` and goes on into test mode once its traffic has drained.
+other than the RTL's author. It has nineteen runs, selected by ``+test=NAME``,
+as listed in the following table. Every run starts from reset, and its PCS model
+moves flits only while ``lnk_ll_up`` is high. An entry may name several runs
+separated by commas (``+test=emu_stall,window_room``). They then run one after
+another in one simulation, each started from a full restart of the block and of
+every testbench object, with its own watchdog. Sign-off takes at most twelve
+entries, and the table lists the runs in the order of the twelve in
+``design.json``. The reset_cfg run is given ``+then=test_mode`` and goes on into
+test mode once its traffic has drained.
 
 .. list-table::
    :header-rows: 1
@@ -824,17 +829,38 @@ moves flits only while ``lnk_ll_up`` is high. The reset_cfg run is given
    * - retry_replay
      - CRC errors and replay, a second error inside a replay with
        acknowledgments pending
+   * - retry_answer_race
+     - the host's RETRY_ACK held in the PCS and let go 28 to 48 cycles after
+       the block's RETRY_REQ with RETRY_TIMEOUT 40, across the cycle in which
+       the retry timer chooses its resend, each message delivered once
+   * - retry_timer_send
+     - the retry timer started by the RETRY_REQ taken at the pins with
+       RETRY_TIMEOUT 1, 2 and 24 and RETRY_LIMIT 0 to 3, a request held 5 or
+       12 cycles at the pins, ``lnk_retrain_req`` within one cycle of
+       RETRY_TIMEOUT after the last request
    * - retry_lost
      - a corrupted RETRY_REQ and a corrupted RETRY_ACK, the retry timer,
        ``lnk_retrain_req``
    * - ack_latency
      - acknowledgment latency without contention in both rates
+   * - retry_number_wrap
+     - no answer to an earlier request ending a later wait, the block's
+       RETRY_ACK offered into Recovery and withdrawn there, the host's
+       RETRY_ACK held in the PCS across Recovery or through a whole series
+       with RETRY_LIMIT 4, 5 and 7 written, RETRY_LIMIT read back as at most 3
    * - rate_change
      - ten rate switches under sustained traffic, no flit lost or duplicated
    * - emu_stall
      - an indefinite emulator stall with the link alive and per-class order,
        ``wdata_buf`` filled to 63 lines with four-header flits, credit return
        while the host waits
+   * - window_room
+     - the host silent and the emulator's answers let go one at a time until
+       data groups wait at 253 and 254 unacknowledged flits, one retry-buffer
+       entry always left for an LLCRD
+   * - ctrl_short_reset
+     - a LINK_CTRL write raised around link resets of 8 to 21 ns, the write
+       lost and the reset value read back, no viral flit after it
    * - reset_link
      - ``rst_lnk_n`` alone in mid-traffic in each rate, a transfer offered as it
        asserts and an access in the first cycle after, ``lnk_ll_up``, late
@@ -842,6 +868,9 @@ moves flits only while ``lnk_ll_up`` is high. The reset_cfg run is given
    * - reset_emu
      - ``rst_emu_n`` alone in mid-traffic, the link up, viral to the host, no
        half messages
+   * - viral_after_emu_reset
+     - ``emu_m2s_viral`` back within 4 eclk cycles of emulator resets of 16,
+       60 and 116 ns with ``viral_rx`` set, both cleared by a link reset
    * - reset_cfg
      - ``rst_cfg_n`` alone during register traffic, the register map. Then
        test mode: all three resets held while ``test_mode`` rises, sclk on
@@ -851,6 +880,10 @@ moves flits only while ``lnk_ll_up`` is high. The reset_cfg run is given
        mid-traffic, reset pulses around the synchronizers with sclk stopped
    * - poison_viral
      - poison on every path end to end, viral both ways
+   * - idle_viral
+     - IDLE flits in place of a RETRY_ACK and replay cancelled by Recovery
+       while ``lnk_tx_ready`` is held low, their viral bit following
+       ``viral_tx`` with it clear and with it set by force_viral
    * - random
      - random traffic, stalls and CRC errors, seed 1
    * - random2

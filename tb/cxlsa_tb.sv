@@ -170,6 +170,9 @@ module cxlsa_tb;
 
   string  test_name;
   string  then_name;
+  string  run_names [$];
+  int     run_number = 0;
+  bit     run_finished = 0;
   bit     trace = 0;
   longint most_unacked = 0;
   int     seed = 0;
@@ -225,16 +228,54 @@ module cxlsa_tb;
   int     retrain_cycles = 0;
   bit     retrain_req_q = 0;
 
+  // lnk_tx_ready held low for a run of cycles, started a set number of
+  // cycles after the host's RETRY_REQ
+  int     stall_delay = -1;
+  int     stall_length = 0;
+  int     stall_wait = -1;
+  int     stall_left = 0;
+  bit     stall_passes_ack = 0;
+
+  // the host sends nothing while quiet
+  bit     rx_quiet = 0;
+
   // host RETRY_REQs the block may still answer, as {eseq, retry}
   logic [9:0] host_reqs [$];
 
   // RETRY_ACK left offered at the pins when lnk_retrain rose
   bit           held_ack = 0;
   logic [527:0] held_ack_flit = '0;
-  int           held_acks_sent = 0;
+  int           held_acks_withdrawn = 0;
+
+  // single flits held by the PCS
+  int           tx_hold_kind = -1;
+  int           tx_hold_cycles = 0;
+  int           tx_stall_left = 0;
+  bit           tx_stall_recovery = 0;
+  int           tx_exit_stall = 0;
+  bit           rx_hold_ack = 0;
+  bit           rx_stall = 0;
+  bit           rx_stall_on_error = 0;
+  bit           rx_stash = 0;
+  logic [527:0] rx_stash_flit = '0;
+
+  // Recovery on request of either link layer
+  bit           recovery_on_request = 0;
+  bit           serve_host_recovery = 1;
+  longint       retrain_req_rise = -1;
+
+  // Block RETRY_REQs taken at the pins, as {eseq, retry} and the number of
+  // the edge that took them. lnk_retrain_req is kept as the edge after
+  // which it is first high, so the two subtract to whole cycles.
+  logic [9:0]   block_reqs [$];
+  longint       block_req_cycles [$];
 
   // retrain() asks the PCS model to start Recovery at its next step
   bit     retrain_ask = 0;
+
+  // data groups held to leave one retry entry for an LLCRD
+  bit     window_watch = 0;
+  int     window_groups_high = 0;
 
   // RwD lines the host may have in the block, for the credit rule
   bit     rwd_watch = 0;
@@ -310,25 +351,26 @@ module cxlsa_tb;
   function automatic void take_block_flit(input logic [527:0] f);
     flit_hdr_t h;
     bit        hit;
-    bit        stale;
-    int        discarded;
     mon.peer_next = host.next_seq;
     mon.observe(f, link_cycle - 1);
     h = get_fh(f);
 
-    // RETRY_ACK offered at the entry into Recovery goes out first after it
-    stale = 0;
+    // RETRY_ACK offered at the entry into Recovery is withdrawn there
     if (held_ack) begin
       held_ack = 0;
-      if (f !== held_ack_flit)
-        bench_fail($sformatf("%s flit sent first after Recovery, not the RETRY_ACK offered when lnk_retrain rose",
-                             kind_name(f)));
-      stale = 1;
-      held_acks_sent++;
+      if (f === held_ack_flit)
+        bench_fail($sformatf("RETRY_ACK eseq %0d retry %0d, offered at lnk_tx_flit when lnk_retrain rose, was sent after Recovery instead of being withdrawn",
+                             h.eseq, h.retry));
+      held_acks_withdrawn++;
+    end
+
+    if (mon.last_cat == CAT_RETRY_REQ) begin
+      block_reqs.push_back({h.retry, h.eseq});
+      block_req_cycles.push_back(link_cycle);
     end
 
     // a RETRY_ACK answers a request taken since the last entry into Recovery
-    if (mon.last_cat == CAT_RETRY_ACK && !stale) begin
+    if (mon.last_cat == CAT_RETRY_ACK) begin
       int found;
       found = -1;
       foreach (host_reqs[i])
@@ -345,6 +387,18 @@ module cxlsa_tb;
                            mon.new_retryable - host.acked_abs));
     if (mon.new_retryable - host.acked_abs > most_unacked)
       most_unacked = mon.new_retryable - host.acked_abs;
+
+    // The count uses the acknowledgments at the block's pins, which the block
+    // has seen at most, so it never exceeds the block's own count.
+    if (window_watch && mon.last_cat == CAT_H) begin
+      longint held;
+      held = mon.new_retryable - 1 - acked_at_block;
+      if (held + 1 + mon.data_owed > 254)
+        bench_fail($sformatf("the block started a data group of %0d flits with %0d flits unacknowledged, so no entry is left for an LLCRD",
+                             1 + mon.data_owed, held));
+      if (held + 1 + mon.data_owed >= 253)
+        window_groups_high++;
+    end
     if (trace)
       $display("%0.1f ns link %0d: block sends %s cat %0d ack %0b/%0d crd %0d/%0d viral %0b eseq %0d retry %0d slots %0d %0d %0d %0d",
                $realtime, link_cycle - 1, kind_name(f), mon.last_cat, h.ack_valid, h.ack_seq, h.crd0, h.crd1, h.viral,
@@ -384,11 +438,7 @@ module cxlsa_tb;
       if (trace)
         $display("%0.1f ns link %0d: PCS corrupts the block's flit", $realtime, link_cycle - 1);
     end
-    discarded = host.acks_discarded;
     host.rx_flit(f);
-    if (stale && !hit && host.acks_discarded == discarded)
-      bench_fail($sformatf("the host took RETRY_ACK eseq %0d retry %0d, offered before Recovery, as the answer to its request %0d at the exit",
-                           h.eseq, h.retry, host.req_num));
     if (trace && hit)
       $display("%0.1f ns: host after the corrupted flit: rx_wait %0b req_owed %0b timer %0d eseq %0d",
                $realtime, host.rx_wait, host.req_owed, host.req_timer, host.eseq);
@@ -413,6 +463,8 @@ module cxlsa_tb;
     logic [7:0]   seq_before;
     bit           got;
     bit           moving;
+    bit           ack_held;
+    bit           hold_off;
     int           cat;
 
     link_cycle++;
@@ -433,9 +485,26 @@ module cxlsa_tb;
     if (checks_on && ll_up_q && lnk_ll_up === 1'b1 && !lnk_retrain && !retrain_q && lnk_tx_valid !== 1'b1)
       bench_fail("lnk_tx_valid is low while lnk_ll_up is high");
 
-    // an offer not taken stays unchanged
-    if (checks_on && tx_held && lnk_ll_up === 1'b1 && (lnk_tx_valid !== 1'b1 || lnk_tx_flit !== tx_held_flit))
+    // An offer not taken stays unchanged. In Recovery an offered RETRY_ACK
+    // may turn into an IDLE, as the block withdraws its owed answers there.
+    if (checks_on && tx_held && lnk_ll_up === 1'b1 && (lnk_tx_valid !== 1'b1 || lnk_tx_flit !== tx_held_flit) &&
+        !((lnk_retrain || retrain_q) && lnk_tx_valid === 1'b1 && is_ctl(tx_held_flit) && ctl_clean(tx_held_flit) &&
+          ctl_kind(tx_held_flit) == KIND_RETRY_ACK && is_ctl(lnk_tx_flit) && ctl_clean(lnk_tx_flit) &&
+          ctl_kind(lnk_tx_flit) == KIND_IDLE))
       bench_fail("lnk_tx_valid or lnk_tx_flit changed while the offered flit was not taken");
+
+    // The PCS holds a chosen control flit from its first cycle at the pins.
+    // lnk_tx_ready falls just ahead of the edge, as the flit is only seen then.
+    if (tx_hold_kind >= 0 && tx_ready_q && lnk_tx_valid === 1'b1 && lnk_ll_up === 1'b1 && !mon.data_next() &&
+        is_ctl(lnk_tx_flit) && ctl_clean(lnk_tx_flit) && ctl_kind(lnk_tx_flit) == tx_hold_kind) begin
+      lnk_tx_ready = 0;
+      tx_ready_q   = 0;
+      tx_hold_kind = -1;
+      if (tx_hold_cycles < 0)
+        tx_stall_recovery = 1;
+      else
+        tx_stall_left = tx_hold_cycles - 1;
+    end
     tx_held      = lnk_tx_valid === 1'b1 && !tx_ready_q && lnk_ll_up === 1'b1;
     tx_held_flit = lnk_tx_flit;
 
@@ -453,14 +522,23 @@ module cxlsa_tb;
       latency_cyc.delete();
       latency_full.delete();
       host_reqs.delete();
-      held_ack        = 0;
-      acked_in_flight = 0;
-      acked_at_block  = 0;
+      held_ack          = 0;
+      rx_stash          = 0;
+      rx_stall          = 0;
+      tx_stall_left     = 0;
+      tx_stall_recovery = 0;
+      acked_in_flight   = 0;
+      acked_at_block    = 0;
     end
     ll_up_q = lnk_ll_up === 1'b1;
 
-    if (retrain_q && !lnk_retrain)
+    if (retrain_q && !lnk_retrain) begin
       host.retrain_exit();
+      if (tx_stall_recovery) begin
+        tx_stall_recovery = 0;
+        tx_stall_left     = tx_exit_stall;
+      end
+    end
     if (!retrain_q && lnk_retrain) begin
       if (!(held_ack && tx_held && lnk_tx_flit === held_ack_flit))
         held_ack = 0;
@@ -496,6 +574,8 @@ module cxlsa_tb;
     if (checks_on && lnk_retrain_req === 1'b1 && !retrain_req_q && retrain_cycles > 4)
       bench_fail($sformatf("lnk_retrain_req rose %0d cycles into Recovery, where the retry timer stands still",
                            retrain_cycles));
+    if (lnk_retrain_req === 1'b1 && !retrain_req_q)
+      retrain_req_rise = link_cycle - 1;
     retrain_req_q = lnk_retrain_req === 1'b1;
 
     if (!lnk_retrain)
@@ -510,31 +590,71 @@ module cxlsa_tb;
     if (rwd_watch && checks_on && sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1 > rwd_committed_max)
       rwd_committed_max = sb.sent[Q_RWD] - emu.lines_taken + host.crd_tx1;
 
+    // A stall can let a RETRY_ACK through and keep Recovery back until the
+    // pins hold another flit, so that no RETRY_ACK is offered when
+    // lnk_retrain rises.
+    ack_held = stall_passes_ack && stall_left > 0 && tx_held && !mon.data_next() && is_ctl(lnk_tx_flit) &&
+               ctl_kind(lnk_tx_flit) == KIND_RETRY_ACK;
+    hold_off = stall_passes_ack && stall_left > 0 && (ack_held || !tx_held);
+
     // Recovery starts with the PCS idle in its first cycle
     recovery_start = retrain_ask;
     retrain_ask    = 0;
-    if (recovery_count == 0) begin
+    if (recovery_count == 0 && !hold_off) begin
       recovery_start = 1;
       recovery_count = -1;
     end else if (recovery_count > 0)
       recovery_count--;
+    if (recovery_on_request && lnk_retrain_req === 1'b1 && !lnk_retrain && !retrain_q)
+      recovery_start = 1;
 
     // PCS decision for the next cycle
     moving = ll_up_q && !lnk_retrain && !recovery_start && lnk_rate16_sel === pcs_rate16;
-    next_tx_ready = moving && $urandom_range(0, 99) < tx_ready_pct;
+    if (stall_wait == 0) begin
+      stall_left = stall_length;
+      stall_wait = -1;
+    end else if (stall_wait > 0)
+      stall_wait--;
+    next_tx_ready = moving && $urandom_range(0, 99) < tx_ready_pct && (stall_left == 0 || ack_held);
+    if (stall_left > 0)
+      stall_left--;
+    if (tx_stall_left > 0 || tx_stall_recovery)
+      next_tx_ready = 0;
+    if (tx_stall_left > 0)
+      tx_stall_left--;
     next_rx_valid = 0;
-    if (moving) begin
+    if (moving && !rx_quiet) begin
       seq_before = host.next_seq;
-      got = host.next_flit(f);
-      while (host.sentq.size() > 0) begin
-        msg_t m;
-        m = host.sentq.pop_front();
-        m.epoch   = sb.link_epoch;
-        m.sent_ns = $realtime;
-        sb.host_sent(m);
+      got = 0;
+      cat = CAT_OTHER;
+
+      // A RETRY_ACK held in the PCS keeps the host's later flits behind it
+      if (rx_stash && !rx_stall) begin
+        f        = rx_stash_flit;
+        rx_stash = 0;
+        got      = 1;
+        cat      = CAT_RETRY_ACK;
+      end else if (!rx_stall) begin
+        got = host.next_flit(f);
+        while (host.sentq.size() > 0) begin
+          msg_t m;
+          m = host.sentq.pop_front();
+          m.epoch   = sb.link_epoch;
+          m.sent_ns = $realtime;
+          sb.host_sent(m);
+        end
+        if (got)
+          cat = host_cat(f, seq_before);
+        if (got && rx_hold_ack && cat == CAT_RETRY_ACK) begin
+          rx_stash      = 1;
+          rx_stash_flit = f;
+          rx_hold_ack   = 0;
+          rx_stall      = 1;
+          got           = 0;
+        end
       end
+
       if (got) begin
-        cat = host_cat(f, seq_before);
         if (m2s_measure) begin
           if (cat == CAT_H || cat == CAT_D) begin
             if (!m2s_counting) begin
@@ -556,6 +676,10 @@ module cxlsa_tb;
           recovery_delay = -1;
           recovery_acks  = mon.retry_acks;
         end
+        if (cat == CAT_RETRY_REQ && stall_delay >= 0) begin
+          stall_wait  = stall_delay;
+          stall_delay = -1;
+        end
         if (arm_rx_count > 0 && arm_hit(arm_rx_cat, cat)) begin
           flip_bit(f);
           arm_rx_count--;
@@ -567,6 +691,10 @@ module cxlsa_tb;
           if (discard_viral_arm) begin
             host.viral_idle   = 1;
             discard_viral_arm = 0;
+          end
+          if (rx_stall_on_error) begin
+            rx_stall          = 1;
+            rx_stall_on_error = 0;
           end
         end else if (rx_err_pm > 0 && $urandom_range(0, 999) < rx_err_pm) begin
           flip_bit(f);
@@ -588,15 +716,14 @@ module cxlsa_tb;
     end
   endfunction
 
-  initial begin
+  // Each run starts its own link, emulator and traffic processes, which end
+  // when the next run starts. A process draws from a random stream of its
+  // own in some simulators, and a new one gets it from the run's seed.
+  task automatic link_side(input int run);
     longint k;
-    next_rx_valid = 0;
-    next_rx_flit  = '0;
-    next_tx_ready = 0;
-    wait (sb != null);
     #(period_ns / 2 - SKEW);
     k = 0;
-    while (!test_phase) begin
+    while (!test_phase && run == run_number) begin
       if (lnk_rate16_sel !== 1'b1 || k % 2 == 0) begin
         link_step();
         #(2 * SKEW);
@@ -611,7 +738,7 @@ module cxlsa_tb;
         #(period_ns);
       k++;
     end
-  end
+  endtask
 
   // ==========================================================================
   // Emulator side: one step just before each rising edge of eclk
@@ -627,10 +754,9 @@ module cxlsa_tb;
   bit  m2s_viral_mustnot = 0;
   bit  m2s_viral_watch = 0;
 
-  initial begin
-    wait (emu != null);
+  task automatic emulator_side(input int run);
     #(1.7 - 0.1);
-    while (!test_phase) begin
+    while (!test_phase && run == run_number) begin
       eclk_cycle++;
       if (rst_lnk_n !== 1'b1)
         lnk_flush_cycles++;
@@ -696,7 +822,7 @@ module cxlsa_tb;
       emu_s2m_viral      = emu.viral_out;
       #(ECLK_NS - 0.2);
     end
-  end
+  endtask
 
   // ==========================================================================
   // Register port
@@ -832,17 +958,21 @@ module cxlsa_tb;
   endtask
 
   // keeps the host's queues topped up
-  initial forever begin
-    @(posedge eclk);
-    if (traffic_on && host != null) begin
-      while (host.txq0.size() + host.txq1.size() < traffic_depth) begin
-        if ($urandom_range(0, 99) < traffic_rwd_pct)
-          host.txq1.push_back(new_msg(CLS_RWD, traffic_poison_pct));
-        else
-          host.txq0.push_back(new_msg(CLS_REQ, traffic_poison_pct));
+  task automatic traffic_side(input int run);
+    forever begin
+      @(posedge eclk);
+      if (run != run_number)
+        break;
+      if (traffic_on) begin
+        while (host.txq0.size() + host.txq1.size() < traffic_depth) begin
+          if ($urandom_range(0, 99) < traffic_rwd_pct)
+            host.txq1.push_back(new_msg(CLS_RWD, traffic_poison_pct));
+          else
+            host.txq0.push_back(new_msg(CLS_REQ, traffic_poison_pct));
+        end
       end
     end
-  end
+  endtask
 
   // Rate change during Recovery: the PCS moves nothing while lnk_retrain is
   // high and resumes once the root mux shows the new rate.
@@ -850,6 +980,21 @@ module cxlsa_tb;
     retrain_ask = 1;
     wait (lnk_retrain === 1'b1);
     recovery(switch_rate, hold_cycles);
+  endtask
+
+  // The PCS serves the host's own request for Recovery
+  task automatic host_recovery_side(input int run);
+    forever begin
+      @(posedge lclk32);
+      if (run != run_number || test_phase)
+        break;
+      if (serve_host_recovery && host.retrain_wanted && lnk_retrain !== 1'b1 && !retrain_ask) begin
+        if (trace)
+          $display("%0.1f ns link %0d: host asks for Recovery after %0d requests", $realtime, link_cycle,
+                   host.series_reqs);
+        retrain(0, 10);
+      end
+    end
   endtask
 
   // Rest of Recovery once lnk_retrain is high
@@ -918,18 +1063,229 @@ module cxlsa_tb;
   // Runs
   // ==========================================================================
   `include "cxlsa_tb_runs.svh"
+  `include "cxlsa_tb_defects.svh"
+  `include "cxlsa_tb_retry.svh"
   `include "cxlsa_tb_test_mode.svh"
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("then=%s", then_name))
-      then_name = "";
-    if (then_name != "" && then_name != "test_mode")
-      bench_fail($sformatf("unknown follow-on run %s", then_name));
-    trace = $test$plusargs("trace");
+  // ==========================================================================
+  // Start of each run
+  // ==========================================================================
+  // A run that follows another in the same simulation must start from the
+  // values below, which are the declared ones. A new variable that a run
+  // changes is added here too.
+  function automatic void bench_defaults();
+    // inputs of the block
+    lnk_rx_valid       = 0;
+    lnk_rx_flit        = '0;
+    lnk_tx_ready       = 0;
+    lnk_retrain        = 0;
+    emu_m2s_hdr_ready  = 0;
+    emu_m2s_dat_ready  = 0;
+    emu_s2m_hdr_valid  = 0;
+    emu_s2m_hdr_data   = '0;
+    emu_s2m_hdr_poison = 0;
+    emu_s2m_dat_valid  = 0;
+    emu_s2m_dat_data   = '0;
+    emu_s2m_dat_poison = 0;
+    emu_s2m_viral      = 0;
+    cfg_req            = 0;
+    cfg_write          = 0;
+    cfg_addr           = '0;
+    cfg_wdata          = '0;
+    scan_en            = 0;
+    test_mode          = 0;
+    scan_in            = '0;
+
+    // counters
+    most_unacked = 0;
+    checks_on    = 0;
+    tag_next     = 0;
+    link_cycle   = 0;
+    eclk_cycle   = 0;
+
+    // PCS model
+    tx_ready_q   = 0;
+    tx_held      = 0;
+    tx_held_flit = '0;
+    tx_ready_pct = 0;
+    retrain_q    = 0;
+    ll_up_q      = 0;
+    arm_rx_cat   = 0;
+    arm_rx_count = 0;
+    arm_tx_cat   = 0;
+    arm_tx_count = 0;
+    rx_err_pm    = 0;
+    tx_err_pm    = 0;
+    rx_corrupted = 0;
+    tx_corrupted = 0;
+
+    // host M2S burst rate
+    m2s_measure  = 0;
+    m2s_counting = 0;
+    m2s_first    = 0;
+    m2s_last     = 0;
+    m2s_count    = 0;
+
+    // acknowledgment latency
+    latency_measure  = 0;
+    latency_retry    = 0;
+    latency_bad_cyc  = -1;
+    host_viral_at    = -1.0;
+    latency_seq.delete();
+    latency_cyc.delete();
+    latency_full.delete();
+    latency_bad_full = 0;
+    full_cycles      = 0;
+    acked_in_flight  = 0;
+    acked_at_block   = 0;
+    latency_max      = 0;
+    latency_samples  = 0;
+
+    // Recovery and stalls
+    recovery_delay    = -1;
+    recovery_count    = -1;
+    recovery_start    = 0;
+    recovery_acks     = -1;
+    recovery_answered = 0;
+    retrain_cycles    = 0;
+    retrain_req_q     = 0;
+    stall_delay       = -1;
+    stall_length      = 0;
+    stall_wait        = -1;
+    stall_left        = 0;
+    stall_passes_ack  = 0;
+    rx_quiet          = 0;
+    retrain_ask       = 0;
+
+    // retry requests and answers at the pins
+    host_reqs.delete();
+    block_reqs.delete();
+    block_req_cycles.delete();
+    held_ack            = 0;
+    held_ack_flit       = '0;
+    held_acks_withdrawn = 0;
+    retrain_req_rise    = -1;
+    recovery_on_request = 0;
+    serve_host_recovery = 1;
+
+    // single flits held by the PCS
+    tx_hold_kind      = -1;
+    tx_hold_cycles    = 0;
+    tx_stall_left     = 0;
+    tx_stall_recovery = 0;
+    tx_exit_stall     = 0;
+    rx_hold_ack       = 0;
+    rx_stall          = 0;
+    rx_stall_on_error = 0;
+    rx_stash          = 0;
+    rx_stash_flit     = '0;
+
+    // window, credit and viral watches
+    window_watch       = 0;
+    window_groups_high = 0;
+    rwd_watch          = 0;
+    rwd_committed_max  = 0;
+    discard_viral_arm  = 0;
+
+    // reset bookkeeping
+    lnk_resets          = 0;
+    rst_lnk_fell_ns     = -1.0;
+    steps_at_reset_edge = 0;
+    emu_resets          = 0;
+
+    // background traffic
+    traffic_on         = 0;
+    traffic_depth      = 0;
+    traffic_rwd_pct    = 0;
+    traffic_poison_pct = 0;
+
+    // link side
+    next_rx_valid = 0;
+    next_rx_flit  = '0;
+    next_tx_ready = 0;
+
+    // emulator side
+    lnk_flush_cycles    = 0;
+    quiet_cycles        = 0;
+    m2s_hdr_held        = 0;
+    m2s_hdr_held_data   = '0;
+    m2s_dat_held        = 0;
+    m2s_dat_held_data   = '0;
+    m2s_dat_held_poison = '0;
+    m2s_viral_must      = 0;
+    m2s_viral_mustnot   = 0;
+    m2s_viral_watch     = 0;
+
+    // register port
+    last_ack_time = 0.0;
+
+    // defect runs
+    idle_attempts  = 0;
+    idle_cancelled = 0;
+  endfunction
+
+  // Common multiple of every clock period, in ns, so that a run after
+  // another finds the clocks in the same phase to one another as at time 0
+  function automatic real restart_grid();
+    for (int n = 1; n <= 100; n++)
+      if (longint'(n * 20000.0) % longint'(2000.0 * period_ns) == 0)
+        return n * 20.0;
+    return 20.0;
+  endfunction
+
+  // lnk_rate16_sel comes from a flop on the link clock, which stops under
+  // reset, so the link returns to 32 GT/s first and the next power-up steps
+  // on every lclk32 edge, as from time 0. The next run's rate is set under
+  // reset, so that the root multiplexer has its select before the release.
+  task automatic restart_block(input string name);
+    real    now;
+    longint now_ps;
+    longint grid_ps;
+    int     n;
+
+    checks_on  = 0;
+    traffic_on = 0;
+    cfg_req    = 0;
+    pcs_rate16 = 0;
+    n = 0;
+    while (lnk_rate16_sel === 1'b1 && n < 100) begin
+      #1;
+      n++;
+    end
+
+    // every reset, with the clocks running
+    assert_link_reset();
+    rst_emu_n   = 0;
+    rst_cfg_n   = 0;
+    emu.enabled = 0;
+    emu.clear();
+    pcs_rate16  = name == "random2";
+    #200;
+
+    // $realtime goes through a real variable, because the simulator dropped
+    // its fraction inside the integer cast
+    now     = $realtime;
+    now_ps  = longint'(now * 1000.0);
+    grid_ps = longint'(restart_grid() * 1000.0);
+    #((grid_ps - now_ps % grid_ps) / 1000.0);
+  endtask
+
+  // A watchdog left over from an earlier run finds another run number and
+  // stays quiet.
+  task automatic start_watchdog(input string name, input int number);
+    fork
+      begin
+        #(name == "workload" ? 60000 : 40000);
+        if (run_number == number && !run_finished)
+          bench_fail($sformatf("watchdog: run %s did not finish", name));
+      end
+    join_none
+  endtask
+
+  // Power-up reset with every clock running. One run releases the link
+  // first, and the link layer must then wait for the emulator domain.
+  task automatic power_up(input string name);
+    bench_defaults();
     void'($urandom(seed));
 
     for (int i = 0; i < 16; i++) begin
@@ -948,31 +1304,23 @@ module cxlsa_tb;
     traffic_depth     = 12;
     traffic_rwd_pct   = 40;
     tag_next          = 1;
-    latency_max           = 0;
-    latency_bad_cyc       = -1;
-    host_viral_at     = -1;
-    checks_on         = 0;
-
-    if (test_name == "random2")
-      pcs_rate16 = 1;
+    pcs_rate16        = name == "random2";
 
     // the workload fills Q_RSP before the host grants any S2M credit
-    if (test_name == "workload")
+    if (name == "workload")
       host.grant_hold = 1;
 
     fork
-      begin
-        #(test_name == "workload" ? 60000 : 40000);
-        if (!test_phase)
-          bench_fail($sformatf("watchdog: run %s did not finish", test_name));
-      end
+      link_side(run_number);
+      emulator_side(run_number);
+      traffic_side(run_number);
+      host_recovery_side(run_number);
     join_none
+    start_watchdog(name, run_number);
 
-    // Power-up reset with every clock running. One run releases the link
-    // first, and the link layer must then wait for the emulator domain.
     #40;
     rst_cfg_n = 1;
-    if (test_name == "reset_emu") begin
+    if (name == "reset_emu") begin
       rst_lnk_n = 1;
       #200;
       if (lnk_ll_up !== 1'b0)
@@ -987,32 +1335,76 @@ module cxlsa_tb;
     emu.clear();
     wait_up("power-up");
     checks_on = 1;
+  endtask
 
-    case (test_name)
-      "workload":     run_workload();
-      "retry_replay": run_retry_replay();
-      "retry_lost":   run_retry_lost();
-      "ack_latency":  run_ack_latency();
-      "rate_change":  run_rate_change();
-      "emu_stall":    run_emu_stall();
-      "reset_link":   run_reset_link();
-      "reset_emu":    run_reset_emu();
-      "reset_cfg":    run_reset_cfg();
-      "poison_viral": run_poison_viral();
-      "random":       run_random();
-      "random2":      run_random();
-      default:        bench_fail($sformatf("unknown run %s", test_name));
-    endcase
+  // "+test=A,B" runs A and then B, each from a full restart of the block
+  function automatic void split_runs(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
-    $display("scoreboard: %s", sb.summary());
-    $display("link: %0d cycles, block flits new %0d replayed %0d (%0d with a new acknowledgment), retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
-             link_cycle, mon.new_flits, mon.replayed, mon.ack_refreshed, mon.retry_reqs, mon.retry_acks, rx_corrupted,
-             tx_corrupted);
-    $display("host: %0d bad flits, %0d RETRY_REQ and %0d RETRY_ACK sent, %0d requests outside the window ignored, %0d RETRY_ACK discarded, %0d of them offered before Recovery",
-             host.crc_errors, host.retry_reqs_sent, host.retry_acks_sent, host.stray_retry_reqs,
-             host.acks_discarded, held_acks_sent);
-    $display("emulator: %0d Req and %0d RwD taken, %0d lines, %0d answers given, %0d link and %0d emulator resets",
-             emu.taken_req, emu.taken_rwd, emu.lines_taken, emu.given, lnk_resets, emu_resets);
+  initial begin
+    string list;
+
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    if (then_name != "" && then_name != "test_mode")
+      bench_fail($sformatf("unknown follow-on run %s", then_name));
+    trace = $test$plusargs("trace");
+    split_runs(list);
+
+    foreach (run_names[i]) begin
+      test_name = run_names[i];
+      if (i > 0)
+        restart_block(test_name);
+      run_number   = i + 1;
+      run_finished = 0;
+      $display("run %0d of %0d: %s, starting at %0.1f ns", run_number, run_names.size(), test_name, $realtime);
+      power_up(test_name);
+
+      case (test_name)
+        "workload":              run_workload();
+        "retry_replay":          run_retry_replay();
+        "retry_lost":            run_retry_lost();
+        "ack_latency":           run_ack_latency();
+        "rate_change":           run_rate_change();
+        "emu_stall":             run_emu_stall();
+        "reset_link":            run_reset_link();
+        "reset_emu":             run_reset_emu();
+        "reset_cfg":             run_reset_cfg();
+        "poison_viral":          run_poison_viral();
+        "random":                run_random();
+        "random2":               run_random();
+        "idle_viral":            run_idle_viral();
+        "viral_after_emu_reset": run_viral_after_emu_reset();
+        "window_room":           run_window_room();
+        "ctrl_short_reset":      run_ctrl_short_reset();
+        "retry_answer_race":     run_retry_answer_race();
+        "retry_number_wrap":     run_retry_number_wrap();
+        "retry_timer_send":      run_retry_timer_send();
+        default:                 bench_fail($sformatf("unknown run %s", test_name));
+      endcase
+      run_finished = 1;
+
+      $display("scoreboard: %s", sb.summary());
+      $display("link: %0d cycles, block flits new %0d replayed %0d (%0d with a new acknowledgment), retry requests %0d, replays %0d, corrupted %0d toward the block and %0d toward the host",
+               link_cycle, mon.new_flits, mon.replayed, mon.ack_refreshed, mon.retry_reqs, mon.retry_acks, rx_corrupted,
+               tx_corrupted);
+      $display("host: %0d bad flits, %0d RETRY_REQ and %0d RETRY_ACK sent, %0d requests outside the window ignored, %0d RETRY_ACK discarded, %0d RETRY_ACK withdrawn at the pins in Recovery",
+               host.crc_errors, host.retry_reqs_sent, host.retry_acks_sent, host.stray_retry_reqs,
+               host.acks_discarded, held_acks_withdrawn);
+      $display("emulator: %0d Req and %0d RwD taken, %0d lines, %0d answers given, %0d link and %0d emulator resets",
+               emu.taken_req, emu.taken_rwd, emu.lines_taken, emu.given, lnk_resets, emu_resets);
+    end
 
     if (then_name == "test_mode")
       run_test_mode();

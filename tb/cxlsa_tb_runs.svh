@@ -224,7 +224,7 @@
     int reqs_before;
     int n;
 
-    cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0480, "LINK_CTRL after reset");
+    cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0380, "LINK_CTRL after reset");
     start_traffic(8, 40);
     wait_link(300);
 
@@ -371,7 +371,7 @@
 
     // Recovery entered 0 to 15 cycles after the host's RETRY_REQ, once at
     // each rate. An answer owed at the entry must never follow the exit,
-    // unless it was already offered at the pins.
+    // even one already offered at the pins.
     cancelled = 0;
     for (int step = 0; step < 32; step++) begin
       int n;
@@ -389,11 +389,11 @@
       recovery(step % 16 == 15, $urandom_range(4, 20));
       wait_link($urandom_range(150, 300));
     end
-    $display("rate_change: %0d of 32 RETRY_ACKs owed at the entry into Recovery, %0d sent before it, %0d offered at the pins and discarded by the host after it",
-             cancelled, 32 - cancelled, held_acks_sent);
+    $display("rate_change: %0d of 32 RETRY_ACKs owed at the entry into Recovery, %0d sent before it, %0d offered at the pins and withdrawn",
+             cancelled, 32 - cancelled, held_acks_withdrawn);
     if (cancelled == 0)
       bench_fail("rate_change: no RETRY_ACK was owed at the entry into Recovery");
-    if (held_acks_sent == 0)
+    if (held_acks_withdrawn == 0)
       bench_fail("rate_change: no RETRY_ACK was offered at the pins at the entry into Recovery");
     finish_run(20000);
     cfg_expect(REG_LINK_STATUS, 32'h0000_0003, 32'h0000_0001, "LINK_STATUS after ten switches");
@@ -583,7 +583,7 @@
     rst_lnk_n = 1;
     wait_up("link reset with register accesses");
     mon.viral_mustnot = 1;
-    cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0480, "LINK_CTRL written during the link reset");
+    cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0380, "LINK_CTRL written during the link reset");
     cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS after the link reset");
 
     // resets at random phases of the running link clock, in both rates
@@ -705,7 +705,7 @@
     cfg_expect(12'h100, 32'hFFFF_FFFF, 32'h0, "undefined address");
     cfg_expect(12'h026, 32'hFFFF_FFFF, 32'h0, "unaligned address");
     cfg_write_reg(REG_LINK_CTRL, 32'hFFFF_FFFF);
-    cfg_expect(REG_LINK_CTRL, 32'hFFFF_FFFF, 32'h0001_07FF, "LINK_CTRL unlisted bits");
+    cfg_expect(REG_LINK_CTRL, 32'hFFFF_FFFF, 32'h0001_03FF, "LINK_CTRL unlisted bits");
     cfg_write_reg(REG_LINK_CTRL, 32'h0000_0480);
     mon.viral_must = 1;
     link_reset(20);
@@ -713,7 +713,7 @@
     mon.viral_mustnot = 1;
     cfg_expect(REG_LINK_STATUS, 32'h0000_007F, 32'h0000_0001, "LINK_STATUS");
     cfg_expect(REG_CRC_ERRORS, 32'hFFFF_FFFF, 32'h0, "CRC_ERRORS");
-    cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0480, "LINK_CTRL after reset");
+    cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0380, "LINK_CTRL after reset");
     cfg_write_reg(REG_LINK_CTRL, 32'h0000_0232);
     cfg_expect(REG_LINK_CTRL, 32'h0001_07FF, 32'h0000_0232, "LINK_CTRL written");
 

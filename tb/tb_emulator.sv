@@ -30,6 +30,10 @@ package tb_emu_pkg;
     bit  viral_out       = 0;
     int  m2s_dat_budget  = -1;
     int  s2m_dat_budget  = -1;
+    int  answer_class    = 0;
+    int  answer_budget   = -1;
+    logic [511:0] line_ones  = '0;
+    logic [511:0] line_zeros = '0;
 
     // ------------------------------------------------------------------------
     // State
@@ -132,7 +136,7 @@ package tb_emu_pkg;
       p            = p && how != 1;
       if (msg_class(req.hdr) == CLS_REQ) begin
         r.hdr  = make_hdr(CLS_DRS, p, msg_tag(req.hdr));
-        r.line = random_line();
+        r.line = (random_line() | line_ones) & ~line_zeros;
         for (int b = 0; b < 4; b++)
           r.beat_poison[b] = $urandom_range(0, 99) < beat_poison_pct;
       end else begin
@@ -239,10 +243,14 @@ package tb_emu_pkg;
       end
 
       // answer one request a cycle
-      if (!hold_answers && pend.size() > 0) begin
+      if (!hold_answers && answer_budget != 0 && pend.size() > 0) begin
         int pick;
         pick = -1;
-        if (random_order) begin
+        if (answer_class != 0) begin
+          foreach (pend[i])
+            if (pick < 0 && msg_class(pend[i].hdr) == answer_class && pend_due[i] <= cyc)
+              pick = i;
+        end else if (random_order) begin
           int ready_idx [$];
           foreach (pend[i])
             if (pend_due[i] <= cyc)
@@ -256,6 +264,8 @@ package tb_emu_pkg;
           r = answer(pend[pick]);
           pend.delete(pick);
           pend_due.delete(pick);
+          if (answer_budget > 0)
+            answer_budget--;
           hdr_seq.push_back(r);
           if (msg_class(r.hdr) == CLS_DRS)
             line_seq.push_back(r);

@@ -29,6 +29,7 @@ package tb_partner_pkg;
     int    grant_batch    = 8;
     bit    grant_hold     = 0;
     int    retry_timeout  = 300;
+    int    retry_limit    = 3;
     int    window0        = 16;
     int    window1        = 16;
     int    replay_idles   = 0;
@@ -72,6 +73,8 @@ package tb_partner_pkg;
     int           acks_discarded = 0;
     bit           req_owed = 0;
     int           req_timer = 0;
+    int           series_reqs = 0;
+    bit           retrain_wanted = 0;
     msg_t         group [$];
     int           data_owed = 0;
     int           data_index = 0;
@@ -132,6 +135,8 @@ package tb_partner_pkg;
       acked_abs         = 0;
       req_owed          = 0;
       req_timer         = 0;
+      series_reqs       = 0;
+      retrain_wanted    = 0;
       group.delete();
       data_owed         = 0;
       data_index        = 0;
@@ -151,8 +156,10 @@ package tb_partner_pkg;
     // before Recovery can arrive first, behind a data group of ours, and must
     // not end the wait.
     function void retrain_exit();
-      rx_wait  = 1;
-      req_owed = 1;
+      rx_wait        = 1;
+      req_owed       = 1;
+      series_reqs    = 0;
+      retrain_wanted = 0;
       if (!req_numbered) begin
         req_num++;
         req_numbered = 1;
@@ -166,11 +173,19 @@ package tb_partner_pkg;
       idles_left = 0;
     endfunction
 
+    // At most retry_limit requests of one series (once for 0 or 1) go out
+    // before Recovery is asked for. With 3 and the request at the exit, the
+    // four retry numbers of a series differ, so an answer that survives
+    // Recovery in the PCS cannot end the wait for the exit's request.
     function void tick();
       if (rx_wait && !req_owed && req_timer > 0) begin
         req_timer--;
-        if (req_timer == 0)
-          req_owed = 1;
+        if (req_timer == 0) begin
+          if (series_reqs >= (retry_limit > 1 ? retry_limit : 1))
+            retrain_wanted = 1;
+          else
+            req_owed = 1;
+        end
       end
     endfunction
 
@@ -218,6 +233,7 @@ package tb_partner_pkg;
         if (!rx_wait) begin
           rx_wait      = 1;
           req_owed     = 1;
+          series_reqs  = 0;
         end
         return;
       end
@@ -260,9 +276,11 @@ package tb_partner_pkg;
         end
         if (ctl_kind(f) == KIND_RETRY_ACK) begin
           if (rx_wait && h.eseq == eseq && h.retry == req_num && !req_numbered) begin
-            rx_wait  = 0;
-            req_owed = 0;
-            resumed  = 1;
+            rx_wait        = 0;
+            req_owed       = 0;
+            resumed        = 1;
+            series_reqs    = 0;
+            retrain_wanted = 0;
           end else
             acks_discarded++;
           return;
@@ -605,6 +623,7 @@ package tb_partner_pkg;
       if (req_owed) begin
         req_owed  = 0;
         req_timer = retry_timeout;
+        series_reqs++;
         retry_reqs_sent++;
         if (!req_numbered)
           req_num++;
