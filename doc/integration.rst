@@ -597,10 +597,10 @@ every port is given in the interface specification, section 7.
        host link out of L0. The link clock stops low after two to four
        cycles. Within three eclk cycles the emulator port's valids and
        readies are low
-     - the link clock restarts, and within 100 ns, once eclk runs and
-       ``rst_emu_n`` is high, ``lnk_ll_up`` rises before any initialization
-       flit. Sequence numbers, retry buffer, credits, viral and the link
-       registers restart. Responses owed to requests taken before the reset
+     - the link clock restarts, and within 100 ns of the later of the rises
+       of ``rst_lnk_n`` and ``rst_emu_n``, with eclk running, ``lnk_ll_up``
+       rises before any initialization flit. Sequence numbers, retry buffer,
+       credits, viral and the link registers restart. Responses owed to requests taken before the reset
        are dropped
    * - ``rst_emu_n``
      - the eclk outputs go low from the first eclk edge and the host link

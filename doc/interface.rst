@@ -420,8 +420,9 @@ are given in the following table.
    * - 31:30
      - retry
      - RETRY_REQ: the requester's request count modulo 4, advanced for every
-       RETRY_REQ it sends, timer resends included. RETRY_ACK: the retry number
-       of the request it answers. Zero otherwise
+       RETRY_REQ it sends, timer resends included, and 0 in the first
+       RETRY_REQ after a link reset. RETRY_ACK: the retry number of the
+       request it answers. Zero otherwise
 
 3.3 Message header and slots
 ----------------------------
@@ -459,8 +460,9 @@ channels. Its fields are given in the following table.
 Slots are decoded in order 0 to 3, and any slot may be empty (slot 0
 included). Toward the block a slot whose class is not 1 or 2 is dropped and
 counts nothing. The block passes headers through unchanged in both directions,
-except that it sets the poison bit of a DRS header whose line is poisoned
-(section 5.4).
+except that it sets the poison bit of an S2M header received with
+``emu_s2m_hdr_poison`` set and of a DRS header whose line is poisoned (section
+5.4).
 
 3.4 Control flits
 -----------------
@@ -603,7 +605,9 @@ payload is given as a number, bit 0 being ``flit[0]``.
 A received flit is taken at each rising link clock edge with ``lnk_rx_valid``
 high. The receive side has no ready and takes every flit. A flit is sent at each
 rising edge with ``lnk_tx_valid`` and ``lnk_tx_ready`` both high. While it is not
-taken, ``lnk_tx_valid`` stays high and ``lnk_tx_flit`` stays unchanged. While
+taken, ``lnk_tx_valid`` stays high and ``lnk_tx_flit`` stays unchanged, except
+that a RETRY_ACK offered when ``lnk_retrain`` rises becomes an IDLE (section
+4.5). While
 ``lnk_ll_up`` is high the block offers a flit in every cycle, an IDLE or INIT flit
 when it has nothing else. A receiver must still accept cycles without a flit
 anywhere, because the link rules allow them.
@@ -623,7 +627,8 @@ the PCS needs ``lnk_ll_up`` high to bring the link up at all. From then each sid
 sends INIT flits in place of IDLE until its receiver has taken one flit with a
 good CRC, of any kind. From that flit on its transmitter is up and sends normal
 flits. The receiver needs no INIT state. Its expected sequence starts at 0, a CRC
-error starts the normal retry, and INIT flits that arrive later are ignored.
+error starts the normal retry, and INIT flits that arrive later are ignored,
+except that their viral bit sets ``viral_rx`` (section 4.7).
 
 At initialization the block owes the host its whole credit windows, 16 Req and
 16 RwD credits. It returns them in its first H or LLCRD flits, at most 15 of a
@@ -636,8 +641,9 @@ Sequence numbers are 8 bits. The retryable flits (H, D and LLCRD) take
 consecutive numbers, starting at 0 after initialization. The numbers are
 implicit and never sent. The sender keeps every retryable flit in its retry
 buffer until it is acknowledged. The block holds at most 255 unacknowledged
-flits, starts a data group only if the whole group leaves one entry free, and
-sends an LLCRD only while fewer than 255 are outstanding.
+flits. It starts a data group of 1 + n flits only while the outstanding flits
+plus the group come to at most 254, so that one entry is left for an LLCRD,
+and it sends an LLCRD only while fewer than 255 are outstanding.
 
 Entries are freed by a received ack_seq, which is cumulative, and by a received
 RETRY_REQ, which frees eseq - 1 and older. An ack_seq frees entries only if it
@@ -647,11 +653,13 @@ ack_seq in a replayed flit changes nothing.
 Acknowledgments and credits ride only in H and LLCRD flits. Every H and LLCRD
 flit the block sends carries ack_valid = 1 and ack_seq = eseq - 1 once any
 retryable flit has been received since reset, and ack_valid = 0 before that,
-when ack_seq is ignored. The block sends an LLCRD at its first free transmit
+when ack_seq is ignored. Both are taken when the flit is chosen, so flits held
+by ``lnk_tx_ready`` low can carry an older ack_seq. The block sends an LLCRD at its first free transmit
 cycle when an acknowledgment is pending for a received H or D flit, or when
 credits are pending. Received LLCRDs alone set no such need until 32 or more
 received retryable flits, LLCRDs included, are not yet acknowledged by a flit
-sent. An LLCRD then goes out as well. Both sides follow this rule, so an exchange
+sent. An LLCRD then goes out at the first free transmit cycle, within the bound
+of section 4.6 counted from the flit that made the count 32. Both sides follow this rule, so an exchange
 of LLCRDs dies out instead of filling a retry buffer.
 
 4.4 Credits
@@ -675,7 +683,9 @@ each. The credit rules are given in the following table.
      - 16
      - the host spends one per RwD header, which covers its line. The block
        returns one when an RwD header leaves staging for the RwD queue and the
-       write-data lines in use plus the lines owed stay below 64
+       write-data lines in use plus the lines owed stay below 64. With the
+       emulator taking no M2S data, the host can have at most
+       64 + XFIFO_DEPTH + 1 RwD lines in the block
    * - S2M NDR
      - 255
      - the host grants them in crd0. The block sends an NDR only while holding
@@ -703,21 +713,36 @@ RETRY_ACK flits, and it stops waiting at a good RETRY_ACK whose eseq and retry
 number both equal those of its latest RETRY_REQ. An earlier RETRY_ACK, and the
 replay behind it, is discarded like any other flit. This matters after a timer
 resend, because the peer then serves the request twice, and without the retry
-number the second replay would be taken as new flits and duplicated. Framing then resumes in the state after the last good flit, with the
-owed data flits included, and the next retryable flit must be number eseq.
+number the second replay would be taken as new flits and duplicated. For the
+same reason a RETRY_ACK is discarded while a resend is pending or while the
+latest RETRY_REQ has not yet been taken at the pins. Framing then resumes in
+the state after the last good flit, with the owed data flits included, and the
+next retryable flit must be number eseq.
 
 A retry timer runs while the receiver waits. It starts when the RETRY_REQ is
-sent, restarts at each RETRY_REQ and stands still while ``lnk_retrain`` is high.
-If no matching RETRY_ACK arrives within RETRY_TIMEOUT link cycles, RETRY_REQ is
-sent again. The request is sent at most RETRY_LIMIT times (once for a limit of
-0 or 1). When the timer expires after the last of them, ``lnk_retrain_req``
-rises and stays high until ``lnk_retrain`` rises, and no further RETRY_REQ is sent
-until the exit from Recovery. RETRY_TIMEOUT (128) and RETRY_LIMIT (4) are
-register fields (section 6.3).
+taken at the pins, restarts at each RETRY_REQ taken, and stands still while a
+RETRY_REQ waits to be taken and while ``lnk_retrain`` is high. If no matching
+RETRY_ACK arrives within RETRY_TIMEOUT link cycles, RETRY_REQ is sent again.
+The request is sent at most RETRY_LIMIT times (once for a limit of 0 or 1).
+When the timer expires after the last of them, ``lnk_retrain_req`` rises and
+stays high until ``lnk_retrain`` rises, and no further RETRY_REQ is sent until
+the exit from Recovery. RETRY_TIMEOUT (128) and RETRY_LIMIT (3) are register
+fields (section 6.3).
 
 At every falling edge of ``lnk_retrain`` (the exit from Recovery) the receiver
 starts waiting again and sends RETRY_REQ(eseq), so that a flit lost in Recovery
 is replayed and none is duplicated. The host does the same.
+
+The retry number has 2 bits, so one series of requests, from the first
+RETRY_REQ for a lost flit up to and including the request at the exit from
+Recovery, may hold at most four requests. With more, an answer to an early
+request, held at the pins by ``lnk_tx_ready`` or in the PCS, could end the wait
+for a later request with the same number. RETRY_LIMIT therefore accepts 0 to 3.
+The host must keep to the same rules: it sends at most three RETRY_REQ of one
+series before it asks for Recovery, and it withdraws at Recovery entry every
+RETRY_ACK that it owes, as the block does. A flit that survives Recovery in the
+PCS must be delivered within RETRY_TIMEOUT link cycles of the exit, before a
+resend after the exit can take a number that the series has used.
 
 When the transmitter takes a good RETRY_REQ(e) whose e lies between its oldest
 unacknowledged entry and its next sequence number, it frees the entries before
@@ -736,14 +761,18 @@ receiver then takes the next flit as data. Between replayed data groups only
 IDLE and RETRY_REQ may be sent. New flits resume after the last replayed one,
 and from the RETRY_ACK until then no new sequence number is issued (DR-02). With nothing
 to replay (e equal to the next number) only the RETRY_ACK is sent. A RETRY_REQ
-whose e lies outside that range is ignored. A RETRY_ACK that is owed but not
-yet offered at ``lnk_tx_flit`` when ``lnk_retrain`` rises is cancelled, because the
-peer requests the retry again at the exit from Recovery, and an answer held
-across Recovery could match a later request once the 2-bit retry number has
-wrapped. A RETRY_ACK already offered at the pins at that moment stays offered,
-as every offered flit does, and is the first flit sent after Recovery. The peer
-discards it, because it carries the retry number of the request before the
-peer's request at the exit.
+whose e lies outside that range is ignored.
+
+Recovery ends a replay. A RETRY_ACK that is owed but not yet taken when
+``lnk_retrain`` rises is withdrawn, also one already offered at ``lnk_tx_flit``,
+which then becomes an IDLE, and the replayed flits behind it in the transmit
+pipeline leave as IDLE too. The peer requests the retry again at the exit from
+Recovery, and an answer held across Recovery could match a later request of
+the same series. The PCS moves no flit in Recovery, so the offer can change.
+An IDLE sent in place of a withdrawn flit carries ``viral_tx``. After the exit
+the transmitter may send new flits before it answers the peer's exit request.
+The peer discards every flit until the answer to its own exit request, so
+nothing is lost.
 
 4.6 Acknowledgment latency
 --------------------------
@@ -763,16 +792,19 @@ Viral flows both ways as a sticky state. A flit from the host with viral = 1
 sets the block's ``viral_rx`` if the receiver acts on its flit header (an H flit
 taken in order or an accepted control flit). ``viral_rx`` drives
 ``emu_m2s_viral``, which is high within 3 link cycles plus 4 eclk cycles of that
-flit at the pins. Both are cleared by a link reset, and ``emu_m2s_viral`` is also
-low during an emulator reset.
+flit at the pins. Both are cleared by a link reset. ``emu_m2s_viral`` is also low
+during an emulator reset, from its first eclk edge, and follows ``viral_rx``
+again within 4 eclk cycles of the rise of ``rst_emu_n``.
 
 The block's ``viral_tx`` is set by ``emu_s2m_viral``, by an emulator reset
 (section 7.5) and by the register field force_viral, and only a link reset
 clears it. Every H and control flit that the block sends carries viral = 1 from
 2 eclk cycles plus 8 link cycles after ``emu_s2m_viral`` is sampled high, from 12
 link cycles after ``rst_emu_n`` falls, and from 8 link cycles after the
-``cfg_ack`` of a write that sets force_viral. Replayed flits keep the
-viral bit they were first sent with.
+``cfg_ack`` of a write that sets force_viral. A flit chosen before a bound
+passes keeps the viral bit it was chosen with, so while ``lnk_tx_ready`` is low
+the offered flit and up to three flits behind it can still carry viral = 0.
+Replayed flits keep the viral bit they were first sent with.
 
 4.8 Rate change
 ---------------
@@ -845,7 +877,8 @@ The emulator must never owe more than 65,535 responses.
 Poison follows each line through every buffer. M2S lines take the poison bit of
 their RwD header. An S2M header is poisoned if ``emu_s2m_hdr_poison`` or its bit 3
 is set. An S2M line is poisoned if any beat has ``emu_s2m_dat_poison`` set or its
-DRS header is poisoned. The DRS header sent to the host then has poison = 1.
+DRS header is poisoned. A poisoned S2M header, and the DRS header of a poisoned
+line, is sent to the host with poison = 1.
 
 6 Register port
 ===============
@@ -887,7 +920,7 @@ The registers are listed in the following table.
      - LINK_CTRL
      - link
      - RW
-     - 0x0000_0480
+     - 0x0000_0380
      - retry timer, retry limit, force viral
    * - 0x008
      - LINK_STATUS
@@ -943,8 +976,9 @@ writes. The counters saturate and are cleared only by a reset of their domain.
    * - LINK_CTRL
      - 10:8
      - retry_limit
-     - 4
-     - RETRY_LIMIT, sends of one RETRY_REQ before ``lnk_retrain_req``
+     - 3
+     - RETRY_LIMIT, sends of one RETRY_REQ before ``lnk_retrain_req``, 0 to 3.
+       A write of 4 to 7 sets 3 (section 4.5)
    * - LINK_CTRL
      - 16
      - force_viral
@@ -999,7 +1033,8 @@ writes. The counters saturate and are cleared only by a reset of their domain.
      - 31:16
      - replays
      - 0
-     - replays started or restarted
+     - counted when service of a RETRY_REQ starts, a RETRY_ACK with nothing
+       to replay and a replay that Recovery cancels included
    * - EMU_STATUS
      - 15:0
      - owed
@@ -1019,7 +1054,8 @@ writes. The counters saturate and are cleared only by a reset of their domain.
 A read of a link or eclk register returns one sample taken in that domain, so
 both fields of RETRIES come from the same cycle. A link reset returns
 LINK_CTRL to its reset value, and software writes it again after ``lnk_ll_up``
-rises.
+rises. A write whose request meets a link reset is lost, whatever the length
+of the reset.
 
 7 Resets
 ========
@@ -1049,12 +1085,13 @@ When ``rst_lnk_n`` falls the following happens.
   ``emu_s2m_hdr_ready`` and ``emu_s2m_dat_ready`` are low, and an M2S offer is
   withdrawn. A transfer in those cycles is treated like one before the reset.
 
-When ``rst_lnk_n`` rises the link clock restarts. Within 100 ns, once eclk runs
-and ``rst_emu_n`` is high, ``lnk_ll_up`` rises and the emulator port resumes as
-follows.
+When ``rst_lnk_n`` rises the link clock restarts. Within 100 ns of the later of
+the rises of ``rst_lnk_n`` and ``rst_emu_n``, with eclk running, ``lnk_ll_up``
+rises and the emulator port resumes as follows.
 
-* Every RwD line whose header the emulator has taken is finished first, its
-  missing beats carrying zero data and poison 1.
+* Every RwD line whose header the emulator has taken is finished first. Each
+  beat not yet taken carries either its data and the line's poison or zero
+  data and poison 1, so poison can differ between the beats of such a line.
 * S2M messages are delivered or dropped whole. A DRS header whose line was lost
   by the reset, and a line (or its remaining beats) whose header was lost, are
   completed by dropping the missing half when it arrives (SR-2).
@@ -1160,8 +1197,8 @@ nor the host may depend on it.
    * - credits and an emulator reset in one cycle
      - credits are counted as usual, and dropped M2S messages return theirs
    * - ``lnk_retrain`` rising during a replay or a data group
-     - no flit moves, and the retry at the exit from Recovery repairs what was
-       lost
+     - no flit moves, the replay is abandoned, and the retry at the exit from
+       Recovery repairs what was lost
    * - link reset between a header and its line, either direction
      - the message is delivered or dropped whole (section 7.2)
    * - force_viral written while ``viral_tx`` is set

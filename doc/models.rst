@@ -278,10 +278,10 @@ the short name given. The counterexamples are listed in the following table.
        Recovery went out after it and matched the request sent on the exit,
        because the retry number had wrapped. The final runs bound early
        expiries to one and do not reach it.
-     - Not yet in the interface specification: the number must not repeat
-       within one series of requests, Recovery exit included, so RETRY_LIMIT
-       must stay below 4 with a 2-bit number, or the RETRY_ACK owed at
-       Recovery entry must be cancelled
+     - The number must not repeat within one series of requests, Recovery
+       exit included. RETRY_LIMIT accepts 0 to 3, and every RETRY_ACK owed at
+       Recovery entry is withdrawn, also one offered at the pins. The host
+       must keep to the same rules (Interface Specification, section 4.5)
 
 5 Decisions
 ===========
