@@ -18,7 +18,7 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final eco match notch eco-equivalence timing views view-files picture \
+.PHONY: all synth depths floorplan place cts route final eco match notch link eco-equivalence link-equivalence timing views view-files picture \
         tree-report bench netlist-rate-change signoff signoff-record equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -48,7 +48,7 @@ synth: $(BUILD)/synth/$(TOP).v
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	$(call synthesize,$@,$(@D)/stages,$(XFIFO_DEPTH),$(@D)/synth.log)
+	SYNTH_CHOICES=$(@D)/choices.txt $(call synthesize,$@,$(@D)/stages,$(XFIFO_DEPTH),$(@D)/synth.log)
 	$(call count_cells,$@,$(@D)/cells.txt)
 	@grep -h 'FLOW-040' $(@D)/synth.log
 	@grep -m1 ' cells$$' $(@D)/cells.txt
@@ -299,13 +299,95 @@ $(NOTCH_RESULTS)/6_final.gds: $(STAMPS)/notch.sha
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Link-layer ECO
+# ----------------------------------------------------------------------------
+
+# The fourth ECO mends defects of the link layer and the register port. The
+# RTL copy takes the root patch and the link patch, and its netlist is
+# synthesized again. That netlist gets the layout's scan flops and chain
+# order, and the notch ECO's routed database takes it on: cells and wires
+# that still serve stay, and the new logic is placed, routed and repaired.
+FIX     := $(BUILD)/fix
+FIX_RTL := $(addprefix $(FIX)/,$(RTL_FILES))
+
+fix_rtl_inputs   := $(RTL_FILES) design.json eco/clk_root_nand.patch eco/link_fixes.patch
+fix_rtl_settings := $(synth_settings)
+
+$(FIX)/design.json: $(STAMPS)/fix_rtl.sha
+	rm -rf $(FIX)/rtl
+	@mkdir -p $(FIX)/rtl
+	cp $(BASE_RTL) $(FIX)/rtl/
+	patch -p1 -d $(FIX) < eco/clk_root_nand.patch
+	patch -p1 -d $(FIX) < eco/link_fixes.patch
+	sed 's|"rtl/|"$(FIX)/rtl/|' design.json > $@
+
+# Its operators are built as the release 1.2 netlist's were, so that the
+# ECO finds the unchanged logic of the layout in it
+$(FIX)/synth/$(TOP).v: RTL_FILES = $(FIX_RTL)
+$(FIX)/synth/$(TOP).v: $(FIX)/design.json $(BUILD)/synth/$(TOP).v tools/synth.tcl tools/tools.mk $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_LIKE=$(BUILD)/synth/choices.txt $(call synthesize,$@,$(@D)/stages,$(XFIFO_DEPTH),$(@D)/synth.log)
+	@grep -h 'FLOW-040\|FLOW-063' $(@D)/synth.log
+
+# Scan order of the notch ECO's block, carried over to the new netlist. New
+# flops are all in the link domain and join chain 12.
+LINK_NEW_CHAIN := 12
+
+$(FIX)/chains.tsv: $(NOTCH_RESULTS)/6_final.odb eco/scan_chains.tcl
+	@mkdir -p $(@D)
+	CHAIN_ODB=$< CHAIN_OUT=$@ SCAN_CHAINS=16 $(call pnr_script,eco/scan_chains.tcl,$(FIX)/chains.log)
+
+$(FIX)/target.v: $(FIX)/synth/$(TOP).v $(FIX)/chains.tsv eco/link_chains.py eco/link_target.tcl \
+                 flow/scripts/scan_swap.tcl
+	python3 eco/link_chains.py --chains $(FIX)/chains.tsv --netlist $(FIX)/synth/$(TOP).v \
+	  --new-chain $(LINK_NEW_CHAIN) --order $(FIX)/order.txt --renames $(FIX)/renames.txt | tee $(FIX)/chains.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) MACROS='$(MACROS)' TOP=$(TOP) \
+	  LINK_SYNTH=$(FIX)/synth/$(TOP).v LINK_ORDER=$(FIX)/order.txt LINK_TARGET=$@ \
+	  $(call pnr_script,eco/link_target.tcl,$(FIX)/target.log)
+
+LINK_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/link
+LINK_LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/link
+LINK_REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/link
+LINK_FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+                  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=link NUM_CORES=8 SDC_FILE=$(abspath $(SYNTH_SDC)) \
+                  $(flow_tool)
+
+link_inputs   := $(NOTCH_RESULTS)/6_final.odb $(NOTCH_RESULTS)/6_final.sdc $(FIX)/target.v eco/link_eco.tcl \
+                 tools/link_update.tcl flow/config.mk flow/scripts/route_layers.tcl flow/scripts/modes.tcl \
+                 flow/scripts/grid_rc.tcl tools/tools.mk
+link_settings := $(synth_settings)
+
+link: notch
+	$(MAKE) --no-print-directory $(FIX)/target.v
+	$(MAKE) --no-print-directory $(LINK_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory timing VARIANT=link
+
+$(LINK_RESULTS)/6_final.gds: $(STAMPS)/link.sha
+	rm -rf $(LINK_RESULTS) $(LINK_LOGS) $(LINK_REPORTS)
+	@mkdir -p $(LINK_RESULTS) $(LINK_LOGS) $(LINK_REPORTS)
+	cp $(NOTCH_RESULTS)/6_final.odb $(LINK_RESULTS)/5_4_start.odb
+	cp $(NOTCH_RESULTS)/6_final.sdc $(LINK_RESULTS)/5_route.sdc
+	$(LINK_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/link_eco.tcl) RUN_LOG_NAME_STEM=5_5_link_eco \
+	  LINK_NETLIST=$(abspath $(FIX)/target.v) LINK_RENAMES=$(abspath $(FIX)/renames.txt) \
+	  LINK_UPDATE=$(abspath tools/link_update.tcl) > $(LINK_LOGS)/5_5_link_eco_make.log 2>&1
+	@if grep -E '^(\[ERROR|Error)' $(LINK_LOGS)/5_5_link_eco.log; then false; fi
+	@grep -h '^Modes' $(LINK_LOGS)/5_5_link_eco.log
+	test -s $(LINK_RESULTS)/5_route.odb
+	$(LINK_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(LINK_LOGS)/6_finish_make.log 2>&1 \
+	  || { tail -20 $(LINK_LOGS)/6_finish_make.log; false; }
+	$(LINK_FLOW_MAKE) do-gds > $(LINK_LOGS)/6_gds_make.log 2>&1 || { tail -20 $(LINK_LOGS)/6_gds_make.log; false; }
+	test -s $@
+
+
+# ----------------------------------------------------------------------------
 # Routed timing by mode and corner
 # ----------------------------------------------------------------------------
 
 # The routed database that is handed over, and that the timing, views, tree
-# report, picture and netlist run below read: the notch ECO's, unless VARIANT
+# report, picture and netlist run below read: the link ECO's, unless VARIANT
 # names another
-VARIANT        ?= notch
+VARIANT        ?= link
 ROUTED_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(VARIANT)
 ROUTED_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 ROUTED_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(VARIANT)
@@ -365,7 +447,7 @@ view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(VIEWS)/pcs_pin_order.csv
 
 # The view sessions take one thread each, so they run side by side
-views: notch
+views: link
 	$(MAKE) --no-print-directory -j9 view-files
 
 view-files: $(view_files)
@@ -466,7 +548,7 @@ tree_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-tree-report: notch
+tree-report: link
 	$(MAKE) --no-print-directory $(VIEWS)/link_tree.rst
 
 $(VIEWS)/link_tree.rst: $(foreach corner,slow fast,$(foreach mode,func32 func16,$(TREE)/$(mode)_$(corner).tsv)) \
@@ -494,7 +576,7 @@ $(TREE)/%.tsv: $(ROUTED_RESULTS)/6_final.def $(ROUTED_RESULTS)/6_final.spef $(SD
 PICTURE_EXE   := openroad
 PICTURE_SCALE := convert
 
-picture: notch
+picture: link
 	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png $(VIEWS)/notch_before.png $(VIEWS)/notch_after.png
 
 $(VIEWS)/$(TOP).png: $(ROUTED_RESULTS)/6_final.def flow/scripts/picture.tcl
@@ -521,8 +603,8 @@ $(VIEWS)/notch_before.png $(VIEWS)/notch_after.png:
 
 -include model/model.mk
 
-bench:
-	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff_bench
+bench: $(FIX)/design.json
+	signoff run signoff/$(TOP)_link.toml --only design,bench --out $(BUILD)/signoff_bench
 
 # ----------------------------------------------------------------------------
 # Rate change on the routed netlist
@@ -535,13 +617,13 @@ NETSIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 
 # The ECO's bench holds the phases next to a stop at the register clock pins
 # to the steady ones there, and the 0.5 ns limit to the root output only
-NETSIM_BENCH := $(if $(filter eco match notch,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
+NETSIM_BENCH := $(if $(filter eco match notch link,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
 
 # Each corner gets its SDF from the routed database and its extracted
 # parasitics in a timer session of its own, then runs the bench with those
 # delays from each random start. Every run goes on, and the target fails
 # unless all pass.
-netlist-rate-change: $(if $(filter eco match notch,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
+netlist-rate-change: $(if $(filter eco match notch link,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
 	@mkdir -p $(NETSIM)
 	python3 tb/netlist/cell_models.py --cells $(NETSIM_CELLS) --out $(NETSIM)/cells --list $(NETSIM)/cells.f
 	@status=0; for corner in $(CORNERS); do \
@@ -587,28 +669,36 @@ eco-equivalence: $(NOTCH_RESULTS)/6_final.gds
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(eq_libs)|" tools/eqcheck_netlists.yaml > $(ECO_EQ_DIR)/job.yaml
 	$(call eq_run,$(ECO_EQ_DIR),$(ECO_EQ_DIR)/equivalence.log)
 
+# The link ECO's routed netlist against the patched RTL, with the stages of
+# its synthesis as hints
+link-equivalence: $(LINK_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LINK_RESULTS)/6_final.v EQ_STAGES=$(FIX)/synth/stages \
+	  RTL_FILES='$(FIX_RTL)'
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The hand-off views come first, since the sign-off compares the committed
-# pin order with the one just built. Every configuration is signed off: the
-# release 1.2 layout as built, the root ECO on it, and the matched ECO on
-# that, which is handed over.
+# pin order with the one just built. The link ECO's layout, which is handed
+# over, is signed off. The configurations of the earlier layouts (cxlsa,
+# cxlsa_eco, cxlsa_match, cxlsa_notch) judge them against the RTL of release
+# 1.6 and are run at that release.
 # A release run compares its figures with runs/signoff.csv, so signoff-record
 # writes that file from runs of its own on the same layouts, and it is
 # committed before the release run. The release run holds the release bars:
 # only the design's own bench counts for coverage and mutants, and the slow
 # [[fault]] entries are planted too. The project's own scripts and the netlist
 # run read the handed-over database, and go on even when the command fails.
-# The area script reads the first global placement, which no ECO changes.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_match $(TOP)_notch
+# The area script reads the first global placement of release 1.2.
+SIGNOFF_CONFIGS := $(TOP)_link
 
 # The project's own scripts read the layout's libraries from these, also
 # where a [[fault]] of the sign-off command runs them
 signoff signoff-record own: export OWN_LIBS_SLOW    = $(slow_libs)
 signoff signoff-record own: export OWN_LIBS_TYPICAL = $(typical_libs)
 signoff signoff-record own: export OWN_LIBS_FAST    = $(fast_libs)
+signoff signoff-record own: export OWN_DESIGN       = $(FIX)/design.json
 
 signoff-record: views
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
@@ -621,7 +711,7 @@ signoff: views
 	  signoff run signoff/$$config.toml --release --out $(BUILD)/signoff_$$config || status=1; \
 	done; \
 	OWN_RESULTS=$(ROUTED_RESULTS) AREA_DEF=$(RESULTS)/3_3_place_gp.def signoff/scripts/run_own.sh || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory link-equivalence || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
 
@@ -652,8 +742,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+ci-bench: $(FIX)/design.json
+	signoff run signoff/$(TOP)_link.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # pytest ends with 5 when it finds no test, which is no failure here
 ci-tests:
@@ -686,6 +776,6 @@ ci-floorplan:
 	python3 flow/check_floorplan.py $(CI_DIR)/placed.def
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/eco $(BUILD)/views $(BUILD)/equivalence $(BUILD)/netsim $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/eco $(BUILD)/fix $(BUILD)/views $(BUILD)/equivalence $(BUILD)/netsim $(STAMPS)
 
 FORCE:

@@ -104,7 +104,7 @@ run() {
 run own_clock_tree openroad -no_init -no_splash -threads "$TREE_THREADS" -exit $scripts/clock_tree.tcl
 run own_area_vt python3 $scripts/area_vt.py --def "$placed_def" --lef $area_lefs
 run own_scan_shift python3 $scripts/scan_shift.py --netlist "$netlist" --macros tb/macros/*.sv --work "$out/scan"
-run own_four_state python3 $scripts/four_state.py --work "$out/four_state"
+run own_four_state python3 $scripts/four_state.py --design "${OWN_DESIGN:-design.json}" --work "$out/four_state"
 run own_root_edges openroad -no_init -no_splash -threads 1 -exit $scripts/root_edges.tcl
 run own_timing_models python3 $scripts/timing_models.py --views "$views" --def "$results/6_final.def" \
   --spef "$results/6_final.spef" --work "$out/timing_models"
