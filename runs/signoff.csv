@@ -31,6 +31,22 @@ cxlsa_eco,setup_slack_ns,0.037625
 cxlsa_eco,synth_cells,47734
 cxlsa_eco,timed_endpoints,149785
 cxlsa_eco,wire_length_um,669385
+cxlsa_link,bench_ack_latency_cycles,6
+cxlsa_link,bench_emu_beats_per_kcycle,1000
+cxlsa_link,bench_link_flits_per_kcycle,1000
+cxlsa_link,cell_area_um2,10925.9
+cxlsa_link,core_area_um2,60844.1
+cxlsa_link,die_area_um2,61980.2
+cxlsa_link,excepted_endpoints,7276
+cxlsa_link,exceptions,38
+cxlsa_link,hold_slack_ns,0.002755
+cxlsa_link,max_delays_ns,23.6
+cxlsa_link,period_ns,1
+cxlsa_link,power_mw,86.4987
+cxlsa_link,setup_slack_ns,0.039665
+cxlsa_link,synth_cells,46739
+cxlsa_link,timed_endpoints,149855
+cxlsa_link,wire_length_um,686376
 cxlsa_match,bench_ack_latency_cycles,6
 cxlsa_match,bench_emu_beats_per_kcycle,1000
 cxlsa_match,bench_link_flits_per_kcycle,1000

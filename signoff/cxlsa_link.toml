@@ -37,7 +37,7 @@ reason = "the link-layer change adds about a thousand cells among the existing o
 [[fault]]
 name    = "scan_chain_cut"
 build   = "python3 tests/faults/cut_scan_chain.py build/pnr/results/asap7/cxlsa/link/6_final.v"
-command = "OWN_ONLY=own_scan_shift signoff/scripts/run_own.sh"
+command = "OWN_RESULTS=build/pnr/results/asap7/cxlsa/link OWN_ONLY=own_scan_shift signoff/scripts/run_own.sh"
 says    = "broken FAIL"
 needs   = ["build/pnr/results/asap7/cxlsa/link/6_final.v"]
 
@@ -46,7 +46,7 @@ needs   = ["build/pnr/results/asap7/cxlsa/link/6_final.v"]
 [[fault]]
 name    = "prefetch_gate_test_enable_low"
 build   = "python3 tests/faults/tie_gate_test_enable.py build/pnr/results/asap7/cxlsa/link/6_final.v"
-command = "OWN_ONLY=own_scan_shift signoff/scripts/run_own.sh"
+command = "OWN_RESULTS=build/pnr/results/asap7/cxlsa/link OWN_ONLY=own_scan_shift signoff/scripts/run_own.sh"
 says    = "shift_cycles none"
 needs   = ["build/pnr/results/asap7/cxlsa/link/6_final.v"]
 
@@ -62,7 +62,7 @@ says    = "cfg_ack=x"
 [[fault]]
 name    = "link_leaf_loaded"
 build   = "python3 tests/faults/load_clock_net.py build/pnr/results/asap7/cxlsa/link/6_final.spef build/pnr/results/asap7/cxlsa/link/6_final.v ll_up"
-command = "OWN_ONLY=own_clock_tree signoff/scripts/run_own.sh"
+command = "OWN_RESULTS=build/pnr/results/asap7/cxlsa/link OWN_ONLY=own_clock_tree signoff/scripts/run_own.sh"
 says    = "80 FAIL"
 needs   = ["build/pnr/results/asap7/cxlsa/link/6_final.def", "build/pnr/results/asap7/cxlsa/link/6_final.spef",
            "build/pnr/results/asap7/cxlsa/link/6_final.v"]
@@ -87,7 +87,7 @@ says    = "CLK_ROOT FAIL"
 [[fault]]
 name    = "model_arc_faster"
 build   = "python3 tests/faults/speed_model_arc.py build/views/lib/cxlsa_func32_slow.lib 'lnk_tx_flit[7]' 20"
-command = "MODELS_ONLY=func32_slow MODELS_PORTS='lnk_tx_*' OWN_PENDING=/dev/null OWN_ONLY=own_timing_models OWN_RESULTS=build/pnr/results/asap7/cxlsa/notch signoff/scripts/run_own.sh"
+command = "MODELS_ONLY=func32_slow MODELS_PORTS='lnk_tx_*' OWN_PENDING=/dev/null OWN_ONLY=own_timing_models OWN_RESULTS=build/pnr/results/asap7/cxlsa/link signoff/scripts/run_own.sh"
 says    = "1.0 FAIL  lnk_tx_flit[7] setup"
 needs   = ["build/views/lib/cxlsa_func32_slow.lib", "build/views/lib/cxlsa_func32_slow.sdc",
            "build/pnr/results/asap7/cxlsa/link/6_final.def", "build/pnr/results/asap7/cxlsa/link/6_final.spef"]
