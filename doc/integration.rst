@@ -35,8 +35,9 @@ by a ruler outside the cells.
 Every view is built from the one routed database by ``make views``, except
 the link tree report, which ``make tree-report`` builds from the same
 database. That database is release 1.2's layout with the two ECOs of
-section 4.4 and the notch ECO of section 2.6 applied to it in turn, the
-release 1.6 layout. The views are listed in the following table.
+section 4.4, the notch ECO of section 2.6 and the link-layer ECO of section
+4.5 applied to it in turn, the release 1.7 layout. The views are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -428,19 +429,19 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 350 ps in func32 and 700 ps in func16 start at the block's internal clock
 edge. The arrivals below place that edge against the clock at the pins.
 
-The link tree was measured by ``make tree-report`` on the notch ECO
-database of release 1.6 (run record "Run 32: root edge match restored in
-the notch ECO"). Arrivals are late, with the mode's derates, from
+The link tree was measured by ``make tree-report`` on the link ECO
+database of release 1.7 (run record "Run 34: link-layer ECO on the notch
+ECO's block"). Arrivals are late, with the mode's derates, from
 the clock pin to each clock pin of the tree. Insertion and skew are given in
 the following table.
 
 ======  ======  ==========  ==============  =============  =========
 Corner  Mode    Clock pins  Insertion (ps)  Earliest (ps)  Skew (ps)
 ======  ======  ==========  ==============  =============  =========
-slow    func32  16,467      345.5           283.6          61.9
-slow    func16  16,467      346.1           284.1          61.9
-fast    func32  16,467      222.4           175.1          47.3
-fast    func16  16,467      222.3           175.0          47.3
+slow    func32  16,478      345.8           284.5          61.2
+slow    func16  16,478      346.3           285.1          61.2
+fast    func32  16,478      222.5           176.0          46.5
+fast    func16  16,478      222.5           176.0          46.6
 ======  ======  ==========  ==============  =============  =========
 
 The specification's limits are 350 ps of insertion and 80 ps of skew in each
@@ -450,10 +451,10 @@ table. R0 registers take ``lnk_rx_*`` and T3 registers drive ``lnk_tx_*``.
 ======  =========  =====  ================  ================  ===============
 Corner  Registers  Count  func32 mean (ps)  func16 mean (ps)  Difference (ps)
 ======  =========  =====  ================  ================  ===============
-slow    R0         528    325.2             325.8             -0.6
-slow    T3         528    330.9             331.5             -0.6
-fast    R0         528    205.2             205.2             +0.0
-fast    T3         528    208.0             208.0             +0.0
+slow    R0         528    327.1             327.6             -0.6
+slow    T3         528    331.1             331.6             -0.6
+fast    R0         528    206.3             206.3             +0.0
+fast    T3         528    208.1             208.1             +0.0
 ======  =========  =====  ================  ================  ===============
 
 No host port register differs between the rates by more than 0.6 ps at the
@@ -540,7 +541,24 @@ routing of the root nets or another time step gives phases a fraction of a
 picosecond shorter. A delay of the path that moves by 0.003 ps can already
 change the rounded sums.
 
-4.5 Other budgets
+4.5 Link-layer ECO
+------------------
+
+Release 1.7 mends seven defects of the link layer and the register port by
+an ECO on the notch ECO's database (run record "Run 34: link-layer ECO on
+the notch ECO's block"). The block takes on a netlist of the patched RTL
+with the layout's scan chains, so cells and wires that compute the same
+signals stay and the new logic is placed and routed beside them. The root
+cells keep their masters and places and the root's clock nets their wires,
+and the timer puts the rising edge 0.099 ps ahead at the slow corner and
+0.074 ps ahead at the fast one. The netlist simulation gives 0.5000 ns for
+every phase at the root output at both corners. For the PCS the behaviour
+at the host port changes as the Interface Specification now states: a
+RETRY_ACK offered when ``lnk_retrain`` rises becomes an IDLE, RETRY_LIMIT
+holds 0 to 3, and the host must keep to the same retry rules (section 4.5
+of the specification).
+
+4.6 Other budgets
 -----------------
 
 The emulator port budget is 1.8 ns against eclk and the register port budget
@@ -721,23 +739,27 @@ resets during shift.
 
 The chains were traced from ``scan_in`` to ``scan_out`` through the routed
 netlist of the run record "Run 16: hand-off views and link tree per rate",
-and the scan shift script gave the same lengths on the layout of release 1.6
-(run record "Run 32: root edge match restored in the notch ECO"). They are
-given in the following table.
+and the scan shift script gave the lengths of the layout of release 1.7
+(run record "Run 34: link-layer ECO on the notch ECO's block"), whose ECO
+kept every chain in its order, took two flops out and put twelve new link
+flops into chain 12. They are given in the following table.
 
 =========  =====  =====  ==========
 Chains     Tree   Flops  Inversion
 =========  =====  =====  ==========
-0 to 11    link   1,266  none
-12         link   1,256  none
+0          link   1,265  inverted
+1 to 11    link   1,266  none
+12         link   1,268  none
 13         rclk   88     none
-14         eclk   1,802  none
+14         eclk   1,801  inverted
 15         eclk   1,801  inverted
 =========  =====  =====  ==========
 
-The chains hold 20,139 scan flops, every scan flop of the block. One load
-takes 1,802 sclk cycles (18.0 us). Chain 15 delivers the complement of what
-was shifted in, which the test program must allow for.
+The chains hold 20,149 scan flops, every scan flop of the block. One load
+takes 1,801 sclk cycles (18.0 us). A chain with an odd number of flops
+delivers the complement of what was shifted in, since each scan flop takes
+its neighbour's inverted output. Chains 0, 14 and 15 do so, which the test
+program must allow for.
 
 8 Power and IR drop
 ===================
@@ -745,10 +767,11 @@ was shifted in, which the test program must allow for.
 8.1 Power
 ---------
 
-Sign-off estimated 86.4 mW for the block at the typical corner, with the
-activity of the testbench's workload run (run record "Run 32: root edge
-match restored in the notch ECO"). Sign-off gives 73.3 mW of it to the
-macros and 4.5 mW to the clock nets. The specification sets 3.0 mW for each
+Sign-off estimated 86.5 mW for the block at the typical corner, with the
+activity of the testbench's workload run (run record "Run 34: link-layer ECO
+on the notch ECO's block"). Of the 86.4 mW of release 1.6, sign-off gave
+73.3 mW to the macros and 4.5 mW to the clock nets (run record "Run 32: root
+edge match restored in the notch ECO"). The specification sets 3.0 mW for each
 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro as the analysis
 input.
 
@@ -759,9 +782,10 @@ The block is fed through its M9 straps. The specification holds static IR
 drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
 measured from those pins with the power of section 8.1. Sign-off measured
 1.29% (9.0 mV) on VDD and 1.10% (7.7 mV) on VSS, both at the response queue
-macro ``u_q_rsp/u_mem_hi``, on the release 1.6 layout as on release 1.4's
-(run records "Run 30: notch clearance and scan pin buffer ECO" and "Run 32:
-root edge match restored in the notch ECO"). The ECO's
+macro ``u_q_rsp/u_mem_hi``, on the release 1.7 layout as on those of
+releases 1.4 and 1.6 (run records "Run 30: notch clearance and scan pin
+buffer ECO", "Run 32: root edge match restored in the notch ECO" and "Run
+34: link-layer ECO on the notch ECO's block"). The ECO's
 cut of the VSS straps at the notch left both figures as they were. The block is flat and spends the whole 2% itself. In
 the chip the drops of the levels add, so the chip's grid up to the block's M9
 pins needs a share of its own on top of the block's.
@@ -777,6 +801,7 @@ The following figures are estimates and must be read as such.
   not on a model of the macros, and so does its share of the IR drop.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
-* The figures of sections 4.3, 7 and 8 come from the layout of release 1.6
-  (run record "Run 32: root edge match restored in the notch ECO"). They are
-  renewed with every new layout.
+* The figures of sections 4.3, 7 and 8 come from the layout of release 1.7
+  (run record "Run 34: link-layer ECO on the notch ECO's block"), those of
+  sections 2.5, 2.6 and 4.4 from the layout of release 1.6 unless a figure
+  names release 1.7. They are renewed with every new layout.
