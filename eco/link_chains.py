@@ -52,6 +52,10 @@ def read_chains(path, count):
     return chains
 
 
+def escaped(name):
+    return re.sub(r"([/\[\]])", r"\\\1", name)
+
+
 def read_registers(path):
     text = open(path).read()
     pattern = re.compile(r"^\s+(DFF\w+)\s+\\?(\S+)\s*\(", re.M)
@@ -100,9 +104,11 @@ def main():
         for index, order in enumerate(chains):
             for flop in order:
                 stream.write(f"{index} {flop}\n")
+    # The layout keeps a flat name's slashes and brackets escaped, so that
+    # the DEF and SPEF do not read them as hierarchy
     with open(args.renames, "w") as stream:
         for old, new in sorted(renames.items()):
-            stream.write(f"{old} {new}\n")
+            stream.write(f"{escaped(old)} {escaped(new)}\n")
 
     print(f"scan chains: {sum(len(order) for order in chains)} flops, {len(renames)} renamed, "
           f"{len(dropped)} dropped, {len(added)} new in chain {args.new_chain}")

@@ -78,6 +78,15 @@ foreach bterm [$block getBTerms] {
 
 link_netlist_update $::env(LINK_NETLIST)
 
+# Every name of the flat block keeps its slashes escaped. An unescaped one
+# reads as hierarchy in the DEF and SPEF, and the instance's nets then lose
+# their parasitics in another timer.
+foreach inst [$block getInsts] {
+  if { [regexp {(^|[^\\])/} [$inst getName]] } {
+    utl::error FLW 1022 "Instance [$inst getName] has an unescaped hierarchy separator"
+  }
+}
+
 # An input port with a pin buffer drives only that buffer. The change may
 # hang new loads on the port net, as it carries the same signal, or drop the
 # buffer when all its loads are new. New loads move behind the buffer, and a
