@@ -146,7 +146,8 @@ Scan flops on the chains                   20,139              20,149
 Timing models, worst optimism              0.62 ps             5.57 ps
 =========================================  ==================  ==================
 
-The project's scripts gave 6 passed and 1 open (``own_timing_models``).
+The project's scripts gave 6 passed and 1 open (``own_timing_models``, see
+run 36).
 ``make link-equivalence`` proved the routed netlist equal to the patched
 RTL (EQUIVALENT, exit 0). The rate change on the routed netlist passed at
 both corners for seeds 1 to 3, every root phase 0.5000 ns, with steady
@@ -158,9 +159,7 @@ Not done
 ========
 
 The solver gave up on one net, and the receive CRC check was rebuilt from
-the new netlist; which net it was is not reported. The Liberty models are
-5.6 ps optimistic at ``emu_m2s_viral`` hold at the slow corner against the
-limit of 1.0 ps: in the open timer the block's path to that port got 7.7 ps
-faster, while the model's arc, written by the router's timer from the same
-database, got 4.1 ps slower; the cause was not found. Release 1.7 was not
-run from a fresh clone.
+the new netlist; which net it was is not reported. The Liberty models came
+out 5.6 ps optimistic at ``emu_m2s_viral`` hold at the slow corner against
+the limit of 1.0 ps, because one renamed register kept a name with a bare
+slash; run 36 records the cause and the repair.

@@ -52,6 +52,7 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 33      ``33_release``              sign-off   +37.5     0      +2.64     0         0      release 1.6, all passed
 34      ``34_link_eco``             ECO        +21.6     0      +5.2      n/a       0      link-layer ECO
 35      ``35_release``              sign-off   +39.7     0      +2.76     0         0      release 1.7, one script open
+36      ``36_signoff``              sign-off   +39.7     0      +2.76     0         0      register name fixed, all passed
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Run 24's
