@@ -685,7 +685,7 @@ each. The credit rules are given in the following table.
        returns one when an RwD header leaves staging for the RwD queue and the
        write-data lines in use plus the lines owed stay below 64. With the
        emulator taking no M2S data, the host can have at most
-       64 + XFIFO_DEPTH + 1 RwD lines in the block
+       64 + XFIFO_DEPTH + 2 RwD lines in the block
    * - S2M NDR
      - 255
      - the host grants them in crd0. The block sends an NDR only while holding
@@ -794,7 +794,8 @@ taken in order or an accepted control flit). ``viral_rx`` drives
 ``emu_m2s_viral``, which is high within 3 link cycles plus 4 eclk cycles of that
 flit at the pins. Both are cleared by a link reset. ``emu_m2s_viral`` is also low
 during an emulator reset, from its first eclk edge, and follows ``viral_rx``
-again within 4 eclk cycles of the rise of ``rst_emu_n``.
+again within 100 ns of the rise of ``rst_emu_n``, as the S2M readies do
+(section 7.3).
 
 The block's ``viral_tx`` is set by ``emu_s2m_viral``, by an emulator reset
 (section 7.5) and by the register field force_viral, and only a link reset
