@@ -100,8 +100,8 @@
       "+test=ack_latency,retry_number_wrap",
       "+test=rate_change",
       "+test=emu_stall,window_room",
-      "+test=ctrl_short_reset,reset_link",
-      "+test=reset_emu,viral_after_emu_reset",
+      "+test=ctrl_short_reset,ctrl_write_in_reset,reset_link",
+      "+test=reset_emu,viral_after_emu_reset,emu_read_in_reset",
       "+test=reset_cfg +then=test_mode",
       "+test=poison_viral,idle_viral",
       "+test=random +seed=1",

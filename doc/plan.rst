@@ -807,7 +807,7 @@ results. Every run ended without error, each under five minutes.
 A reference model predicts the emulator-port sequence of each class from the
 host's messages, and the host-bound sequence from the emulator's. The
 self-checking testbench is written from the interface specification by someone
-other than the RTL's author. It has nineteen runs, selected by ``+test=NAME``,
+other than the RTL's author. It has twenty-one runs, selected by ``+test=NAME``,
 as listed in the following table. Every run starts from reset, and its PCS model
 moves flits only while ``lnk_ll_up`` is high. An entry may name several runs
 separated by commas (``+test=emu_stall,window_room``). They then run one after
@@ -861,6 +861,12 @@ test mode once its traffic has drained.
    * - ctrl_short_reset
      - a LINK_CTRL write raised around link resets of 8 to 21 ns, the write
        lost and the reset value read back, no viral flit after it
+   * - ctrl_write_in_reset
+     - a LINK_CTRL write raised just after an rclk edge inside 49 link resets
+       of 8 to 20 ns at seven phases against rclk, 36 of which end before the
+       rclk edge that first samples ``cfg_req``, the write acknowledged and
+       lost, LINK_CTRL read as 0x0000_0380 with ``viral_tx`` clear and no viral
+       flit after each reset
    * - reset_link
      - ``rst_lnk_n`` alone in mid-traffic in each rate, a transfer offered as it
        asserts and an access in the first cycle after, ``lnk_ll_up``, late
@@ -871,6 +877,12 @@ test mode once its traffic has drained.
    * - viral_after_emu_reset
      - ``emu_m2s_viral`` back within 4 eclk cycles of emulator resets of 16,
        60 and 116 ns with ``viral_rx`` set, both cleared by a link reset
+   * - emu_read_in_reset
+     - an EMU_STATUS read raised just after an rclk edge inside 35 emulator
+       resets of 16 to 28 ns at five phases against rclk with ``viral_rx``
+       set, 19 of which end before the rclk edge that first samples
+       ``cfg_req``, the read returning 0 and m2s_viral read back as 1 after
+       each reset
    * - reset_cfg
      - ``rst_cfg_n`` alone during register traffic, the register map. Then
        test mode: all three resets held while ``test_mode`` rises, sclk on

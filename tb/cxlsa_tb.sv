@@ -854,8 +854,14 @@ module cxlsa_tb;
 
   task automatic cfg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
-    int n;
     @(negedge rclk);
+    cfg_handshake(write, addr, wdata, rdata);
+  endtask
+
+  // Raises the request at once, so the caller chooses its phase against rclk
+  task automatic cfg_handshake(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                               output logic [31:0] rdata);
+    int n;
     cfg_req   = 1;
     cfg_write = write;
     cfg_addr  = addr;
@@ -1391,6 +1397,8 @@ module cxlsa_tb;
         "retry_answer_race":     run_retry_answer_race();
         "retry_number_wrap":     run_retry_number_wrap();
         "retry_timer_send":      run_retry_timer_send();
+        "ctrl_write_in_reset":   run_ctrl_write_in_reset();
+        "emu_read_in_reset":     run_emu_read_in_reset();
         default:                 bench_fail($sformatf("unknown run %s", test_name));
       endcase
       run_finished = 1;

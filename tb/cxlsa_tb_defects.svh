@@ -333,3 +333,258 @@
     cfg_write_reg(REG_LINK_CTRL, 32'h0000_0380);
     finish_run(20000);
   endtask
+
+  // ==========================================================================
+  // ctrl_write_in_reset: LINK_CTRL write raised inside a short link reset
+  // ==========================================================================
+  // The request rises 0.2 ns after the first rclk rising edge inside the
+  // reset, or after the last one in a third of the resets, and 0.2 ns after
+  // the fall where the reset holds no such edge. Many resets therefore end
+  // before the rclk edge that first samples cfg_req.
+  function automatic real raise_delay(input real phase, input real hold_ns, input bit last_edge);
+    real delay;
+    delay = 0.2;
+    for (int k = 1; k * RCLK_NS - phase + 0.3 < hold_ns; k++)
+      if (k == 1 || last_edge)
+        delay = k * RCLK_NS - phase + 0.2;
+    return delay;
+  endfunction
+
+  // Called at the fall of a reset that lasts hold_ns, edge_ns being an rclk
+  // rising edge before the fall. The access is acknowledged, and early tells
+  // whether the reset ended before the rclk edge that first sampled cfg_req.
+  task automatic access_in_reset(input real edge_ns, input real hold_ns, input bit last_edge, input bit write,
+                                 input logic [11:0] addr, input logic [31:0] wdata,
+                                 output logic [31:0] rdata, output bit early);
+    real phase;
+    real delay;
+    real rise_ns;
+    real sample_ns;
+
+    phase   = $realtime - edge_ns;
+    phase   = phase - RCLK_NS * $floor(phase / RCLK_NS);
+    delay   = raise_delay(phase, hold_ns, last_edge);
+    rise_ns = $realtime + hold_ns;
+    fork
+      begin
+        #(delay);
+        cfg_handshake(write, addr, wdata, rdata);
+      end
+      begin
+        #(delay);
+        @(posedge rclk);
+        sample_ns = $realtime;
+      end
+    join
+    early = rise_ns < sample_ns;
+  endtask
+
+  task automatic run_ctrl_write_in_reset();
+    int          resets;
+    int          early_resets;
+    int          failures;
+    int          early_failures;
+    int          viral_before;
+    real         edge_ns;
+    real         phase;
+    real         hold_ns;
+    bit          last_edge;
+    bit          early;
+    logic [31:0] unused;
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    string       what;
+
+    // The emulator takes Req headers at about its DRS line rate, so the
+    // answers owed across 49 resets do not pile up ahead of the final drain.
+    mon.viral_mustnot = 1;
+    emu.delay_max     = 10;
+    emu.random_order  = 1;
+    emu.hdr_ready_pct = 40;
+    start_traffic(8, 40);
+    wait_link(300);
+
+    // The monitor drops viral_mustnot at every fall of lnk_ll_up, so the
+    // sweep counts viral flits itself and goes on past a failed reset.
+    for (int h = 0; h < 7; h++)
+      for (int p = 0; p < 7; p++) begin
+        hold_ns   = 8.0 + 2.0 * h;
+        phase     = 0.37 + 1.45 * p;
+        last_edge = (h + p) % 3 == 2;
+        what      = $sformatf("%0.1f ns link reset falling %0.2f ns after an rclk edge", hold_ns, phase);
+
+        @(posedge rclk);
+        edge_ns = $realtime;
+        #(phase);
+        assert_link_reset();
+        viral_before = mon.viral_flits;
+        fork
+          begin
+            #0.001;
+            lnk_resets++;
+            sb.link_reset();
+            #(hold_ns - 0.001);
+            rst_lnk_n = 1;
+          end
+          access_in_reset(edge_ns, hold_ns, last_edge, 1, REG_LINK_CTRL, 32'h0001_0322, unused, early);
+        join
+        wait_ll_up();
+        wait_up(what);
+
+        cfg_read(REG_LINK_CTRL, ctrl);
+        cfg_read(REG_LINK_STATUS, status);
+        wait_link(20);
+        resets++;
+        if (early)
+          early_resets++;
+        if (ctrl !== 32'h0000_0380 || status[4] !== 1'b0 || mon.viral_flits != viral_before) begin
+          failures++;
+          if (early)
+            early_failures++;
+          $display("ctrl_write_in_reset: %s, reset %s the first sampling rclk edge: LINK_CTRL %08h, LINK_STATUS %08h, %0d viral flits",
+                   what, early ? "ended before" : "still asserted at", ctrl, status, mon.viral_flits - viral_before);
+        end
+      end
+
+    $display("ctrl_write_in_reset: %0d LINK_CTRL writes of 0x0001_0322 raised inside link resets of 8 to 20 ns, %0d resets ended before the first rclk edge sampling cfg_req, LINK_CTRL 0x0000_0380 and no viral afterwards in %0d",
+             resets, early_resets, resets - failures);
+    if (failures > 0)
+      bench_fail($sformatf("ctrl_write_in_reset: a LINK_CTRL write raised during a link reset took effect after %0d of %0d resets (%0d of the %0d that ended before the first sampling rclk edge)",
+                           failures, resets, early_failures, early_resets));
+
+    // served again with the link up
+    mon.viral_mustnot = 1;
+    cfg_write_reg(REG_LINK_CTRL, 32'h0000_0322);
+    cfg_expect(REG_LINK_CTRL, 32'hFFFF_FFFF, 32'h0000_0322, "LINK_CTRL written with the link up");
+    cfg_write_reg(REG_LINK_CTRL, 32'h0000_0380);
+    finish_run(20000);
+  endtask
+
+  // ==========================================================================
+  // emu_read_in_reset: EMU_STATUS read raised inside an emulator reset
+  // ==========================================================================
+  // viral_rx is set first, so emu_m2s_viral comes back after each reset and
+  // a read served late would see m2s_viral. The reset falls 0.05 ns before
+  // an eclk edge, as the bench judges emu_m2s_viral in reset at the step
+  // before that edge, so its phase against rclk takes five values only.
+  task automatic run_emu_read_in_reset();
+    int          resets;
+    int          early_resets;
+    int          failures;
+    int          early_failures;
+    real         edge_ns;
+    real         hold_ns;
+    real         rise_ns;
+    bit          last_edge;
+    bit          early;
+    logic [31:0] value;
+    string       what;
+
+    mon.viral_mustnot = 1;
+    m2s_viral_mustnot = 1;
+    emu.delay_max     = 6;
+    start_traffic(8, 40);
+    wait_link(300);
+
+    // viral from the host
+    m2s_viral_mustnot = 0;
+    m2s_viral_watch   = 1;
+    host.viral        = 1;
+    wait_link(20);
+    wait_eclk(6);
+    if (host_viral_at < 0)
+      bench_fail("emu_read_in_reset: no viral flit reached the block");
+    m2s_viral_must  = 1;
+    m2s_viral_watch = 0;
+    host.viral      = 0;
+    cfg_expect(REG_EMU_STATUS, 32'h0001_0000, 32'h0001_0000, "EMU_STATUS m2s_viral before the emulator resets");
+
+    for (int h = 0; h < 7; h++)
+      for (int p = 0; p < 5; p++) begin
+        hold_ns   = 16.0 + 2.0 * h;
+        last_edge = (h + p) % 2 == 1;
+
+        // The eclk edges sit 2 ns apart against rclk. Starting from the one
+        // within 2 ns of an rclk edge gives the same five falls in every
+        // simulator, whatever time the previous reset ended at.
+        do begin
+          @(posedge rclk);
+          edge_ns = $realtime;
+          @(posedge eclk);
+        end while ($realtime - edge_ns >= 2.0);
+        repeat (p)
+          @(posedge eclk);
+        #(ECLK_NS - 0.05);
+        what = $sformatf("%0.1f ns emulator reset falling %0.2f ns after an rclk edge", hold_ns,
+                         $realtime - edge_ns - RCLK_NS * $floor(($realtime - edge_ns) / RCLK_NS));
+
+        rst_emu_n = 0;
+        emu_resets++;
+        sb.emu_reset();
+        sb.lossy            = 1;
+        mon.viral_mustnot   = 0;
+        m2s_viral_must      = 0;
+        emu.o_m2s_hdr_ready = 1;
+        emu.o_m2s_dat_ready = 1;
+        fork
+          begin
+            wait_link(13);
+            mon.viral_must = 1;
+          end
+        join_none
+        fork
+          begin
+            #(hold_ns);
+            rst_emu_n = 1;
+            emu.clear();
+            rise_ns = $realtime;
+            while (emu_m2s_viral !== 1'b1) begin
+              @(posedge eclk);
+              if ($realtime - rise_ns > 100.0)
+                bench_fail($sformatf("emu_read_in_reset: emu_m2s_viral still low 100 ns after a %s, with viral_rx set", what));
+            end
+            m2s_viral_must = 1;
+            while (emu_s2m_hdr_ready !== 1'b1) begin
+              #1;
+              if ($realtime - rise_ns > 100.0)
+                bench_fail("emu_s2m_hdr_ready did not rise within 100 ns of the end of the emulator reset");
+            end
+          end
+          access_in_reset(edge_ns, hold_ns, last_edge, 0, REG_EMU_STATUS, $urandom, value, early);
+        join
+
+        resets++;
+        if (early)
+          early_resets++;
+        if (value !== 32'h0) begin
+          failures++;
+          if (early)
+            early_failures++;
+          $display("emu_read_in_reset: %s, reset %s the first sampling rclk edge: EMU_STATUS read %08h",
+                   what, early ? "ended before" : "still asserted at", value);
+        end
+
+        // m2s_viral visible once the domain is out of reset
+        cfg_expect(REG_EMU_STATUS, 32'h0001_0000, 32'h0001_0000, {"EMU_STATUS m2s_viral after the ", what});
+        wait_eclk(30);
+        sb.lossy = 0;
+      end
+
+    $display("emu_read_in_reset: %0d EMU_STATUS reads raised inside emulator resets of 16 to 28 ns with viral_rx set, %0d resets ended before the first rclk edge sampling cfg_req, 0 read in %0d",
+             resets, early_resets, resets - failures);
+    if (failures > 0)
+      bench_fail($sformatf("emu_read_in_reset: an EMU_STATUS read raised during an emulator reset returned nonzero after %0d of %0d resets (%0d of the %0d that ended before the first sampling rclk edge)",
+                           failures, resets, early_failures, early_resets));
+    finish_run(20000);
+
+    // a link reset clears viral both ways
+    m2s_viral_must = 0;
+    mon.viral_must = 0;
+    link_reset(50);
+    wait_eclk(8);
+    m2s_viral_mustnot = 1;
+    mon.viral_mustnot = 1;
+    start_traffic(8, 40);
+    wait_link(300);
+    finish_run(20000);
+  endtask

@@ -52,9 +52,10 @@ package tb_monitor_pkg;
     longint       rate_last = 0;
     int           rate_count = 0;
 
-    // viral state expected of new flits
+    // viral state expected of new flits, and the viral ones counted
     bit           viral_must = 0;
     bit           viral_mustnot = 0;
+    int           viral_flits = 0;
 
     // category of the last flit, for the PCS model's corruption
     int           last_cat = 0;
@@ -177,6 +178,8 @@ package tb_monitor_pkg;
       h = get_fh(f);
       if (replay)
         return;
+      if (h.viral)
+        viral_flits++;
       if (viral_must && !h.viral)
         bench_fail($sformatf("%s flit from the block without viral while the block must be viral", kind_name(f)));
       if (viral_mustnot && h.viral)
