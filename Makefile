@@ -18,7 +18,8 @@ SYNTH_SDC := flow/sdc/func32.sdc
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth depths floorplan place cts route final eco match notch link eco-equivalence link-equivalence timing views view-files picture \
+.PHONY: all synth depths floorplan place cts route final eco match notch link regs eco-equivalence link-equivalence \
+        regs-equivalence timing views view-files picture \
         tree-report bench netlist-rate-change signoff signoff-record equivalence early ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -379,15 +380,80 @@ $(LINK_RESULTS)/6_final.gds: $(STAMPS)/link.sha
 	$(LINK_FLOW_MAKE) do-gds > $(LINK_LOGS)/6_gds_make.log 2>&1 || { tail -20 $(LINK_LOGS)/6_gds_make.log; false; }
 	test -s $@
 
+# ----------------------------------------------------------------------------
+# Register reset copy ECO
+# ----------------------------------------------------------------------------
+
+# The fifth ECO gives the register port copies of the link and eclk resets
+# that assert with those resets. The RTL copy takes the root, link and
+# register patches and is synthesized again for the sign-off's netlist
+# checks. The change itself is made cell by cell on a copy of the link ECO's
+# routed database, because a netlist update there rebuilt a thousand cells
+# of unchanged logic (run record "Run 37: register reset copies on the link
+# ECO's block").
+REGS     := $(BUILD)/regs
+REGS_RTL := $(addprefix $(REGS)/,$(RTL_FILES))
+
+regs_rtl_inputs   := $(fix_rtl_inputs) eco/regs_reset.patch
+regs_rtl_settings := $(synth_settings)
+
+$(REGS)/design.json: $(STAMPS)/regs_rtl.sha
+	rm -rf $(REGS)/rtl
+	@mkdir -p $(REGS)/rtl
+	cp $(BASE_RTL) $(REGS)/rtl/
+	patch -p1 -d $(REGS) < eco/clk_root_nand.patch
+	patch -p1 -d $(REGS) < eco/link_fixes.patch
+	patch -p1 -d $(REGS) < eco/regs_reset.patch
+	sed 's|"rtl/|"$(REGS)/rtl/|' design.json > $@
+
+$(REGS)/synth/$(TOP).v: RTL_FILES = $(REGS_RTL)
+$(REGS)/synth/$(TOP).v: $(REGS)/design.json $(BUILD)/synth/$(TOP).v tools/synth.tcl tools/tools.mk $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_LIKE=$(BUILD)/synth/choices.txt $(call synthesize,$@,$(@D)/stages,$(XFIFO_DEPTH),$(@D)/synth.log)
+	@grep -h 'FLOW-040\|FLOW-063' $(@D)/synth.log
+
+REGS_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/regs
+REGS_LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/regs
+REGS_REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/regs
+REGS_FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+                  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=regs NUM_CORES=8 SDC_FILE=$(abspath $(SYNTH_SDC)) \
+                  $(flow_tool)
+
+regs_inputs   := $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.sdc eco/regs_eco.tcl \
+                 tools/link_update.tcl flow/config.mk flow/scripts/route_layers.tcl flow/scripts/modes.tcl \
+                 flow/scripts/grid_rc.tcl tools/tools.mk
+regs_settings := $(synth_settings)
+
+regs: link
+	$(MAKE) --no-print-directory $(REGS)/synth/$(TOP).v
+	$(MAKE) --no-print-directory $(REGS_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory timing VARIANT=regs
+
+$(REGS_RESULTS)/6_final.gds: $(STAMPS)/regs.sha
+	rm -rf $(REGS_RESULTS) $(REGS_LOGS) $(REGS_REPORTS)
+	@mkdir -p $(REGS_RESULTS) $(REGS_LOGS) $(REGS_REPORTS)
+	cp $(LINK_RESULTS)/6_final.odb $(REGS_RESULTS)/5_4_start.odb
+	cp $(LINK_RESULTS)/6_final.sdc $(REGS_RESULTS)/5_route.sdc
+	$(REGS_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/regs_eco.tcl) RUN_LOG_NAME_STEM=5_5_regs_eco \
+	  LINK_UPDATE=$(abspath tools/link_update.tcl) > $(REGS_LOGS)/5_5_regs_eco_make.log 2>&1
+	@if grep -E '^(\[ERROR|Error)' $(REGS_LOGS)/5_5_regs_eco.log; then false; fi
+	@grep -h '^Modes' $(REGS_LOGS)/5_5_regs_eco.log
+	test -s $(REGS_RESULTS)/5_route.odb
+	$(REGS_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(REGS_LOGS)/6_finish_make.log 2>&1 \
+	  || { tail -20 $(REGS_LOGS)/6_finish_make.log; false; }
+	$(REGS_FLOW_MAKE) do-gds > $(REGS_LOGS)/6_gds_make.log 2>&1 || { tail -20 $(REGS_LOGS)/6_gds_make.log; false; }
+	test -s $@
+
 
 # ----------------------------------------------------------------------------
 # Routed timing by mode and corner
 # ----------------------------------------------------------------------------
 
 # The routed database that is handed over, and that the timing, views, tree
-# report, picture and netlist run below read: the link ECO's, unless VARIANT
-# names another
-VARIANT        ?= link
+# report, picture and netlist run below read: the register ECO's, unless
+# VARIANT names another
+VARIANT        ?= regs
 ROUTED_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(VARIANT)
 ROUTED_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 ROUTED_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(VARIANT)
@@ -447,7 +513,7 @@ view_files := $(addprefix $(VIEWS)/$(TOP),.odb .def .gds .lef .v) \
               $(VIEWS)/pcs_pin_order.csv
 
 # The view sessions take one thread each, so they run side by side
-views: link
+views: regs
 	$(MAKE) --no-print-directory -j9 view-files
 
 view-files: $(view_files)
@@ -548,7 +614,7 @@ tree_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-tree-report: link
+tree-report: regs
 	$(MAKE) --no-print-directory $(VIEWS)/link_tree.rst
 
 $(VIEWS)/link_tree.rst: $(foreach corner,slow fast,$(foreach mode,func32 func16,$(TREE)/$(mode)_$(corner).tsv)) \
@@ -576,7 +642,7 @@ $(TREE)/%.tsv: $(ROUTED_RESULTS)/6_final.def $(ROUTED_RESULTS)/6_final.spef $(SD
 PICTURE_EXE   := openroad
 PICTURE_SCALE := convert
 
-picture: link
+picture: regs
 	$(MAKE) --no-print-directory $(VIEWS)/$(TOP).png $(VIEWS)/notch_before.png $(VIEWS)/notch_after.png
 
 $(VIEWS)/$(TOP).png: $(ROUTED_RESULTS)/6_final.def flow/scripts/picture.tcl
@@ -603,8 +669,8 @@ $(VIEWS)/notch_before.png $(VIEWS)/notch_after.png:
 
 -include model/model.mk
 
-bench: $(FIX)/design.json
-	signoff run signoff/$(TOP)_link.toml --only design,bench --out $(BUILD)/signoff_bench
+bench: $(REGS)/design.json
+	signoff run signoff/$(TOP)_regs.toml --only design,bench --out $(BUILD)/signoff_bench
 
 # ----------------------------------------------------------------------------
 # Rate change on the routed netlist
@@ -617,13 +683,13 @@ NETSIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 
 # The ECO's bench holds the phases next to a stop at the register clock pins
 # to the steady ones there, and the 0.5 ns limit to the root output only
-NETSIM_BENCH := $(if $(filter eco match notch link,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
+NETSIM_BENCH := $(if $(filter eco match notch link regs,$(VARIANT)),$(ECO)/tb/netlist,tb/netlist)
 
 # Each corner gets its SDF from the routed database and its extracted
 # parasitics in a timer session of its own, then runs the bench with those
 # delays from each random start. Every run goes on, and the target fails
 # unless all pass.
-netlist-rate-change: $(if $(filter eco match notch link,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
+netlist-rate-change: $(if $(filter eco match notch link regs,$(VARIANT)),$(ECO)/tb/netlist/netlist_tb.f)
 	@mkdir -p $(NETSIM)
 	python3 tb/netlist/cell_models.py --cells $(NETSIM_CELLS) --out $(NETSIM)/cells --list $(NETSIM)/cells.f
 	@status=0; for corner in $(CORNERS); do \
@@ -675,15 +741,20 @@ link-equivalence: $(LINK_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LINK_RESULTS)/6_final.v EQ_STAGES=$(FIX)/synth/stages \
 	  RTL_FILES='$(FIX_RTL)'
 
+# The register ECO's routed netlist against the RTL with all three patches
+regs-equivalence: $(REGS_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(REGS_RESULTS)/6_final.v EQ_STAGES=$(REGS)/synth/stages \
+	  RTL_FILES='$(REGS_RTL)'
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The hand-off views come first, since the sign-off compares the committed
-# pin order with the one just built. The link ECO's layout, which is handed
-# over, is signed off. The configurations of the earlier layouts (cxlsa,
-# cxlsa_eco, cxlsa_match, cxlsa_notch) judge them against the RTL of release
-# 1.6 and are run at that release.
+# pin order with the one just built. The register ECO's layout, which is
+# handed over, is signed off. The configurations of the earlier layouts judge
+# them against the RTL of their own release and are run at it: cxlsa,
+# cxlsa_eco, cxlsa_match and cxlsa_notch at release 1.6, cxlsa_link at 1.7.
 # A release run compares its figures with runs/signoff.csv, so signoff-record
 # writes that file from runs of its own on the same layouts, and it is
 # committed before the release run. The release run holds the release bars:
@@ -691,14 +762,14 @@ link-equivalence: $(LINK_RESULTS)/6_final.gds
 # [[fault]] entries are planted too. The project's own scripts and the netlist
 # run read the handed-over database, and go on even when the command fails.
 # The area script reads the first global placement of release 1.2.
-SIGNOFF_CONFIGS := $(TOP)_link
+SIGNOFF_CONFIGS := $(TOP)_regs
 
 # The project's own scripts read the layout's libraries from these, also
 # where a [[fault]] of the sign-off command runs them
 signoff signoff-record own: export OWN_LIBS_SLOW    = $(slow_libs)
 signoff signoff-record own: export OWN_LIBS_TYPICAL = $(typical_libs)
 signoff signoff-record own: export OWN_LIBS_FAST    = $(fast_libs)
-signoff signoff-record own: export OWN_DESIGN       = $(FIX)/design.json
+signoff signoff-record own: export OWN_DESIGN       = $(REGS)/design.json
 
 signoff-record: views
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
@@ -711,7 +782,7 @@ signoff: views
 	  signoff run signoff/$$config.toml --release --out $(BUILD)/signoff_$$config || status=1; \
 	done; \
 	OWN_RESULTS=$(ROUTED_RESULTS) AREA_DEF=$(RESULTS)/3_3_place_gp.def signoff/scripts/run_own.sh || status=1; \
-	$(MAKE) --no-print-directory link-equivalence || status=1; \
+	$(MAKE) --no-print-directory regs-equivalence || status=1; \
 	$(MAKE) --no-print-directory netlist-rate-change || status=1; \
 	exit $$status
 
@@ -742,8 +813,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench: $(FIX)/design.json
-	signoff run signoff/$(TOP)_link.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+ci-bench: $(REGS)/design.json
+	signoff run signoff/$(TOP)_regs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # pytest ends with 5 when it finds no test, which is no failure here
 ci-tests:

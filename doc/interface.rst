@@ -893,8 +893,12 @@ with ``cfg_rdata`` valid after a read, and holds it until ``cfg_req`` falls. It
 then lowers ``cfg_ack``, and the next request starts only after ``cfg_ack`` is
 low. ``cfg_ack`` rises within 16 rclk cycles of ``cfg_req``, also while the link
 or eclk domain is in reset. A register of a domain in reset reads 0 and ignores
-writes, and the access is still acknowledged. An address that the map does not
-name, or whose two low bits are not zero, reads 0 and ignores writes.
+writes, and the access is still acknowledged. This holds for every access whose
+request meets a reset of the register's domain, however short the reset and
+whatever its phase against rclk. A request that rises three rclk cycles or
+more after the domain's own release of the reset (section 7.1) is served as
+usual. An address that the map does not name, or whose two low bits are not
+zero, reads 0 and ignores writes.
 
 6.2 Register map
 ----------------

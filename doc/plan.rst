@@ -204,10 +204,14 @@ domain's clock. ASAP7 has no scan flop with an asynchronous reset, so all other
 flops reset synchronously, and datapath registers that need no reset have
 none. Every ready, valid and acknowledge output is forced low by its domain's
 ``rst_sync`` output, which asserts at once. No port therefore accepts or offers a
-transfer from the first clock edge after its reset asserts (DR-06). The reset
-synchronizers (``u_lnk_rst_sync``, ``u_emu_rst_sync``, ``u_cfg_rst_sync`` and the two
-inside ``clk_root``) and the enable chains of the root multiplexer are the only
-flops left out of scan. In mode shift ``test_mode`` bypasses the reset
+transfer from the first clock edge after its reset asserts (DR-06). The
+register port keeps its own copies of the link and eclk resets, two more
+``rst_sync`` on rclk (``u_cfg_regs.u_lnk_rst_copy``, ``u_cfg_regs.u_emu_rst_copy``)
+that assert with the domain's reset, so that a request meeting a reset of any
+length is never passed to the domain. The reset synchronizers
+(``u_lnk_rst_sync``, ``u_emu_rst_sync``, ``u_cfg_rst_sync``, the two copies and the
+two inside ``clk_root``) and the enable chains of the root multiplexer are the
+only flops left out of scan. In mode shift ``test_mode`` bypasses the reset
 synchronizers.
 
 3.2 Flush handshake
