@@ -386,10 +386,10 @@ $(LINK_RESULTS)/6_final.gds: $(STAMPS)/link.sha
 
 # The fifth ECO gives the register port copies of the link and eclk resets
 # that assert with those resets. The RTL copy takes the root, link and
-# register patches and is synthesized again for the sign-off's netlist
-# checks. The change itself is made cell by cell on a copy of the link ECO's
-# routed database, because a netlist update there rebuilt a thousand cells
-# of unchanged logic (run record "Run 37: register reset copies on the link
+# register patches, and its synthesis gives the equivalence check its hints.
+# The change itself is made cell by cell on a copy of the link ECO's routed
+# database, because a netlist update there rebuilt a thousand cells of
+# unchanged logic (run record "Run 37: register reset copies on the link
 # ECO's block").
 REGS     := $(BUILD)/regs
 REGS_RTL := $(addprefix $(REGS)/,$(RTL_FILES))
@@ -413,6 +413,16 @@ $(REGS)/synth/$(TOP).v: $(REGS)/design.json $(BUILD)/synth/$(TOP).v tools/synth.
 	SYNTH_LIKE=$(BUILD)/synth/choices.txt $(call synthesize,$@,$(@D)/stages,$(XFIFO_DEPTH),$(@D)/synth.log)
 	@grep -h 'FLOW-040\|FLOW-063' $(@D)/synth.log
 
+# Sign-off's equivalence check holds the block against the link ECO's
+# netlist with the same cell edits. The new synthesis built the receive CRC
+# check with other adders, and the check left it undecided against the
+# block's.
+$(REGS)/netlist/$(TOP).v: $(FIX)/synth/$(TOP).v eco/regs_netlist.tcl eco/regs_cells.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(MACROS)' TOP=$(TOP) REGS_SOURCE=$< \
+	  REGS_CELLS=eco/regs_cells.tcl REGS_NETLIST=$@ $(call pnr_script,eco/regs_netlist.tcl,$(@D)/netlist.log)
+	@grep -h '^Register ECO' $(@D)/netlist.log
+
 REGS_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/regs
 REGS_LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/regs
 REGS_REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/regs
@@ -420,13 +430,13 @@ REGS_FLOW_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/
                   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=regs NUM_CORES=8 SDC_FILE=$(abspath $(SYNTH_SDC)) \
                   $(flow_tool)
 
-regs_inputs   := $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.sdc eco/regs_eco.tcl \
+regs_inputs   := $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.sdc eco/regs_eco.tcl eco/regs_cells.tcl \
                  tools/link_update.tcl flow/config.mk flow/scripts/route_layers.tcl flow/scripts/modes.tcl \
                  flow/scripts/grid_rc.tcl tools/tools.mk
 regs_settings := $(synth_settings)
 
 regs: link
-	$(MAKE) --no-print-directory $(REGS)/synth/$(TOP).v
+	$(MAKE) --no-print-directory $(REGS)/synth/$(TOP).v $(REGS)/netlist/$(TOP).v
 	$(MAKE) --no-print-directory $(REGS_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory timing VARIANT=regs
 
@@ -436,7 +446,7 @@ $(REGS_RESULTS)/6_final.gds: $(STAMPS)/regs.sha
 	cp $(LINK_RESULTS)/6_final.odb $(REGS_RESULTS)/5_4_start.odb
 	cp $(LINK_RESULTS)/6_final.sdc $(REGS_RESULTS)/5_route.sdc
 	$(REGS_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/regs_eco.tcl) RUN_LOG_NAME_STEM=5_5_regs_eco \
-	  LINK_UPDATE=$(abspath tools/link_update.tcl) > $(REGS_LOGS)/5_5_regs_eco_make.log 2>&1
+	  REGS_CELLS=$(abspath eco/regs_cells.tcl) LINK_UPDATE=$(abspath tools/link_update.tcl) > $(REGS_LOGS)/5_5_regs_eco_make.log 2>&1
 	@if grep -E '^(\[ERROR|Error)' $(REGS_LOGS)/5_5_regs_eco.log; then false; fi
 	@grep -h '^Modes' $(REGS_LOGS)/5_5_regs_eco.log
 	test -s $(REGS_RESULTS)/5_route.odb
@@ -741,9 +751,14 @@ link-equivalence: $(LINK_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LINK_RESULTS)/6_final.v EQ_STAGES=$(FIX)/synth/stages \
 	  RTL_FILES='$(FIX_RTL)'
 
-# The register ECO's routed netlist against the RTL with all three patches
-regs-equivalence: $(REGS_RESULTS)/6_final.gds
+# The register ECO's routed netlist, and the netlist that sign-off holds it
+# against, each against the RTL with all three patches. The second is read
+# from a copy, so that the sub-make does not rebuild it with this RTL list.
+regs-equivalence: $(REGS_RESULTS)/6_final.gds $(REGS)/netlist/$(TOP).v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(REGS_RESULTS)/6_final.v EQ_STAGES=$(REGS)/synth/stages \
+	  RTL_FILES='$(REGS_RTL)'
+	cp $(REGS)/netlist/$(TOP).v $(REGS)/netlist/checked.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(REGS)/netlist/checked.v EQ_STAGES=$(REGS)/synth/stages \
 	  RTL_FILES='$(REGS_RTL)'
 
 # ----------------------------------------------------------------------------

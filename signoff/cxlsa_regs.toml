@@ -9,10 +9,13 @@ design  = "build/regs/design.json"
 # Files
 # ----------------------------------------------------------------------------
 
-# The RTL is the frozen source with the root, link and register patches, and
-# the routed netlist is proved equal to it synthesized again
+# The RTL is the frozen source with the root, link and register patches. The
+# routed netlist is held against the link ECO's synthesis with the register
+# ECO's cell edits, which the equivalence checker proves equal to that RTL.
+# A new synthesis of the RTL built the receive CRC check with other adders,
+# and against it two registers of the CRC logic were left undecided.
 [files]
-synth = "build/regs/synth/cxlsa.v"
+synth = "build/regs/netlist/cxlsa.v"
 def   = "build/pnr/results/asap7/cxlsa/regs/6_final.def"
 gds   = "build/pnr/results/asap7/cxlsa/regs/6_final.gds"
 
