@@ -35,9 +35,9 @@ by a ruler outside the cells.
 Every view is built from the one routed database by ``make views``, except
 the link tree report, which ``make tree-report`` builds from the same
 database. That database is release 1.2's layout with the two ECOs of
-section 4.4, the notch ECO of section 2.6 and the link-layer ECO of section
-4.5 applied to it in turn, the release 1.7 layout. The views are listed in
-the following table.
+section 4.4, the notch ECO of section 2.6, the link-layer ECO of section
+4.5 and the register ECO of section 4.6 applied to it in turn, the release
+1.8 layout. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +429,10 @@ register nearest the mean arrival of its clock as reference pin, so the PCS's
 350 ps in func32 and 700 ps in func16 start at the block's internal clock
 edge. The arrivals below place that edge against the clock at the pins.
 
-The link tree was measured by ``make tree-report`` on the link ECO
-database of release 1.7 (run record "Run 34: link-layer ECO on the notch
-ECO's block"). Arrivals are late, with the mode's derates, from
+The link tree was measured by ``make tree-report`` on the register ECO
+database of release 1.8, which gave every figure of release 1.7 again (run
+records "Run 34: link-layer ECO on the notch ECO's block" and "Run 37:
+register reset copies on the link ECO's block"). Arrivals are late, with the mode's derates, from
 the clock pin to each clock pin of the tree. Insertion and skew are given in
 the following table.
 
@@ -558,7 +559,20 @@ RETRY_ACK offered when ``lnk_retrain`` rises becomes an IDLE, RETRY_LIMIT
 holds 0 to 3, and the host must keep to the same retry rules (section 4.5
 of the specification).
 
-4.6 Other budgets
+4.6 Register ECO
+----------------
+
+Release 1.8 gives the register port copies of the link and eclk resets that
+assert with those resets, by an ECO on the link ECO's database (run record
+"Run 37: register reset copies on the link ECO's block"). The change is made
+cell by cell beside the old synchronizers: 18 cells come, 2 go, and repair
+adds 22 slew buffers. No other cell moves, and the clock root cells and
+nets keep their wires. For the chip only the register port's answers
+change, as section 6.1 of the Interface Specification states: a request
+that meets a link or eclk reset of any length reads 0 or is lost, and is
+still acknowledged.
+
+4.7 Other budgets
 -----------------
 
 The emulator port budget is 1.8 ns against eclk and the register port budget
@@ -730,8 +744,9 @@ before sign-off.
 7 Scan
 ======
 
-Scan is full. Every flop except the reset synchronizers and the enable chains
-of the root multiplexer is a scan flop, stitched by location into 16 chains,
+Scan is full. Every flop except the reset synchronizers (the register port's
+copies of the link and eclk resets and their samples among them) and the
+enable chains of the root multiplexer is a scan flop, stitched by location into 16 chains,
 each within one clock tree. ``test_mode`` high selects sclk on every tree and
 bypasses the reset synchronizers. ``scan_en`` high shifts the chains and opens
 every clock gate. Shift runs at 100 MHz on sclk, and the tester holds the
@@ -742,7 +757,8 @@ netlist of the run record "Run 16: hand-off views and link tree per rate",
 and the scan shift script gave the lengths of the layout of release 1.7
 (run record "Run 34: link-layer ECO on the notch ECO's block"), whose ECO
 kept every chain in its order, took two flops out and put twelve new link
-flops into chain 12. They are given in the following table.
+flops into chain 12. The register ECO of release 1.8 left every chain as it
+was. The lengths are given in the following table.
 
 =========  =====  =====  ==========
 Chains     Tree   Flops  Inversion
@@ -768,8 +784,10 @@ program must allow for.
 ---------
 
 Sign-off estimated 86.5 mW for the block at the typical corner, with the
-activity of the testbench's workload run (run record "Run 34: link-layer ECO
-on the notch ECO's block"). Of the 86.4 mW of release 1.6, sign-off gave
+activity of the testbench's workload run, on the layouts of releases 1.7
+and 1.8 (run records "Run 34: link-layer ECO on the notch ECO's block" and
+"Run 37: register reset copies on the link ECO's block"). Of the 86.4 mW of
+release 1.6, sign-off gave
 73.3 mW to the macros and 4.5 mW to the clock nets (run record "Run 32: root
 edge match restored in the notch ECO"). The specification sets 3.0 mW for each
 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro as the analysis
@@ -782,11 +800,12 @@ The block is fed through its M9 straps. The specification holds static IR
 drop inside the block within 2% per rail, 14 mV at the nominal 0.70 V,
 measured from those pins with the power of section 8.1. Sign-off measured
 1.29% (9.0 mV) on VDD and 1.10% (7.7 mV) on VSS, both at the response queue
-macro ``u_q_rsp/u_mem_hi``, on the release 1.7 layout as on those of
-releases 1.4 and 1.6 (run records "Run 30: notch clearance and scan pin
-buffer ECO", "Run 32: root edge match restored in the notch ECO" and "Run
-34: link-layer ECO on the notch ECO's block"). The ECO's
-cut of the VSS straps at the notch left both figures as they were. The block is flat and spends the whole 2% itself. In
+macro ``u_q_rsp/u_mem_hi``, on the release 1.8 layout as on those of
+releases 1.4, 1.6 and 1.7 (run records "Run 30: notch clearance and scan
+pin buffer ECO", "Run 32: root edge match restored in the notch ECO", "Run
+34: link-layer ECO on the notch ECO's block" and "Run 37: register reset
+copies on the link ECO's block"). The notch ECO's cut of the VSS straps at
+the notch left both figures as they were. The block is flat and spends the whole 2% itself. In
 the chip the drops of the levels add, so the chip's grid up to the block's M9
 pins needs a share of its own on top of the block's.
 
@@ -801,7 +820,8 @@ The following figures are estimates and must be read as such.
   not on a model of the macros, and so does its share of the IR drop.
 * The three SPEF files hold one extraction, so no view shows a spread of the
   wires between corners.
-* The figures of sections 4.3, 7 and 8 come from the layout of release 1.7
-  (run record "Run 34: link-layer ECO on the notch ECO's block"), those of
-  sections 2.5, 2.6 and 4.4 from the layout of release 1.6 unless a figure
-  names release 1.7. They are renewed with every new layout.
+* The figures of sections 4.3, 4.6, 7 and 8 come from the layout of
+  release 1.8 (run record "Run 37: register reset copies on the link ECO's
+  block"), those of sections 2.5, 2.6 and 4.4 from the layout of release
+  1.6 unless a figure names a later release. They are renewed with every
+  new layout.

@@ -79,3 +79,19 @@ cxlsa_notch,setup_slack_ns,0.037505
 cxlsa_notch,synth_cells,47734
 cxlsa_notch,timed_endpoints,149785
 cxlsa_notch,wire_length_um,669402
+cxlsa_regs,bench_ack_latency_cycles,6
+cxlsa_regs,bench_emu_beats_per_kcycle,1000
+cxlsa_regs,bench_link_flits_per_kcycle,1000
+cxlsa_regs,cell_area_um2,10929.5
+cxlsa_regs,core_area_um2,60844.1
+cxlsa_regs,die_area_um2,61980.2
+cxlsa_regs,excepted_endpoints,7292
+cxlsa_regs,exceptions,38
+cxlsa_regs,hold_slack_ns,0.002885
+cxlsa_regs,max_delays_ns,23.6
+cxlsa_regs,period_ns,1
+cxlsa_regs,power_mw,86.4992
+cxlsa_regs,setup_slack_ns,0.039665
+cxlsa_regs,synth_cells,46755
+cxlsa_regs,timed_endpoints,149867
+cxlsa_regs,wire_length_um,686760
