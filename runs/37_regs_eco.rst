@@ -55,7 +55,9 @@ The failure message on release 1.7 was:
 ``emu_read_in_reset`` passes on release 1.7 as well. An emulator reset of
 legal length (16 ns and more) always outlasts the old copy's delay, so the
 window of the link case cannot open on the eclk side. The run guards the
-repaired structure only. With the patch all twelve bench entries pass in the
+repaired structure only. It was seen failing on a scratch copy of the
+repaired RTL whose port answers an EMU_STATUS read with the eclk sample
+even after it has seen the reset copy high (35 of 35 resets, simulator). With the patch all twelve bench entries pass in the
 simulator and in sign-off's bench.
 
 ECO

@@ -54,6 +54,7 @@ Run     Record                      Stage      WNS       TNS    Hold WNS  Overfl
 35      ``35_release``              sign-off   +39.7     0      +2.76     0         0      release 1.7, one script open
 36      ``36_signoff``              sign-off   +39.7     0      +2.76     0         0      register name fixed, all passed
 37      ``37_regs_eco``             ECO        +21.6     0      +5.2      n/a       0      register reset copies
+38      ``38_release``              sign-off   +39.7     0      +2.89     0         0      release 1.8, all passed
 ======  ==========================  =========  ========  =====  ========  ========  =====  =============================
 
 n/a: not applicable at that stage. n/r: not recorded for that run. Run 24's

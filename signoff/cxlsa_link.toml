@@ -1,5 +1,5 @@
 # ============================================================================
-# cxlsa_link.toml  Sign-off of the link-layer ECO, the handed-over layout
+# cxlsa_link.toml  Sign-off of the link-layer ECO layout of release 1.7
 # ============================================================================
 
 include = ["signoff/cxlsa.limits.toml", "signoff/cxlsa.common.toml"]
