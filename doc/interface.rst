@@ -613,6 +613,7 @@ when it has nothing else. A receiver must still accept cycles without a flit
 anywhere, because the link rules allow them.
 
 The PCS moves flits only while ``lnk_ll_up`` is high and ``lnk_retrain`` is low.
+Each time ``lnk_retrain`` rises, it stays high for at least two link cycles.
 In any other cycle it holds ``lnk_rx_valid`` and ``lnk_tx_ready`` low, and the
 block ignores ``lnk_rx_valid``. While ``lnk_ll_up`` is low the PCS keeps the host
 link out of L0, so the host link layer restarts with the block's.
@@ -895,9 +896,13 @@ low. ``cfg_ack`` rises within 16 rclk cycles of ``cfg_req``, also while the link
 or eclk domain is in reset. A register of a domain in reset reads 0 and ignores
 writes, and the access is still acknowledged. This holds for every access whose
 request meets a reset of the register's domain, however short the reset and
-whatever its phase against rclk. A request that rises three rclk cycles or
-more after the domain's own release of the reset (section 7.1) is served as
-usual. An address that the map does not name, or whose two low bits are not
+whatever its phase against rclk. A request to a link register that rises
+three rclk cycles or more after ``lnk_ll_up`` rises is served as usual. The
+link domain's own release of the reset follows the restart of the link clock
+(section 7.2) and shows at no port, and ``lnk_ll_up`` rises only after it. A
+request to an eclk register that rises three rclk cycles or more after the
+eclk domain's own release of the reset (section 7.1) is served as usual. An
+address that the map does not name, or whose two low bits are not
 zero, reads 0 and ignores writes.
 
 6.2 Register map
@@ -1059,8 +1064,8 @@ writes. The counters saturate and are cleared only by a reset of their domain.
 A read of a link or eclk register returns one sample taken in that domain, so
 both fields of RETRIES come from the same cycle. A link reset returns
 LINK_CTRL to its reset value, and software writes it again after ``lnk_ll_up``
-rises. A write whose request meets a link reset is lost, whatever the length
-of the reset.
+rises (section 6.1). A write whose request meets a link reset is lost,
+whatever the length of the reset.
 
 7 Resets
 ========
